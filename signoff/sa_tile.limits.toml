@@ -1,0 +1,23 @@
+# Processing-element tile of the Yasawa-SA array, from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.2
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
