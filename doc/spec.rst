@@ -1,0 +1,1050 @@
+=======================
+Yasawa-SA specification
+=======================
+
+Yasawa-SA is a systolic array that runs the convolution layers of an onboard
+inference engine as INT8 matrix products. It is built in IHP SG13G2 and closes
+at 139 MHz (7.2 ns) at the slow corner (1.08 V, 125 C). The array has 16 rows
+and 9 physical columns of processing elements. Eight logical columns compute at
+any time, and the ninth is a spare that takes over when self-test retires a
+failed column, because the chip has to keep working for ten years in orbit.
+Activations, weights and partial sums are held in 20 SRAM macros with SEC-DED
+protection. The design has two levels, the hardened tile ``sa_tile`` (six
+instances of 8 rows by 3 columns) and the top ``sa_top``.
+
+
+What the array computes
+=======================
+
+A pass multiplies a 16 x K block of activations by a K x 8 block of weights,
+with K from 32 to 256::
+
+    C[i][l] = sum over k < K of A[i][k] * B[k][l]        (i < 16, l < 8)
+
+A[i][k] is byte i of vector ACT_START + k of the activation bank named by the
+pass, and B[k][l] is byte l of row WGT_START + k of its weight bank. Both are
+signed INT8. The 16 x 8 result goes to one of 16 partial-sum slots, where it
+either replaces the stored values or is added to them with saturation at 24
+bits::
+
+    stored = ACCUMULATE ? sat24(stored + C) : C
+
+A pass can also emit its slot on the output stream once the sums are stored.
+Emitted packets carry the stored values and leave in the issue order of the
+passes that emit them. Nothing is rounded. In steady state the array does
+16 x 8 = 128 multiply-accumulates per cycle, and passes follow each other
+without an idle cycle as long as data and descriptors keep up.
+
+Each processing element accumulates in 24 bits with wrap-around, but a single
+pass cannot wrap. The largest product is (-128) x (-128) = 2^14. At K = 256 a
+sum stays within 2^14 x 256 = 2^22, half of the 2^23 that a 24-bit signed value
+can reach. Saturation therefore happens only when a pass accumulates onto a
+stored sum. For example, two passes at K = 256 with all operands at -128 give
+2^22 each, and the second stores 2^23 - 1 (0x7FFFFF).
+
+
+Array and processing element
+============================
+
+The array is output stationary. Activations hop east and weights hop south, one
+processing element (PE) per cycle. Each PE holds five registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 22 56
+
+   * - Register
+     - Bits
+     - Reset
+     - Use
+   * - ``act_q``
+     - 8
+     - none
+     - activation, passed east
+   * - ``wgt_q``
+     - 8
+     - none
+     - weight, passed south
+   * - ``ctl_q``
+     - 3
+     - valid bit only, asynchronous
+     - valid, first and last flags, passed south with the weight
+   * - ``acc_q``
+     - 24
+     - none
+     - accumulator, two's complement, wraps
+   * - ``shadow_q``
+     - 24
+     - none
+     - finished sum, shifted south while the column drains
+
+Inside a tile the PE at row r (0 to 7) and column c (0 to 2) is
+``g_row[r].g_col[c].u_pe``. The registers of column c are clocked by the
+``sa_clock_gate`` of that column (enable ``col_enable[c]``, test enable
+``scan_en``). On each rising edge of the column clock::
+
+    act_q(r,c)    <= col_bypass[c] ? skip(r,c) : west(r,c)
+    wgt_q(r,c)    <= r == 0 ? wgt_in[8c+7:8c]    : wgt_q(r-1,c)
+    ctl_q(r,c)    <= r == 0 ? wgt_ctl_in[3c+2:3c] : ctl_q(r-1,c)
+
+    product = signed(act_q) * signed(wgt_q), sign-extended to 24 bits
+    if valid:           acc_q    <= (first ? 0 : acc_q) + product
+    if valid and last:  shadow_q <= (first ? 0 : acc_q) + product
+    else if drain_shift[c]:
+                        shadow_q <= r == 0 ? sum_in[24c+23:24c] : shadow_q(r-1,c)
+
+    west(r,0) = act_in[8r+7:8r]        west(r,c) = act_q(r,c-1)
+    skip(r,0) = act_skip_in[8r+7:8r]   skip(r,1) = act_in[8r+7:8r]
+    skip(r,2) = act_q(r,0)
+
+The tile outputs are ``act_out`` byte r = ``act_q(r,2)``, ``act_skip_out`` byte
+r = ``act_q(r,1)``, and, for column c, ``wgt_out``, ``wgt_ctl_out`` and
+``sum_out`` from ``wgt_q(7,c)``, ``ctl_q(7,c)`` and ``shadow_q(7,c)``. In the
+top, the west inputs of each tile take the east outputs of the tile to its west
+(``act_in`` from ``act_out`` and ``act_skip_in`` from ``act_skip_out``), and
+tile column c0 takes both from the rows of the activation feeder. The north
+inputs of tile row r1 take the south outputs of tile row r0, and ``sum_in`` of
+tile row r0 is 0. The bypass source of physical column p is therefore physical
+column p - 2, and for columns 0 and 1 it is the feeder.
+
+The multiply-accumulate is one cycle from the operand registers into the
+accumulator, with no product register, because a product register would add
+about a tenth to each tile. The multiplier tree takes ``acc_q`` as one more row
+of partial products, and a single 24-bit carry-propagate adder closes the
+cycle.
+
+The feeders skew the operands. If row i of physical column 0 receives A[i][k]
+in ``act_q`` at cycle t + i + k, and row 0 of the column that carries logical
+column l receives B[k][l] in ``wgt_q`` at t + k + l, then the PE at row i of
+that column multiplies A[i][k] by B[k][l] at cycle t + i + k + l. The first
+flag marks k = 0 and the last flag marks k = K - 1. Row i of logical column l
+therefore captures its finished sum in ``shadow_q`` at T_l + i, with
+T_l = t + K - 1 + l. The column then shifts during the 16 cycles from T_l + 16
+to T_l + 31, and the sums leave the bottom of the column (``sum_out`` of tile
+row r1) row 15 first, one per cycle. The next pass starts at t + K at the
+earliest, and its captures begin at T_l + K. Because K is at least 32, they
+cannot overlap the drain window.
+
+
+Repair
+======
+
+The fault map holds the retired physical column f (0 to 8) or none. Logical
+column l runs on physical column l when l < f and on l + 1 otherwise. With no
+fault the mapping is the same as for f = 8. The spare column 8 is then idle and
+its clock is gated.
+
+* The activation bypass of physical column f + 1 is selected. That column then
+  receives its activations one cycle earlier than without repair, which is the
+  timing of its logical position.
+* The weight feeder skews each logical column by its logical index l and then
+  selects, for each physical column p, logical column p (p < f) or p - 1
+  (p > f). No second skew line is needed, because the skew follows the logical
+  index.
+* The drain logic takes logical column l from physical column l or l + 1, with
+  the drain timing of the logical index.
+* The retired column receives zero weights and no valid flags, and its
+  ``col_enable`` is 0.
+
+Bit c of ``col_bypass`` and ``col_enable`` of tile column N belongs to physical
+column 3N + c. For example, with f = 3 logical columns 0 to 2 run on physical 0
+to 2 and logical 3 to 7 on physical 4 to 8. Tile column c1 then gets
+``col_enable`` = 0b110 and ``col_bypass`` = 0b010, and the other tiles get
+0b111 and 0b000.
+
+The bypass selects and column enables are static while passes run, since the
+fault map can only change while the array is idle. Timing is still closed with
+the bypass selects free, with no case analysis on them.
+
+
+Buffers and ECC
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Buffer
+     - Macros
+     - Word
+     - Organisation
+   * - Activations
+     - 8 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - (39,32) codeword
+     - two banks (ACT0, ACT1) of four macros, 256 vectors each. Macro m of a
+       bank holds bytes 4m to 4m + 3 (rows 4m to 4m + 3) of each vector.
+   * - Weights
+     - 4 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - (39,32) codeword
+     - two banks (WGT0, WGT1) of two macros, 256 rows each. Macro 0 holds
+       logical columns 0 to 3 (byte j is column j), macro 1 columns 4 to 7.
+   * - Partial sums
+     - 8 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - (30,24) codeword
+     - one macro per logical column. Row r of slot s is at address 16s + r.
+       Port A reads and port B writes.
+
+Both codes are extended Hamming SEC-DED codes. Codeword bit 0 is the overall
+parity, set so that the whole codeword has even parity. Bits 1 to 38 (1 to 29
+for the 24-bit code) are Hamming positions, with the check bits at positions 1,
+2, 4, 8, 16 and 32 (1, 2, 4, 8 and 16), and data bits d0, d1 and so on fill the
+other positions in increasing order. The syndrome s is the XOR of the positions
+of all set bits among 1 to 38 (1 to 29).
+
+* With s = 0 and correct parity the word is clean.
+* With wrong parity there is a single error. Position s is flipped (bit 0 when
+  s = 0) and the word counts as corrected.
+* With s != 0 and correct parity there is a double error. The word counts as
+  uncorrectable and its data bits are used as read.
+
+.. list-table:: Example codewords
+   :header-rows: 1
+
+   * - Code
+     - Data
+     - Codeword
+   * - (39,32)
+     - 0x0000_0001
+     - 0x00_0000_000F
+   * - (39,32)
+     - 0x1234_5678
+     - 0x09_8D14_CF93
+   * - (30,24)
+     - 0x40_0000
+     - 0x1001_0110
+
+Corrected and uncorrectable codewords are counted for each buffer class in
+saturating 16-bit counters. An uncorrectable codeword also sets a sticky event
+and can raise the interrupt. All codewords read by a pass, by the drain or by
+the output engine are counted, and self-test reads no buffer. An
+error-injection register flips chosen bits of the next codeword written to a
+chosen class and lane, so that ECC can be tested from the ports. The BIST
+inputs of all macros are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to
+1.
+
+The macros' read access is about 5.3 ns at the slow corner, which leaves about
+1.0 ns of the cycle (see `SRAM read margin`_). Each macro output is therefore
+captured in a register at the pin edge of the macro, and decoding happens in
+the next stage. Decoded read data is valid three cycles after the cycle of the
+read enable (access, capture register, decode register).
+
+
+Streams and pass control
+========================
+
+Loading the buffers
+-------------------
+
+Data arrives on a 128-bit AXI4-Stream slave in packets. The first beat of a
+packet carries its target (activations or weights), bank and start address in
+``s_axis_tuser``, and bit 10 of ``s_axis_tuser`` marks it as a first beat, so
+no beat is spent on a header. An activation beat is one vector (byte i is row
+i). A weight beat holds two rows of eight weights. Because the weight buffer
+writes one row per cycle, weight beats are taken at most every other cycle. A
+packet that ends with TLAST marks its bank loaded. A packet that runs past
+address 255 sets PACKET_OVERFLOW, the rest of it up to TLAST is taken and
+dropped, and the bank is left empty. The bit formats are given in the interface
+specification, Stream input.
+
+Each bank has one of four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - State
+     - Code
+     - Meaning
+   * - empty
+     - 0
+     - No data for passes. A packet may load it.
+   * - loaded
+     - 1
+     - A packet completed. Passes that name the bank may issue, and a new
+       packet for it waits.
+   * - in use
+     - 2
+     - A pass that releases the bank has issued and has reads of it left. No
+       later pass may use it, and a new packet for it waits.
+   * - loading
+     - 3
+     - A packet is being written into it.
+
+A first beat for a bank that is not empty waits, with ``s_axis_tready`` low,
+until the bank is empty. A loaded bank stays loaded through any number of
+passes until one of them releases it, which lets passes reuse data without
+reloading.
+
+Descriptors and the queue
+-------------------------
+
+Passes are described by descriptors written through the register port into a
+four-entry queue. A descriptor gives K, the activation bank and start address,
+the weight bank and start address, the slot, and the ACCUMULATE, EMIT,
+RELEASE_ACT and RELEASE_WGT flags. The host writes DESC_LOW (K and the start
+addresses) and then DESC_HIGH, and the DESC_HIGH write pushes both halves as
+one descriptor. A descriptor with K < 32, K > 256, ACT_START + K > 256 or
+WGT_START + K > 256 is rejected with DESC_REJECTED, and a valid descriptor
+written while four are queued is discarded with QUEUE_FULL.
+
+The head of the queue issues when all of these hold:
+
+* MAP_VALID is 1 (a fault map has been written, or a self-test has ended
+  without UNREPAIRABLE, since the last compute reset),
+* no self-test is running,
+* both of its banks are loaded,
+* its slot is not pending,
+* the engine is ready for it.
+
+Descriptors issue in order, and a head that waits holds back the ones behind
+it. At issue, RELEASE_ACT and RELEASE_WGT put the named bank in use, and the
+bank becomes empty after the pass's last read of it. EMIT marks the slot
+pending at issue, and the slot stops being pending when the last beat of its
+packet is accepted. These rules keep a pass from starting on data that an
+earlier pass is about to give up, and keep a packet from writing a bank that is
+still being read. The engine accepts the next pass in the cycle of the current
+pass's last read, so passes whose conditions hold run back to back with no idle
+cycle between the last vector of one and the first vector of the next.
+
+Sustained rate
+--------------
+
+The array reaches 128 MACs per cycle across passes when the banks of the next
+pass are loaded before the current pass ends, descriptors arrive at least as
+fast as passes end, and the output master is ready.
+
+Descriptor rate is set by the register port. A DESC_HIGH write is one
+four-phase crossing. We count it in ``cfg_clk`` periods for a host that answers
+on the edge after it sees ``reg_ack`` change. The request takes one period to
+reach the pin register and one more to start the crossing. The compute side
+needs two synchronizer stages and its acknowledge register (3 x 7.2 = 21.6 ns,
+about one period), and the acknowledge comes back through two synchronizer
+stages and the ``reg_ack`` register (three periods). The host drops ``reg_req``
+one period later, ``reg_ack`` falls two periods after that, and the host sees
+it in the next period. A crossing thus costs about 10 periods, and up to 12
+when the edges of the two clocks fall badly. The DESC_LOW write is acknowledged
+on the configuration side from its pin registers and costs about 6 periods. One
+descriptor takes at most about 18 x 20 ns = 360 ns, or 50 compute cycles. Full
+rate is therefore sustained for K >= 64, where a pass lasts at least 64 cycles.
+Passes with smaller K run correctly but leave gaps whenever the queue runs dry.
+At K = 32 the register port supplies one descriptor per 44 to 50 cycles against
+a 32-cycle pass, which gives at most about 128 x 32 / 44 = 93 MACs per cycle,
+and fewer when the host also reads STATUS to pace the queue.
+
+Loading costs one stream cycle per activation vector and one per weight row.
+Full rate therefore needs reuse, with the loads for the next banks taking fewer
+stream cycles than the passes that run meanwhile. The workload that measures
+the rate does this at K = 64:
+
+* each bank holds four blocks at start addresses 0, 64, 128 and 192,
+* activation block a holds 16 output positions and weight block w holds 8
+  output channels, both over the same 64 input channels,
+* a round runs the 16 passes a x w on one activation bank and one weight bank,
+  each into its own slot with ACCUMULATE off and EMIT on, and its last pass
+  releases both banks,
+* the next round uses the other two banks, which load while the current round
+  runs.
+
+A round takes 16 x 64 = 1,024 cycles. Its loads take 256 stream cycles for 256
+activation vectors and 256 for 128 weight beats at half rate, 512 in all, so
+the stream is half busy. The 16 descriptors take at most 16 x 50 = 800 cycles
+of register-port time, and the 16 packets take 16 x 32 = 512 output beats, both
+within the 1,024 cycles. The packet of a slot leaves long before the next round
+uses the slot again. The reference model checks this schedule before the
+testbench uses it. The testbench prints ``FIGURE macs_per_cycle N``, where N is
+the useful MACs of P consecutive passes (128 K each) divided by the cycles
+between the first output beat of the first of them and that of the pass after
+them. The goal is N >= 128.
+
+Pass timing
+-----------
+
+The table gives the cycles of a pass, counted from the cycle in which it
+issues.
+
+.. timing table: to be filled from the RTL
+
+
+Drain and output
+================
+
+Each logical column has its own drain pipeline next to its partial-sum macro.
+It takes the sums of its column from physical column l or l + 1, as the fault
+map says, and in the drain window it handles one row per cycle, row 15 first.
+With ACCUMULATE set it reads the stored row on port A two cycles before the new
+sum arrives, decodes it, adds the new sum, saturates to 24 bits, encodes the
+result and writes it on port B. With ACCUMULATE off it encodes and writes the
+new sum alone, and the stored value is neither read nor counted. The pass
+counts as drained after its last partial-sum write, which also increments
+PASS_COUNT.
+
+Passes start at least K >= 32 cycles apart, and the drain pipeline is only a
+few cycles deep. A pass that accumulates onto a slot therefore reads each row
+well after the previous pass on that slot has written it.
+
+The output engine sends the pending slots in the issue order of their emitting
+passes. It starts on a slot only after that pass's last write, and it reads on
+port A in cycles when no drain uses it, since the drain has priority. Each
+packet is 32 beats on the 128-bit AXI4-Stream master. Beat 2r holds row r of
+logical columns 0 to 3 and beat 2r + 1 holds columns 4 to 7, each sum
+sign-extended to 32 bits, with TLAST on beat 31. An uncorrectable partial sum
+is sent as read. The slot is free again once the last beat is accepted.
+
+A drain uses port A for at most 16 cycles of a pass of K >= 32 cycles, which
+leaves at least 16 cycles for the 16 reads of a slot by the output engine. At
+K = 32 with all passes accumulating and emitting, port A is fully used, and the
+master must then be ready in each cycle to keep up.
+
+
+Self-test
+=========
+
+Self-test is started by SELFTEST_START while the array is idle, the queue is
+empty and no self-test runs. While it runs, SELFTEST_BUSY and BUSY are set, no
+pass issues, and descriptors written meanwhile stay queued. It replaces the
+feeders' outputs with LFSR patterns. Each row gets pseudo-random activations,
+and each column gets the same pseudo-random weights. On a healthy array all
+columns therefore compute the same sums. A 24-bit MISR at the bottom of each
+physical column compresses the drained sums, and two 32-bit MISRs compress the
+activation stream where it enters the array and where it leaves the last active
+column.
+
+Runs
+----
+
+Each run n has K = 64 steps. Runs 0, 1 and 2 are the test runs, run 3 is the
+check run and run 4 is the retried check run. In the test runs no bypass is
+selected and all nine columns are enabled. The weights, their flags,
+``drain_shift`` and the signature timing then follow the physical index 0 to 8,
+with one skew stage for column 8 that passes do not use. The check runs use the
+repaired mapping as a pass would (bypass, logical skews) with the candidate
+column retired.
+
+Patterns
+--------
+
+All patterns come from one 16-bit Galois LFSR::
+
+    next = (state >> 1) XOR (0xB400 if bit 0 of state was 1 else 0)
+
+The value at step k is the low byte of the state after k steps, and step 0 uses
+the seed itself. Values are signed bytes. A seed that works out to 0 is
+replaced by 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operand
+     - Seed for run n
+     - Run 0 example
+   * - activation of row i
+     - (0xACE1 + 0x1F35 i + 0x3C6B n) mod 2^16
+     - row 0 seed 0xACE1, steps 0 to 3: -31, 112, 56, -100
+   * - weight, same for all columns
+     - (0x5EED + 0x3C6B n) mod 2^16
+     - seed 0x5EED, steps 0 to 3: -19, 118, -69, -35
+
+Signatures
+----------
+
+The 16 sums of each physical column drain, row 15 first, into a 24-bit MISR
+that starts at 0 in each run::
+
+    m = ((m << 1) mod 2^24) XOR (0x000087 if bit 23 of m was 1) XOR sum
+
+On a fault-free array all columns of a run end with the same signature.
+
+.. list-table:: Fault-free column signatures
+   :header-rows: 1
+
+   * - Run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Signature
+     - 0xEFA7F8
+     - 0x595931
+     - 0x10F47D
+     - 0x67FCF0
+     - 0x3B9689
+
+ACT_SIG_IN and ACT_SIG_OUT are 32-bit MISRs of the same form with feedback
+0x00400007 (x^32 + x^22 + x^2 + x + 1). In each of the 79 cycles in which some
+row carries a step of the run (64 steps and 15 cycles of row skew), each is fed
+with the XOR of the four 32-bit words of the 16 activation bytes at its point
+(byte i is row i). ACT_SIG_IN is taken at the ``act_in`` pins of tile column
+c0. ACT_SIG_OUT is taken at ``act_out`` of tile column c2, or at its
+``act_skip_out`` when column 8 is retired in a check run, and its window starts
+one cycle later for each active column (nine in a test run, eight in a check
+run). On a healthy path the two are equal.
+
+Decision
+--------
+
+Each test run marks columns.
+
+* If ACT_SIG_IN equals ACT_SIG_OUT, the majority value M is the signature held
+  by five or more columns, and each column p with a signature other than M is
+  marked. If no value is held by five columns, the run reports NO_MAJORITY and
+  the result is UNREPAIRABLE.
+* Otherwise the activation path is at fault and ACT_PATH is noted. Only the
+  westmost column p >= 1 whose signature differs from that of column p - 1 is
+  marked, or column 0 if all nine agree.
+
+The activation rule is needed because a stuck activation register in column p
+corrupts column p and all columns east of it alike, and the majority can then
+sit on the wrong side.
+
+After the three test runs, FAILED holds the columns marked in two or more runs,
+plus the column of the fault map held before the self-test, if any. A column
+retired earlier thus counts as failed even when an intermittent fault happens
+to pass this time. The outcome follows from FAILED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - FAILED
+     - Check run
+     - Result
+   * - empty
+     - none
+     - Map stays none, MAP_VALID is set.
+   * - the prior map column only
+     - with the prior column retired
+     - If it passes, the map is kept and MAP_VALID is set. If it fails, the
+       result is UNREPAIRABLE.
+   * - one new column f
+     - with f retired
+     - If it passes, f is mapped and REPAIRED set. If it fails, f > 0 and a
+       test run marked f by the activation rule, the retried check run
+       follows with f - 1 retired (RETRIED), and if that passes, f - 1 is
+       mapped and REPAIRED set. Otherwise the result is UNREPAIRABLE.
+   * - two or more columns
+     - none
+     - UNREPAIRABLE.
+
+Any run with NO_MAJORITY also gives UNREPAIRABLE with no check run. A check run
+passes when the signatures of the eight logical columns are equal and
+ACT_SIG_IN equals ACT_SIG_OUT, taken where the stream leaves the last active
+column. The second condition catches a fault that makes all columns wrong
+alike. The retry covers a stuck bit in the east output (``act_out``) of a tile,
+at column p. Column p itself computes correctly and the activation rule marks
+p + 1, but with p + 1 retired the bypass of column p + 2 reads the same faulty
+output. With p retired instead, column p + 1 bypasses from column p - 1 through
+``act_skip_out`` and avoids it.
+
+UNREPAIRABLE leaves the fault map and MAP_VALID as they were. A self-test
+always ends with SELFTEST_DONE in EVENT, and SELFTEST_RESULT, the nine column
+signatures and the two activation signatures of the last run are then readable.
+
+Self-test timing
+----------------
+
+.. timing table: to be filled from the RTL
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - Compute clock
+     - ``clk``
+     - 7.2 ns (139 MHz)
+     - 40 ns
+   * - Configuration clock
+     - ``cfg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+
+The register file and everything behind the streams run on ``clk``. Only the
+pin registers of the register port, the DESC_LOW register and the configuration
+half of the register crossing run on ``cfg_clk``. Clock gates use
+``sa_clock_gate``, a wrapper around ``sg13g2_slgcp_1`` whose test enable is
+driven by ``scan_en``. Single-bit crossings go through ``sa_sync`` (two
+stages). The register crossing holds address, data and write enable in
+configuration-side registers for at least two compute cycles before the compute
+side copies them at the synchronized request edge, so those paths need only a
+maximum delay of one compute period.
+
+
+Resets
+======
+
+``rst_n`` resets the compute domain and ``cfg_rst_n`` the configuration domain.
+Each is asserted asynchronously and released through ``sa_reset_sync`` (two
+stages), which ``test_mode`` bypasses so that scan controls the reset directly.
+
+``rst_n`` clears the queue, the bank and slot states, the feeders, drain,
+output engine and self-test, the fault map (to none) and MAP_VALID, the ECC
+counters, PASS_COUNT, EVENT, ERR_INJECT, SELFTEST_RESULT and the signatures,
+and sets IRQ_ENABLE to 0x7F. While it is asserted ``s_axis_tready``,
+``m_axis_tvalid`` and ``irq`` are low and register requests, except those to
+DESC_LOW, wait unacknowledged. The stream input then seeks a first beat, and an
+output packet in progress is cut short without TLAST. SRAM contents are not
+cleared. The stored sums of a slot are therefore undefined after a compute
+reset, and the first pass into it should not accumulate. Because the map is
+cleared, no pass issues until the host writes FAULT_MAP (0xF is allowed) or a
+self-test ends without UNREPAIRABLE. A column retired before the reset thus
+cannot return to service unnoticed.
+
+``cfg_rst_n`` resets the configuration side only. It holds ``reg_ack`` low and
+clears DESC_LOW, and queued passes, both streams and the interrupt carry on.
+After it, the configuration side forwards a request only once it sees the
+acknowledge of the compute side low.
+
+An access in flight when either reset asserts may or may not take effect, and
+both sides are idle afterwards and take the next access normally.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` periods (28.8 ns)
+     - Reset flops clear at once, but the buffer read pipeline (access,
+       capture, decode) has stages without reset. Four cycles flush them, so
+       no read from before the reset is left when it ends. At 28.8 ns the
+       pulse is also longer than one ``cfg_clk`` period, so the configuration
+       side sees the acknowledge drop.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` periods (80 ns)
+     - The compute side needs its two synchronizer stages and one register
+       (under 30 ns) to see the request fall and drop its acknowledge, so the
+       configuration side leaves reset with the acknowledge already low.
+
+
+Modes
+=====
+
+The signoff modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clock pins carry the 25 MHz shift clock. The top
+has 16 scan chains and each tile 4. Each chain stays within one clock domain.
+The RTL drives ``scan_out`` to 0, and the flow stitches the chains.
+
+
+Levels and ports
+================
+
+The top ``sa_top`` contains ``u_host`` (``sa_host``, which holds the register
+port, the queue and scheduler, the stream input and the activation and weight
+buffers), the six tiles ``u_tile_r0_c0`` to ``u_tile_r1_c2``, the reset
+synchronizers, the feeders, the eight drain columns with their partial-sum
+macros, the output engine and the self-test. Tile row r0 holds array rows 0 to
+7 (north) and r1 rows 8 to 15. Tile column cN holds physical columns 3N to
+3N + 2, with c0 at the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Top interface
+     - Ports
+     - Clock
+   * - Compute clock and reset
+     - ``clk``, ``rst_n``
+     -
+   * - Configuration clock and reset
+     - ``cfg_clk``, ``cfg_rst_n``
+     -
+   * - Stream in
+     - ``s_axis_tdata[127:0]``, ``s_axis_tuser[10:0]``, ``s_axis_tvalid``,
+       ``s_axis_tready``, ``s_axis_tlast``
+     - ``clk``
+   * - Stream out
+     - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tlast``
+     - ``clk``
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - ``cfg_clk``
+   * - Interrupt
+     - ``irq``
+     - ``clk``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - both
+
+All stream, register and interrupt ports are registered at the pins. The tile
+has activation ports on its west and east edges and weight, control, sum, clock
+and scan ports on its north and south edges. The full port lists are in the
+interface specification.
+
+
+Floorplan and clocking
+======================
+
+Tile
+----
+
+The tile is a rectangle 1.2 times taller than wide at 58% utilization. Its
+18,000 or so cells synthesize to about 230,000 um2 and grow to about 265,000
+um2 with the clock tree and repair buffers. The core area is then
+265,000 / 0.58 = 456,900 um2, and with a height of 1.2 w this gives
+w = sqrt(456,900 / 1.2) = 617 um and a height of 740 um. On the 0.48 um site
+and 3.78 um row this becomes 620.16 x 740.88 um (1,292 sites by 196 rows), at
+57.7% utilization. The die adds 4.8 um at the west and east edges and 3.78 um
+at the north and south edges for the pins, about 630 x 750 um. The 8 x 3
+elements are placed in their rows and columns, and each element is held to a
+band 92.6 um high and 206.7 um wide.
+
+Activation pins are on Metal3 on the west and east edges, centred on the height
+of their element row, with ``act_in`` and ``act_skip_in`` bits interleaved.
+Weight, flag, control and sum pins are on Metal2 on the north and south edges,
+centred above their element column. The clock, reset and test controls sit on
+the north edge between columns 0 and 1, and the scan chains between columns 1
+and 2. East pins take the same heights as west pins and south pins the same
+offsets as north pins, so that they meet the pins of the neighbouring tile
+straight across the channels.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+   :widths: 10 10 8 36 16 20
+
+   * - Edge
+     - Layer
+     - Pins
+     - Grouping
+     - Edge length per pin
+     - Placed pitch
+   * - West
+     - Metal3
+     - 128
+     - 16 per element row (8 ``act_in``, 8 ``act_skip_in``)
+     - 740.88 / 128 = 5.8 um
+     - 2.52 um (6 tracks), 37.8 um of the 92.6 um row
+   * - East
+     - Metal3
+     - 128
+     - as west
+     - 5.8 um
+     - 2.52 um
+   * - North
+     - Metal2
+     - 126
+     - 38 per element column (8 weight, 3 flag, 24 sum, ``drain_shift``,
+       ``col_bypass``, ``col_enable``) and 12 shared (clock, reset, test
+       controls, scan)
+     - 620.16 / 126 = 4.9 um
+     - 3.84 um (8 tracks), 142 um of the 206.7 um column
+   * - South
+     - Metal2
+     - 105
+     - 35 per element column
+     - 620.16 / 105 = 5.9 um
+     - 3.84 um
+
+Signals route on Metal1 to Metal4. The power grid has Metal1 rails, Metal4
+stripes and Metal5 straps, and the supply pins are on Metal5.
+
+Top
+---
+
+The top is about 3,050 x 2,450 um. Its width is set by the partial-sum band.
+Four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um) with three
+gaps of 60 um need 4 x 702.83 + 3 x 60 = 2,991 um of core, which leaves a
+margin of about 29 um at each side. The height stacks up from the south edge as
+follows, with the tiles at about 630 x 750 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Region
+     - Height (um)
+     - y (um)
+   * - margin
+     - 30
+     - 0 to 30
+   * - partial-sum macros, lower row
+     - 137
+     - 30 to 167
+   * - shared channel
+     - 100
+     - 167 to 268
+   * - partial-sum macros, upper row
+     - 137
+     - 268 to 405
+   * - drain strip
+     - 100
+     - 405 to 505
+   * - tile row r1, channel, tile row r0
+     - 2 x 750 + 30 = 1,530
+     - 505 to 2,035
+   * - weight feeder strip
+     - 266
+     - 2,035 to 2,301
+   * - weight macros
+     - 119
+     - 2,301 to 2,420
+   * - margin
+     - 30
+     - 2,420 to 2,450
+
+Across the array, from the west, there are the 29 um margin with the ports, the
+activation macros (596.48 um, to x = 626), the activation feeder (about 346
+um), the tiles (3 x 630 + 2 x 30 = 1,950 um, from x = 972 to 2,921), a 100 um
+strip that carries ``act_out`` and ``act_skip_out`` of tile column c2 back to
+the activation signature, and the east margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Place
+   * - Tiles
+     - 3 x 2 with channels of 30 um at most, above the drain strip and west of
+       the east strip. The channels take only repair and hold buffers.
+   * - Activation macros
+     - Four ping-pong pairs at the west edge. In each pair the macro of ACT0
+       (R0, pins down) and the macro of ACT1 (MX, pins up) face a 60 um channel
+       that holds their write data and read registers. A pair is therefore
+       2 x 118.78 + 60 = 298 um tall. Pair m holds rows 4m to 4m + 3 and is
+       centred on them, beside half a tile (375 um), which leaves about 77 um
+       between pairs.
+   * - Activation feeder
+     - Between the activation macros and tile column c0, with its outputs at
+       the west pins of the tiles.
+   * - Weight macros
+     - One row of four (4 x 596.48 um and three 20 um gaps, 2,446 um) along the
+       north edge, ending at the east edge of the core, pins facing south
+       toward the weight feeder. Both banks of macro 0 (logical columns 0 to 3)
+       sit west of macro 1.
+   * - Partial-sum macros
+     - Two rows of four along the south edge. Logical columns 2k and 2k + 1
+       share position k from the west, even columns in the upper row (R0, pins
+       down) and odd columns in the lower row (MX, pins up). Both rows face the
+       shared channel, which holds the drain pipelines and the output engine.
+   * - Drain strip
+     - Between the array and the partial-sum band. It holds the unshift and
+       the wires that gather the sums of the tiles to the gaps.
+   * - Ports
+     - West edge, on Metal3 at 1.68 um (four tracks). Stream input and register
+       port face the host logic above the activation stack, clocks and scan sit
+       level with the channel between the tile rows, and stream output and
+       interrupt face the partial-sum band.
+
+The 387 ports at 1.68 um need 650 um of the 2,450 um west edge. A keep-out of 5
+um surrounds each SRAM macro and 2 um each tile.
+
+The new sums must cross the upper row of partial-sum macros, which block Metal1
+to Metal4, while Metal5 runs east-west. About 350 nets go down through the
+three gaps. Each 60 um gap, less the 5 um keep-out on each side, has 50 um,
+which holds 104 tracks on each of Metal2 and Metal4 at the 0.48 um pitch. The
+three gaps together give 624 vertical tracks and are less than 60% used. The
+100 um of the drain strip give 238 horizontal tracks on each of Metal3 and
+Metal5 at 0.42 um for the 216 sum bits that run east-west to the gaps.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
+TopMetal2. TopMetal1 stripes cross the Metal5 straps of the tiles, and Metal5
+stripes cross the Metal4 supply pins of the SRAMs. TopMetal2 lines wider than 5
+um keep 5 um apart wherever they run side by side for more than 50 um, in
+straps and rings too (the TM2.bR rule of the kit).
+
+Clock tree
+----------
+
+The compute-clock insertion delay is capped at 5.1 ns and the skew at 0.7 ns,
+over all compute-clock registers and macro clock pins of both levels, so that
+the stream ports balance with the bus fabric. We plan the tree at about 3.5 ns,
+about 2.2 ns from the ``clk`` pin to the tiles' clock pins and 1.3 ns inside
+the tile, which leaves 1.6 ns of the cap. The two registers of an activation
+hop between tiles may differ by at most 0.3 ns, because the hop fails hold at
+the fast corner beyond about 0.4 ns. Macro clock pins may be scheduled up to
+0.4 ns before the registers, which keeps the whole spread within
+0.3 + 0.4 = 0.7 ns. The early macro clock gives margin back to the read path
+and cuts the input hold that the macros need (0.85 ns on the address at the
+slow corner) to about 0.45 ns. Each capture register sits on its macro's clock
+branch, after the tap for the macro, so that most of their clock path is
+shared. The remaining hold buffers, some 1,000 macro inputs at about one delay
+cell each, are counted in the cell estimate of the top.
+
+Power
+-----
+
+Static IR drop is limited to 2% per rail. Because the drops of the two levels
+add, it is shared as 1.0% inside the tile and 1.0% at the top, about 12 mV of
+the 1.2 V supply at each level.
+
+SRAM read margin
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - clock period
+     - 7.20
+   * - setup uncertainty
+     - -0.22
+   * - read access, slow corner (0.2 ns clock slew, 5 fF)
+     - -5.35
+   * - 5% late derate on the access
+     - -0.27
+   * - capture register setup
+     - -0.20
+   * - OCV on the clock paths of macro and register
+     - -0.20
+   * - margin
+     - about 1.0
+
+Any skew between a macro and its capture register comes straight out of this
+margin, which is why the register sits on the clock branch of its macro. A
+macro clock scheduled up to 0.4 ns early adds that much back.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers
+(``at_mean_arrival`` in the SDC), because the bus fabric is balanced to that
+arrival. The insertion delay therefore does not consume them. The budget inside
+the block is the period less the outside delay and the 0.22 ns uncertainty, and
+a port register may sit up to 0.35 ns (half the skew window) from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - stream in and out
+     - ``clk``, 7.2 ns
+     - 3.2 ns
+     - 7.2 - 3.2 - 0.22 = 3.78 ns
+   * - ``irq``
+     - ``clk``, 7.2 ns
+     - 3.6 ns
+     - 7.2 - 3.6 - 0.22 = 3.38 ns
+   * - register port
+     - ``cfg_clk``, 20 ns
+     - 9 ns
+     - 20 - 9 - 0.22 = 10.78 ns
+   * - all ports in ``shift``
+     - 40 ns
+     - 16 ns
+     - 40 - 16 - 0.22 = 23.78 ns
+
+Counted from the ``clk`` pin instead, an output would start 3.5 ns late and
+have only 3.78 - 3.5 = 0.28 ns for the register and the wire to the pin.
+
+
+Timing budget
+=============
+
+All figures are at the slow corner with 5% OCV, 0.22 ns setup and 50 ps hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Path
+     - Plan
+     - Budget and margin
+   * - multiply-accumulate
+     - one cycle, merged tree and one 24-bit adder
+     - about 4.7 ns of the 6.8 ns left after uncertainty and setup
+   * - activation hop through the bypass
+     - register, 2:1 multiplexer, register, across a tile edge and a 30 um
+       channel
+     - short for setup. Hold limits it, with at most 0.3 ns between the two
+       registers against a 0.4 ns failure point at the fast corner.
+   * - SRAM read
+     - capture at the macro, decode in the next stage
+     - about 1.0 ns, plus up to 0.4 ns from an early macro clock
+   * - SRAM input hold
+     - early macro clock, hold buffers
+     - 0.85 ns required, about 0.45 ns after a 0.4 ns early clock
+   * - stream ports
+     - registered at the pins
+     - 3.78 ns inside
+   * - register port
+     - registered at the pins, ``cfg_clk``
+     - 10.78 ns inside
+   * - interrupt
+     - from a register
+     - 3.38 ns inside
+   * - compute clock tree
+     - about 3.5 ns (2.2 ns top, 1.3 ns tile)
+     - cap 5.1 ns, margin 1.6 ns. Skew 0.3 ns between registers and up to
+       0.4 ns early for macros, within 0.7 ns.
+   * - static IR drop
+     - 1.0% tile, 1.0% top
+     - 2% per rail
+
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Size
+     - Derivation
+   * - processing elements
+     - 144 physical, 128 in use
+     - 16 rows x 9 columns, 8 logical columns
+   * - ``sa_tile``
+     - about 18,000 cells, 24 elements, no macros
+     - 265,000 um2 at 58%, core 620.16 x 740.88 um
+   * - ``sa_top`` (own)
+     - about 14,000 cells, 20 macros
+     - includes the hold buffers on the macro inputs
+   * - whole design
+     - about 122,000 cells, 20 macros
+     - 6 x 18,000 + 14,000
+   * - activation buffer
+     - 2 x 4 KiB
+     - 2 banks x 256 vectors x 16 bytes, 8 macros
+   * - weight buffer
+     - 2 x 2 KiB
+     - 2 banks x 256 rows x 8 bytes, 4 macros
+   * - partial sums
+     - 16 slots of 16 x 8 sums
+     - 8 macros x 256 words of 24 data bits
+   * - macro area
+     - 1.62 mm2
+     - 12 x 70,850 + 8 x 96,267 um2
+   * - tile area
+     - 2.76 mm2
+     - 6 x 620.16 x 740.88 um of core
+   * - top outline
+     - 7.47 mm2
+     - 3,050 x 2,450 um
+
+
+Rows per tile
+=============
+
+The number of element rows per tile, R, is the parameter that moves the size
+most. We use R = 8. The activation vector has one byte for each of the 2R array
+rows. At R = 8 it is 16 bytes, which is one 128-bit stream beat and four
+(39,32) codewords at one address of the four macros in a bank. The array does
+2R x 8 = 16R MACs per cycle, which is the required 128 at R = 8. R = 6 would
+leave a quarter of each beat and one macro per bank unused and reach only 96
+MACs per cycle. R = 10 would need 20-byte vectors, more than a beat carries,
+and the stream could no longer supply one vector per cycle. Each row adds about
+92.6 um to the height of the tile.
+
+The first synthesis counts cells at R = 8, and where the count is far from the
+estimate, the planned size is corrected.
+
+.. cell counts: to be filled from the first synthesis
