@@ -68,8 +68,7 @@
   "flow": {
     "config": "flow/sa_tile/config.mk",
     "sdc": [
-      "flow/constraints/sa_tile.func.sdc",
-      "flow/constraints/sa_tile.shift.sdc"
+      "flow/constraints/sa_tile.func.sdc"
     ]
   },
   "goal": {

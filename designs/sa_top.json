@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/sa_top/config.mk",
     "sdc": [
-      "flow/constraints/sa_top.func.sdc",
-      "flow/constraints/sa_top.shift.sdc"
+      "flow/constraints/sa_top.func.sdc"
     ]
   },
   "goal": {

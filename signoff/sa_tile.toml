@@ -2,7 +2,7 @@ include = "signoff/sa_tile.limits.toml"
 design = "designs/sa_tile.json"
 
 [files]
-synth = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/1_synth.v"
+synth = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/1_2_yosys.v"
 odb = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final.odb"
 gds = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final.gds"
 
@@ -13,3 +13,23 @@ sdc = ["flow/constraints/sa_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/sa_tile.shift.sdc"]
+
+# Port budgets of the tile, derived from the top's hops (see the tile's
+# functional SDC): the tile's share is not a locked limit.
+[[timing.port]]
+name = ["act_*", "wgt_*", "sum_*", "scan_in*", "scan_out*"]
+input_ns = [-0.1, 3.7]
+output_ns = [-0.15, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["drain_shift*", "col_bypass*", "col_enable*", "rst_n", "scan_en", "test_mode"]
+input_ns = [-0.1, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

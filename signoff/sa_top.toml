@@ -3,7 +3,7 @@ design = "designs/sa_top.json"
 patience = 4
 
 [files]
-synth = "build/sa_top/results/ihp-sg13g2/sa_top/base/1_synth.v"
+synth = "build/sa_top/results/ihp-sg13g2/sa_top/base/1_2_yosys.v"
 odb = "build/sa_top/results/ihp-sg13g2/sa_top/base/6_final.odb"
 gds = "build/sa_top/results/ihp-sg13g2/sa_top/base/6_final.gds"
 

@@ -1,0 +1,451 @@
+# Floorplan and scan check of a placed database (CHECK_ODB) against the flow settings (CHECK_SETTINGS)
+
+foreach name {CHECK_ODB CHECK_SETTINGS} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "ERROR: $name must name an existing file"
+        exit 1
+    }
+}
+
+# The flow's vars.tcl quotes some values twice, so it is parsed, not sourced
+set channel [open $::env(CHECK_SETTINGS)]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^set env\((\w+)\) "(.*)"$} $line -> name value]} {
+        set ::env($name) [string map [list {$::env(FLOW_HOME)} $::env(FLOW_HOME)] $value]
+    }
+}
+close $channel
+read_db $::env(CHECK_ODB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$block getDbUnitsPerMicron]
+set design [$block getName]
+set violations 0
+
+proc fail {message} {
+    global violations
+    incr violations
+    puts "  FAIL $message"
+}
+
+proc pass {message} {
+    puts "  ok   $message"
+}
+
+proc microns {value} {
+    global units
+    return [expr {double($value) / $units}]
+}
+
+proc level {layer_name} {
+    global tech
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "unknown layer $layer_name"
+    }
+    return [$layer getRoutingLevel]
+}
+
+# Targets of each level
+# pins: {port patterns} edge layer; pairs: {from to axis}, ports that must
+# face each other across a channel.
+set rules [dict create]
+dict set rules sa_tile {
+    signal_top Metal4
+    supply_layer Metal5
+    macros {}
+    pins {
+        {{act_in[*] act_skip_in[*]} west Metal3}
+        {{act_out[*] act_skip_out[*]} east Metal3}
+        {{wgt_in[*] wgt_ctl_in[*] sum_in[*] drain_shift[*] col_bypass[*] col_enable[*]
+          clk rst_n scan_en test_mode scan_in[*] scan_out[*]} north Metal2}
+        {{wgt_out[*] wgt_ctl_out[*] sum_out[*]} south Metal2}
+    }
+    pairs {
+        {act_in act_out y}
+        {act_skip_in act_skip_out y}
+        {wgt_in wgt_out x}
+        {wgt_ctl_in wgt_ctl_out x}
+        {sum_in sum_out x}
+    }
+}
+if {![dict exists $rules $design]} {
+    puts "ERROR: no floorplan targets for $design"
+    exit 1
+}
+set target [dict get $rules $design]
+puts "Floorplan check of $design in [file tail $::env(CHECK_ODB)]"
+
+# Outline
+puts "Outline"
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect_target $::env(FLOORPLAN_ASPECT_RATIO)
+foreach {name box} [list die $die core $core] {
+    set width [microns [$box dx]]
+    set height [microns [$box dy]]
+    set aspect [expr {$height / $width}]
+    set text [format "%s %.2f x %.2f um, height/width %.4f (target %.2f within 2%%)" \
+        $name $width $height $aspect $aspect_target]
+    if {abs($aspect / $aspect_target - 1.0) > 0.02} {
+        fail $text
+    } else {
+        pass $text
+    }
+}
+
+# Utilization
+# Before the clock tree the database lacks the tree, hold and repair buffers, so
+# it is held to the sign-off target divided by the growth that they bring.
+puts "Utilization"
+set cell_area 0.0
+set macro_area 0.0
+set tree_built 0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match "clkbuf_*" [$instance getName]]} {
+        set tree_built 1
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set expected $::env(FLOORPLAN_UTILIZATION)
+if {!$tree_built} {
+    set expected [expr {$expected / $::env(FLOORPLAN_AREA_GROWTH)}]
+    set basis [format "%s%% at sign-off over a growth of %s" $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_AREA_GROWTH)]
+} else {
+    set basis "with the tree built"
+}
+set text [format "%.1f%% of the core (%.0f um2 of cells, %.0f um2 of macros), expected %.1f%% (%s) within 2 points" \
+    $utilization $cell_area $macro_area $expected $basis]
+if {abs($utilization - $expected) > 2.0} {
+    fail $text
+} else {
+    pass $text
+}
+
+# Routing layers
+puts "Routing layers"
+set signal_top [dict get $target signal_top]
+foreach setting {MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
+    set value $::env($setting)
+    if {[level $value] > [level $signal_top]} {
+        fail "$setting is $value, above $signal_top"
+    } else {
+        pass "$setting is $value"
+    }
+}
+set stored [$block getMaxRoutingLayer]
+if {$stored <= 0} {
+    fail "the database holds no signal routing layer range"
+} elseif {$stored > [level $signal_top]} {
+    fail "the database allows signal routing up to level $stored, above $signal_top"
+} else {
+    pass "the database allows signal routing up to level $stored ($signal_top is [level $signal_top])"
+}
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > [level $signal_top]} {
+            incr high_wires
+        }
+    }
+}
+if {$high_wires} {
+    fail "$high_wires signal wire segments above $signal_top"
+} else {
+    pass "no signal wire above $signal_top"
+}
+
+# Pins
+puts "Pins"
+proc pin_place {bterm} {
+    global die
+    foreach pin [$bterm getBPins] {
+        if {[$pin getPlacementStatus] in {NONE UNPLACED}} continue
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$box xMin] <= [$die xMin]} { set edge west
+            } elseif {[$box xMax] >= [$die xMax]} { set edge east
+            } elseif {[$box yMax] >= [$die yMax]} { set edge north
+            } elseif {[$box yMin] <= [$die yMin]} { set edge south
+            } else { set edge inside }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            return [list $edge $layer $x $y]
+        }
+    }
+    return {}
+}
+set places [dict create]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    dict set places [$bterm getName] [pin_place $bterm]
+}
+set unruled [dict keys $places]
+foreach rule [dict get $target pins] {
+    lassign $rule patterns edge layer
+    set count 0
+    set wrong 0
+    foreach name [dict keys $places] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} { set matched 1 }
+        }
+        if {!$matched} continue
+        incr count
+        set unruled [lsearch -all -inline -not -exact $unruled $name]
+        set place [dict get $places $name]
+        if {$place eq ""} {
+            fail "$name has no placed pin"
+            incr wrong
+            continue
+        }
+        lassign $place found_edge found_layer
+        if {$found_edge ne $edge || $found_layer ne $layer} {
+            fail "$name is on the $found_edge edge on $found_layer, wanted $edge on $layer"
+            incr wrong
+        }
+    }
+    if {$count == 0} {
+        fail "no port matches [join $patterns]"
+    } elseif {!$wrong} {
+        pass "$count pins on the $edge edge on $layer"
+    }
+}
+foreach name $unruled {
+    fail "$name has no rule for its edge"
+}
+
+# Facing pins
+foreach pair [dict get $target pairs] {
+    lassign $pair from to axis
+    set count 0
+    set offset 0
+    foreach name [dict keys $places] {
+        if {![regexp "^${from}\\\[(\\d+)\\\]\$" $name -> index]} continue
+        set partner "${to}\[$index\]"
+        if {![dict exists $places $partner]} {
+            fail "$name has no $partner"
+            continue
+        }
+        set a [dict get $places $name]
+        set b [dict get $places $partner]
+        if {$a eq "" || $b eq ""} continue
+        set coordinate [expr {$axis eq "x" ? 2 : 3}]
+        if {[lindex $a $coordinate] != [lindex $b $coordinate]} {
+            fail "$partner is not at the same $axis as $name"
+            incr offset
+        }
+        incr count
+    }
+    if {!$offset} {
+        pass "$count ${to} pins face their ${from} pins in $axis"
+    }
+}
+
+# Supply pins
+set supply_layer [dict get $target supply_layer]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set layers {}
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    set layers [lsort -unique $layers]
+    if {$layers ne [list $supply_layer]} {
+        fail "supply [$net getName] has pins on '[join $layers]', wanted $supply_layer"
+    } else {
+        pass "supply [$net getName] pins on $supply_layer"
+    }
+}
+
+# Macros
+puts "Macros"
+set allowed [dict get $target macros]
+set macro_count 0
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    incr macro_count
+    set master [[$instance getMaster] getName]
+    set orientation [$instance getOrient]
+    set wanted {}
+    dict for {pattern orientations} $allowed {
+        if {[string match $pattern $master]} { set wanted $orientations }
+    }
+    if {$orientation ni $wanted} {
+        fail "[$instance getName] ($master) is $orientation, wanted one of '[join $wanted]'"
+    }
+}
+if {$macro_count == 0 && [dict size $allowed] == 0} {
+    pass "no macro expected, none found"
+} elseif {$macro_count} {
+    puts "  checked $macro_count macros"
+}
+
+# Keep-outs
+# Cells stay inside the core, off hard placement blockages and out of macro
+# halos; the members of each placement guide stay inside it.
+puts "Keep-outs"
+set outside 0
+set blocked 0
+set halo 0
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend blockages [$blockage getBBox] }
+}
+set halos {}
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock] || ![$instance hasHalo]} continue
+    set box [$instance getBBox]
+    set ring [$instance getHalo]
+    lappend halos [list [expr {[$box xMin] - [$ring xMin]}] [expr {[$box yMin] - [$ring yMin]}] \
+        [expr {[$box xMax] + [$ring xMax]}] [expr {[$box yMax] + [$ring yMax]}]]
+}
+proc overlaps {box left bottom right top} {
+    return [expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}]
+}
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "NONE"} continue
+    set master [$instance getMaster]
+    if {[$master isBlock]} continue
+    set box [$instance getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        incr outside
+    }
+    foreach area $blockages {
+        if {[overlaps $box [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} { incr blocked }
+    }
+    foreach area $halos {
+        if {[overlaps $box {*}$area]} { incr halo }
+    }
+}
+foreach {count text} [list $outside "cells outside the core" $blocked "cells on placement blockages" $halo "cells in macro halos"] {
+    if {$count} { fail "$count $text" } else { pass "no $text" }
+}
+set strays 0
+set members 0
+foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    foreach instance [$region getRegionInsts] {
+        incr members
+        set box [$instance getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach area $boxes {
+            if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} { set inside 1 }
+        }
+        if {!$inside} { incr strays }
+    }
+}
+set text "$members cells in [llength [$block getRegions]] placement guides, $strays outside their guide"
+if {$strays} { fail $text } else { pass $text }
+
+# Scan chains
+# SCAN_CHAINS gives the chains that the flow stitches; with none, no flop
+# may be a scan flop yet.
+puts "Scan"
+set chains $::env(SCAN_CHAINS)
+set scan_flops {}
+foreach instance [$block getInsts] {
+    if {[string match "sg13g2_sdf*" [[$instance getMaster] getName]]} { lappend scan_flops $instance }
+}
+if {$chains == 0} {
+    if {[llength $scan_flops]} {
+        fail "[llength $scan_flops] scan flops, but the settings stitch no chain"
+    } else {
+        pass "no chain is stitched at this stage and no flop is a scan flop"
+    }
+} else {
+    set stitched 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set ended 0
+        while {$length <= [llength $scan_flops]} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+            }
+            set outputs [lmap bterm [$net getBTerms] {$bterm getName}]
+            if {"scan_out\[$chain\]" in $outputs} { set ended 1; break }
+            if {$next eq ""} break
+            incr length
+            set net [[$next findITerm Q] getNet]
+        }
+        if {$ended} {
+            pass "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+            incr stitched $length
+        } else {
+            fail "chain $chain breaks after $length flops"
+        }
+    }
+    if {$stitched != [llength $scan_flops]} {
+        fail "$stitched flops on chains, [llength $scan_flops] scan flops in all"
+    }
+}
+
+# Power grid
+# Before detailed placement the cells sit off their rows, so only the grid's
+# own shapes are traced, from the supply pins down to the rails.
+puts "Power grid"
+set stage [file tail $::env(CHECK_ODB)]
+set legal [expr {![regexp {^([12]_|3_[1-4]_)} $stage]}]
+if {!$legal} {
+    foreach instance [$block getInsts] {
+        if {![[$instance getMaster] isBlock]} { $instance setPlacementStatus UNPLACED }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set scope [expr {$legal ? "grid and every cell" : "grid shapes only, cells not legalized yet"}]
+    if {[catch {check_power_grid -net [$net getName]}]} {
+        fail "[$net getName] is not connected ($scope)"
+    } else {
+        pass "[$net getName] is connected ($scope)"
+    }
+}
+
+# Constraints
+# Every mode's SDC is read with each query held to a match, and must leave no
+# endpoint unconstrained, unclocked or in a loop.
+puts "Constraints"
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+}
+source [file join [file dirname [file normalize [info script]]] lib flow.tcl]
+foreach sdc $::env(MODE_SDC_FILES) {
+    if {[catch {::yasawa::read_sdc_strict $sdc} message]} {
+        fail $message
+        continue
+    }
+    if {[check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+        pass "[file tail $sdc]: every query matches and check_setup is clean"
+    } else {
+        fail "[file tail $sdc]: check_setup reports the problems above"
+    }
+}
+
+puts ""
+if {$violations} {
+    puts "Floorplan check of $design: $violations violations"
+    exit 1
+}
+puts "Floorplan check of $design: clean"
+exit 0

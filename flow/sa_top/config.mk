@@ -1,0 +1,71 @@
+# sa_top implementation settings
+
+SA_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+YASAWA_ROOT ?= $(abspath $(SA_TOP_DIR)/../..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Hardened tile views, from the tile's own build
+SA_TILE_LEF ?=
+SA_TILE_GDS ?=
+SA_TILE_LIB_SLOW ?=
+SA_TILE_LIB_FAST ?=
+SA_TILE_LIB_TYP ?=
+ifeq ($(strip $(SA_TILE_LEF)),)
+  $(error SA_TILE_LEF must name the hardened sa_tile's LEF)
+endif
+
+export DESIGN_NAME = sa_top
+export DESIGN_NICKNAME = sa_top
+export PLATFORM = ihp-sg13g2
+
+# Synthesis
+# Hierarchy is kept so that equal pipeline registers of different feeder
+# lanes and drain columns are not merged into one flop that spans the die.
+export VERILOG_FILES = $(SA_TOP_VERILOG)
+export SDC_FILE = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc
+export SA_TOP_SDC = $(SDC_FILE)
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(SA_TILE_LEF)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(SA_TILE_GDS)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(SA_TILE_LIB_TYP)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(SA_TILE_LIB_SLOW)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(SA_TILE_LIB_FAST)
+export CORNERS = slow fast
+
+# Floorplan
+# Width: four 702.83 um partial-sum macros with three gaps of 62.9 um, plus
+# 20.16 um of core margin each side. Height: 18.9 um margins, 374 um of
+# partial-sum band, a 100 um drain strip, two 740 um tile rows with their
+# channel, a 309 um weight feeder and the 118.78 um weight row.
+export DIE_AREA = 0 0 3040.32 2449.44
+export CORE_AREA = 20.16 18.9 3020.16 2430.54
+export MAKE_TRACKS = $(SA_TOP_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(SA_TOP_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(SA_TOP_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(SA_TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(SA_TOP_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Clock tree
+# Leaves stay within the Liberty fanout limit of 8, which binds clocks too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(SA_TOP_DIR)/clock.tcl
+export POST_CTS_TCL = $(SA_TOP_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05

@@ -1,0 +1,35 @@
+# Clock tree completion and timing repair
+
+# The clock net of the first register that a macro's read data reaches
+proc capture_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {![[$register getMaster] isSequential]} continue
+            set clock [$register findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                return [$clock getNet]
+            }
+        }
+    }
+    error "[$inst getName]: no capture register found on its read data"
+}
+
+# SRAM clock pins join their capture registers' leaf nets, so that each macro
+# and its capture register share a branch. Port B of a two-port macro writes
+# on the same clock as its port A.
+foreach iterm $::sram_clock_pins {
+    $iterm connect [capture_clock_net [$iterm getInst]]
+}
+estimate_parasitics -placement
+
+# Port budgets now follow the built tree
+set ::clock_tree_built 1
+source $::env(SA_TOP_SDC)
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
