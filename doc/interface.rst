@@ -1074,6 +1074,7 @@ register port also as for ``cfg_rst_n``.
    * - ``rst_n``
      - 4 ``clk`` periods (28.8 ns)
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` periods (80 ns)
+     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer
+       (80 ns at the nominal clocks)
 
-The reasons for these lengths are given in the specification, Resets.
+The register master drops ``reg_req`` while ``cfg_rst_n`` is asserted. The reasons for these lengths are given in the specification, Resets.

@@ -362,7 +362,44 @@ Pass timing
 The table gives the cycles of a pass, counted from the cycle in which it
 issues.
 
-.. timing table: to be filled from the RTL
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Cycle
+   * - issue (``pass_valid`` and ``pass_ready``)
+     - I, in the previous pass's last read at the earliest
+   * - buffer read of step k
+     - I + 1 + k, the last at I + K
+   * - ``pass_reads_done`` (registered)
+     - I + K + 1
+   * - decoded data at the feeders
+     - I + 4 + k
+   * - ``act_in`` of row i, ``wgt_in`` of logical column l
+     - I + 5 + k + i, and I + 5 + k + l
+   * - t, when ``act_q`` of PE (0, 0) holds step 0
+     - I + 6
+   * - PE (i, p) multiplies step k
+     - I + 6 + i + k + l
+   * - T_l, the last product of row 0 (row i captures at T_l + i)
+     - I + K + 5 + l
+   * - port A read of row 15 - j (ACCUMULATE only)
+     - T_l + 14 + j
+   * - ``drain_shift`` and ``sum_out`` of row 15 - j
+     - T_l + 16 + j, the window T_l + 16 to T_l + 31
+   * - decode, add and saturate, encode, port B write
+     - T_l + 16 + j, + 17, + 18, + 19
+   * - last write of the pass, then ``pass_drained``
+     - I + K + 46, then I + K + 47
+   * - output engine: first read, first beat
+     - I + K + 49 and I + K + 54 at the earliest
+
+The output engine reads all eight partial-sum macros at one address, in cycles
+when no drain column uses port A, and keeps three rows in hand, which is enough
+for one beat per cycle. At K = 64 the drains leave 41 of every 64 port-A cycles
+free, so an emitting pass's 16 reads never wait long. At K = 32 with ACCUMULATE
+on only 9 of 32 are free, and the output can show gaps.
 
 
 Drain and output
@@ -543,7 +580,39 @@ signatures and the two activation signatures of the last run are then readable.
 Self-test timing
 ----------------
 
-.. timing table: to be filled from the RTL
+A run is a pass of K = 64 driven by the LFSRs, launched by the sequencer like
+any other pass. S is the run's first cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Cycle
+   * - the 17 LFSRs load their seeds through one chain, weight seed first
+     - S to S + 16
+   * - the run's pass issues
+     - I = S + 13
+   * - activation-in MISR absorbs the feeder outputs
+     - I + 5 to I + 83
+   * - activation-out MISR absorbs the leaving stream
+     - I + 5 + d to I + 83 + d, d = 9 in test runs and 8 in check runs
+   * - column MISRs absorb ``sum_out`` while ``drain_shift`` is high
+     - ending at I + 108
+   * - decision scan, then the record cycle
+     - 10 cycles, then 1
+   * - one run
+     - 133 cycles
+
+``st_busy`` rises in the cycle after ``st_start``. ``st_done`` and ``st_map_wr``
+come in one cycle, and ``st_busy`` drops in the next. The column MISRs are
+cleared at the start of each run, so a column retired in the check run reads 0.
+The activation MISRs are 32 bits wide, with feedback taps 0x00400007
+(x^32 + x^22 + x^2 + x + 1), and take the 128-bit vector folded to 32 bits by
+XOR of its four words. The in MISR reads the ``act_in`` pins of tile column c0.
+The out MISR reads ``act_out`` of tile column c2, or ``act_skip_out`` when
+column 8 is retired. The feeder carries the LFSR pattern in every cycle of the
+window, so both sides see the same stream on a healthy array.
 
 
 Clocks
@@ -599,7 +668,9 @@ cannot return to service unnoticed.
 ``cfg_rst_n`` resets the configuration side only. It holds ``reg_ack`` low and
 clears DESC_LOW, and queued passes, both streams and the interrupt carry on.
 After it, the configuration side forwards a request only once it sees the
-acknowledge of the compute side low.
+acknowledge of the compute side low. The register master must drop ``reg_req``
+while ``cfg_rst_n`` is asserted, because a request still high when the reset
+ends is taken as a new access.
 
 An access in flight when either reset asserts may or may not take effect, and
 both sides are idle afterwards and take the next access normally.
@@ -619,10 +690,12 @@ both sides are idle afterwards and take the next access normally.
        pulse is also longer than one ``cfg_clk`` period, so the configuration
        side sees the acknowledge drop.
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` periods (80 ns)
+     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer
+       (80 ns at the nominal clocks)
      - The compute side needs its two synchronizer stages and one register
-       (under 30 ns) to see the request fall and drop its acknowledge, so the
+       to see the request fall and drop its acknowledge, so the
        configuration side leaves reset with the acknowledge already low.
+       With a slow ``clk`` that takes four of its periods.
 
 
 Modes
@@ -1047,4 +1120,33 @@ and the stream could no longer supply one vector per cycle. Each row adds about
 The first synthesis counts cells at R = 8, and where the count is far from the
 estimate, the planned size is corrected.
 
-.. cell counts: to be filled from the first synthesis
+The first synthesis (Yosys with ABC, slow library) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Note
+   * - ``sa_tile``
+     - 18,000
+     - 20,200
+     - 244,000 um2, 1,608 flip-flops
+   * - ``sa_top`` own
+     - 14,000
+     - 21,767
+     - 6,209 flip-flops, before fanout and hold buffers
+   * - whole design
+     - 122,000
+     - 143,000
+     - 6 tiles and the top
+
+R = 8 is the only value that fits the 128-bit vector and gives 128 MACs per
+cycle, so the counts correct the plan's sizes rather than R. The tile is
+larger mainly because every IHP flip-flop has a reset pin, so the 1,584
+flip-flops without reset each need a tie cell, and the top because the output
+engine keeps three rows of sums in hand and the self-test keeps nine column
+signatures. The tile core grows from 620 x 741 um to 654 x 786 um to keep 58%
+utilization.
