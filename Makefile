@@ -2,12 +2,15 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
+TOP_CORES ?= 8
 PLATFORM := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 BUILD := build
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
-.PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture \
-        top-synth top-floorplan top-place top-check FORCE
+.PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
+        top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing FORCE
 FORCE:
 
 ci-flow: tile-check
@@ -37,10 +40,18 @@ sa_tile_floorplan := flow/sa_tile/config.mk flow/sa_tile/setup.tcl flow/sa_tile/
 	flow/sa_tile/pdn.tcl flow/lib/flow.tcl
 sa_tile_place := flow/sa_tile/config.mk
 
-sa_top_synth = $(filter-out rtl/sa_tile.sv rtl/sa_pe.sv,$(wildcard rtl/*.sv)) \
-	flow/constraints/sa_top.func.sdc flow/sa_top/config.mk
-sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl flow/lib/flow.tcl
-sa_top_place := flow/sa_top/config.mk
+# The tile enters the top as a black box, through the views below. Its LEF
+# belongs to synthesis, because the synthesis database holds the masters.
+sa_top_rtl = $(filter-out rtl/sa_tile.sv rtl/sa_pe.sv,$(wildcard rtl/*.sv))
+sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/sa_top/config.mk \
+	$(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile.lef
+sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl \
+	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl
+sa_top_place := flow/sa_top/config.mk $(BUILD)/sa_tile/views/sa_tile_slow.lib \
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+
+sa_tile_cores = $(NUM_CORES)
+sa_top_cores = $(TOP_CORES)
 
 # Flow through global placement
 # $(1) design
@@ -48,7 +59,8 @@ define block_flow
 $(1)_work := $(CURDIR)/$(BUILD)/$(1)
 $(1)_results := $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 $(1)_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$$($(1)_cores) \
+	$$($(1)_settings)
 
 $(BUILD)/$(1)/stamps/synth.hash: $(BUILD)/tools.version FORCE
 	@$$(call content_hash,$$@,$(BUILD)/tools.version $$($(1)_synth))
@@ -68,10 +80,22 @@ $$($(1)_results)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.hash | $$($(1)_
 $$($(1)_results)/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/place.hash | $$($(1)_results)/2_floorplan.odb
 	$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+$$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_3_place_gp.odb
+	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp
+
 $(BUILD)/$(1)/settings.tcl: $(BUILD)/$(1)/stamps/place.hash
 	$$($(1)_orfs) vars
 	cp $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/vars.tcl $$@
 endef
+
+# Settings that the top takes from this file
+sa_tile_views := $(CURDIR)/$(BUILD)/sa_tile/views
+sa_top_settings = SA_TILE_LEF=$(sa_tile_views)/sa_tile.lef \
+	SA_TILE_GDS=$(CURDIR)/$(sa_tile_results)/6_final.gds \
+	SA_TILE_LIB_SLOW=$(sa_tile_views)/sa_tile_slow.lib \
+	SA_TILE_LIB_FAST=$(sa_tile_views)/sa_tile_fast.lib \
+	SA_TILE_LIB_TYP=$(sa_tile_views)/sa_tile_typ.lib \
+	SA_TOP_VERILOG="$(addprefix $(CURDIR)/,$(sa_top_rtl))"
 
 $(eval $(call block_flow,sa_tile))
 $(eval $(call block_flow,sa_top))
@@ -101,10 +125,71 @@ tile-picture: $(sa_tile_results)/3_3_place_gp.odb
 		$< $(BUILD)/sa_tile/place_gp.png > $(BUILD)/sa_tile/picture.tcl
 	$(OPENROAD) $(BUILD)/sa_tile/picture.tcl
 
+# Tile views for the top
+# The abstract and one Liberty model per corner come from the tile's latest
+# database, placed now and routed later (TILE_VIEW_STAGE=6_final). The
+# placement must have had its electrical repair: before it, drain_shift drives
+# its 192 loads unbuffered and the model asks for 6.6 ns of setup.
+TILE_VIEW_STAGE ?= 3_5_place_dp
+tile_view_odb = $(sa_tile_results)/$(TILE_VIEW_STAGE).odb
+corner_libs_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+corner_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+corner_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+tile-views: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+
+$(BUILD)/sa_tile/views/sa_tile.lef: $(tile_view_odb) flow/sa_tile/views.tcl
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=abstract $(OPENROAD) flow/sa_tile/views.tcl
+
+$(BUILD)/sa_tile/views/sa_tile_%.lib: $(tile_view_odb) flow/sa_tile/views.tcl flow/constraints/sa_tile.func.sdc
+	mkdir -p $(@D)
+	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=$* VIEW_LIBS="$(corner_libs_$*)" \
+		VIEW_SDC=flow/constraints/sa_tile.func.sdc $(OPENROAD) flow/sa_tile/views.tcl
+
 # Top
 top-synth: $(sa_top_results)/1_synth.odb
 top-floorplan: $(sa_top_results)/2_floorplan.odb
 top-place: $(sa_top_results)/3_3_place_gp.odb
+top-place-dp: $(sa_top_results)/3_5_place_dp.odb
 
-top-check: $(sa_top_results)/3_3_place_gp.odb $(BUILD)/sa_top/settings.tcl
-	CHECK_ODB=$< CHECK_SETTINGS=$(BUILD)/sa_top/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
+# The check runs on the legalized placement, where keep-outs are exact
+TOP_CHECK_STAGE ?= 3_5_place_dp
+top-check: $(sa_top_results)/$(TOP_CHECK_STAGE).odb $(BUILD)/sa_top/settings.tcl
+	CHECK_ODB=$< CHECK_SETTINGS=$(BUILD)/sa_top/settings.tcl $(OPENROAD_TOP) flow/check_floorplan.tcl
+
+# The check must fail on an activation macro turned away from its channel
+top-check-demo: $(sa_top_results)/$(TOP_CHECK_STAGE).odb $(BUILD)/sa_top/settings.tcl
+	mkdir -p $(BUILD)/sa_top/check_demo
+	printf '%s\n' 'read_db $<' \
+		'foreach inst [[ord::get_db_block] getInsts] {' \
+		'    if {[regexp {u_act_b0_m1[./]u_macro$$} [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient MX; $$inst setPlacementStatus LOCKED }' \
+		'}' \
+		'write_db $(BUILD)/sa_top/check_demo/flipped.odb' > $(BUILD)/sa_top/check_demo/flip.tcl
+	$(OPENROAD_TOP) $(BUILD)/sa_top/check_demo/flip.tcl
+	if CHECK_ODB=$(BUILD)/sa_top/check_demo/flipped.odb CHECK_SETTINGS=$(BUILD)/sa_top/settings.tcl \
+		$(OPENROAD_TOP) flow/check_floorplan.tcl > $(BUILD)/sa_top/check_demo/check.log 2>&1; then \
+		cat $(BUILD)/sa_top/check_demo/check.log; echo "the check passed a flipped activation macro"; exit 1; \
+	else \
+		grep FAIL $(BUILD)/sa_top/check_demo/check.log; echo "the check failed as it must"; \
+	fi
+
+top-picture: $(sa_top_results)/$(TOP_CHECK_STAGE).odb
+	printf 'source flow/lib/picture.tcl\nread_db %s\n::yasawa::save_layout_picture %s 0.5\n' \
+		$< $(BUILD)/sa_top/placement.png > $(BUILD)/sa_top/picture.tcl
+	$(OPENROAD_TOP) $(BUILD)/sa_top/picture.tcl
+
+# Setup timing after placement at the slow corner, before and after the
+# electrical repair
+top_slow_libs = $(corner_libs_slow) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(BUILD)/sa_tile/views/sa_tile_slow.lib
+top-timing: $(sa_top_results)/3_3_place_gp.odb $(sa_top_results)/3_5_place_dp.odb
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+		REPORT_ODB=$(sa_top_results)/$$stage.odb REPORT_LIBS="$(top_slow_libs)" \
+		REPORT_SDC=flow/constraints/sa_top.func.sdc \
+		$(OPENROAD_TOP) flow/lib/report_timing.tcl > $(BUILD)/sa_top/timing_$$stage.log 2>&1 || exit 1; \
+		grep -E '^(tns|wns|worst slack|failing)' $(BUILD)/sa_top/timing_$$stage.log; \
+	done

@@ -70,6 +70,35 @@ dict set rules sa_tile {
         {sum_in sum_out x}
     }
 }
+# The top: ports on the west edge, each buffer macro with its pins toward
+# its feeder or channel, and the tiles in a grid with narrow channels.
+# orientations: {instance pattern} orientation side, where side is the edge
+# that the macro's pins then face. facing: macros of a pattern that face each
+# other across a channel of the given width.
+dict set rules sa_top {
+    outline {3050.0 2450.0}
+    signal_top Metal5
+    supply_layer TopMetal2
+    grid_layers {Metal5 TopMetal1 TopMetal2}
+    orientations {
+        {{u_act_b0_m\d[./]u_macro$} R0 south}
+        {{u_act_b1_m\d[./]u_macro$} MX north}
+        {{u_wgt_b\d_m\d[./]u_macro$} R0 south}
+        {{g_drain\\?\[[0246]\\?\].*u_psum[./]u_macro$} R0 south}
+        {{g_drain\\?\[[1357]\\?\].*u_psum[./]u_macro$} MX north}
+        {{^u_tile_r\d_c\d$} R0 {}}
+    }
+    facing {
+        {{u_act_b\d_m\d[./]u_macro$} 60.0}
+        {{u_psum[./]u_macro$} 100.0}
+    }
+    channels {sa_tile 30.0}
+    halos {RM_IHPSG13_* 5.0 sa_tile 2.0}
+    pins {
+        {{*} west Metal3}
+    }
+    pairs {}
+}
 if {![dict exists $rules $design]} {
     puts "ERROR: no floorplan targets for $design"
     exit 1
@@ -81,23 +110,38 @@ puts "Floorplan check of $design in [file tail $::env(CHECK_ODB)]"
 puts "Outline"
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set aspect_target $::env(FLOORPLAN_ASPECT_RATIO)
-foreach {name box} [list die $die core $core] {
-    set width [microns [$box dx]]
-    set height [microns [$box dy]]
-    set aspect [expr {$height / $width}]
-    set text [format "%s %.2f x %.2f um, height/width %.4f (target %.2f within 2%%)" \
-        $name $width $height $aspect $aspect_target]
-    if {abs($aspect / $aspect_target - 1.0) > 0.02} {
+if {[dict exists $target outline]} {
+    lassign [dict get $target outline] width_target height_target
+    set width [microns [$die dx]]
+    set height [microns [$die dy]]
+    set text [format "die %.2f x %.2f um (target about %.0f x %.0f, within 2%%)" \
+        $width $height $width_target $height_target]
+    if {abs($width / $width_target - 1.0) > 0.02 || abs($height / $height_target - 1.0) > 0.02} {
         fail $text
     } else {
         pass $text
+    }
+} else {
+    set aspect_target $::env(FLOORPLAN_ASPECT_RATIO)
+    foreach {name box} [list die $die core $core] {
+        set width [microns [$box dx]]
+        set height [microns [$box dy]]
+        set aspect [expr {$height / $width}]
+        set text [format "%s %.2f x %.2f um, height/width %.4f (target %.2f within 2%%)" \
+            $name $width $height $aspect $aspect_target]
+        if {abs($aspect / $aspect_target - 1.0) > 0.02} {
+            fail $text
+        } else {
+            pass $text
+        }
     }
 }
 
 # Utilization
 # Before the clock tree the database lacks the tree, hold and repair buffers, so
-# it is held to the sign-off target divided by the growth that they bring.
+# it is held to the sign-off target divided by the growth that they bring. A
+# level with macros has no utilization target: its cells are held to the
+# placement density in the core that the macros leave free.
 puts "Utilization"
 set cell_area 0.0
 set macro_area 0.0
@@ -116,19 +160,31 @@ foreach instance [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set expected $::env(FLOORPLAN_UTILIZATION)
-if {!$tree_built} {
-    set expected [expr {$expected / $::env(FLOORPLAN_AREA_GROWTH)}]
-    set basis [format "%s%% at sign-off over a growth of %s" $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_AREA_GROWTH)]
+if {$macro_area > 0.0} {
+    set free [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set limit [expr {100.0 * $::env(PLACE_DENSITY)}]
+    set text [format "cells fill %.1f%% of the core outside the macros (%.0f um2 of cells, %.0f um2 of macros, %.1f%% of the core in all), at most %.0f%%" \
+        $free $cell_area $macro_area $utilization $limit]
+    if {$free > $limit} {
+        fail $text
+    } else {
+        pass $text
+    }
 } else {
-    set basis "with the tree built"
-}
-set text [format "%.1f%% of the core (%.0f um2 of cells, %.0f um2 of macros), expected %.1f%% (%s) within 2 points" \
-    $utilization $cell_area $macro_area $expected $basis]
-if {abs($utilization - $expected) > 2.0} {
-    fail $text
-} else {
-    pass $text
+    set expected $::env(FLOORPLAN_UTILIZATION)
+    if {!$tree_built} {
+        set expected [expr {$expected / $::env(FLOORPLAN_AREA_GROWTH)}]
+        set basis [format "%s%% at sign-off over a growth of %s" $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_AREA_GROWTH)]
+    } else {
+        set basis "with the tree built"
+    }
+    set text [format "%.1f%% of the core (%.0f um2 of cells, %.0f um2 of macros), expected %.1f%% (%s) within 2 points" \
+        $utilization $cell_area $macro_area $expected $basis]
+    if {abs($utilization - $expected) > 2.0} {
+        fail $text
+    } else {
+        pass $text
+    }
 }
 
 # Routing layers
@@ -166,6 +222,35 @@ if {$high_wires} {
     fail "$high_wires signal wire segments above $signal_top"
 } else {
     pass "no signal wire above $signal_top"
+}
+
+# Supply grid layers: the rails on Metal1 and the grid's own layers, each used
+if {[dict exists $target grid_layers]} {
+    set allowed [concat Metal1 [dict get $target grid_layers]]
+    set used {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} continue
+                lappend used [[$shape getTechLayer] getName]
+            }
+        }
+    }
+    set used [lsort -unique $used]
+    foreach layer $used {
+        if {$layer ni $allowed} {
+            fail "the supply grid has wires on $layer, outside [join $allowed {, }]"
+        }
+    }
+    foreach layer [dict get $target grid_layers] {
+        if {$layer ni $used} {
+            fail "the supply grid has no wire on $layer"
+        }
+    }
+    if {[lsort $used] eq [lsort $allowed]} {
+        pass "the supply grid uses [join $used {, }]"
+    }
 }
 
 # Pins
@@ -276,32 +361,225 @@ foreach net [$block getNets] {
 }
 
 # Macros
-puts "Macros"
-set allowed [dict get $target macros]
-set macro_count 0
-foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock]} continue
-    incr macro_count
-    set master [[$instance getMaster] getName]
-    set orientation [$instance getOrient]
-    set wanted {}
-    dict for {pattern orientations} $allowed {
-        if {[string match $pattern $master]} { set wanted $orientations }
+# The edge that a macro's signal pins face, from its LEF and orientation
+proc pin_side {instance} {
+    set master [$instance getMaster]
+    set sum 0.0
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$mterm getMPins] {
+            foreach box [$pin getGeometry] {
+                set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
     }
-    if {$orientation ni $wanted} {
-        fail "[$instance getName] ($master) is $orientation, wanted one of '[join $wanted]'"
+    if {!$count} { return {} }
+    set south [expr {$sum / $count < [$master getHeight] / 2.0}]
+    if {[$instance getOrient] in {MX R180}} { set south [expr {!$south}] }
+    return [expr {$south ? "south" : "north"}]
+}
+
+puts "Macros"
+set macros {}
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} { lappend macros $instance }
+}
+if {[dict exists $target orientations]} {
+    set misplaced 0
+    foreach instance $macros {
+        set name [$instance getName]
+        set rule {}
+        foreach candidate [dict get $target orientations] {
+            if {[regexp [lindex $candidate 0] $name]} { set rule $candidate }
+        }
+        if {$rule eq ""} {
+            fail "$name ([[$instance getMaster] getName]) has no orientation rule"
+            incr misplaced
+            continue
+        }
+        lassign $rule pattern orientation side
+        set found_side [pin_side $instance]
+        if {[$instance getOrient] ne $orientation || ($side ne "" && $found_side ne $side)} {
+            fail "$name is [$instance getOrient] with its pins facing $found_side, wanted $orientation facing $side"
+            incr misplaced
+        }
+        if {[$instance getPlacementStatus] ni {LOCKED FIRM}} {
+            fail "$name is [$instance getPlacementStatus], not fixed"
+            incr misplaced
+        }
+    }
+    foreach rule [dict get $target orientations] {
+        set count 0
+        foreach instance $macros {
+            if {[regexp [lindex $rule 0] [$instance getName]]} { incr count }
+        }
+        if {!$count} { fail "no macro matches [lindex $rule 0]" }
+    }
+    if {!$misplaced} {
+        pass "[llength $macros] macros in their orientations, pins toward their feeders and channels"
+    }
+} else {
+    set allowed [dict get $target macros]
+    foreach instance $macros {
+        set master [[$instance getMaster] getName]
+        set orientation [$instance getOrient]
+        set wanted {}
+        dict for {pattern orientations} $allowed {
+            if {[string match $pattern $master]} { set wanted $orientations }
+        }
+        if {$orientation ni $wanted} {
+            fail "[$instance getName] ($master) is $orientation, wanted one of '[join $wanted]'"
+        }
+    }
+    if {[llength $macros] == 0 && [dict size $allowed] == 0} {
+        pass "no macro expected, none found"
+    } elseif {[llength $macros]} {
+        puts "  checked [llength $macros] macros"
     }
 }
-if {$macro_count == 0 && [dict size $allowed] == 0} {
-    pass "no macro expected, none found"
-} elseif {$macro_count} {
-    puts "  checked $macro_count macros"
+
+# Facing macros
+# A macro whose pins face south must have, as its nearest neighbour below, a
+# macro of its group whose pins face north, across the channel.
+if {[dict exists $target facing]} {
+    foreach rule [dict get $target facing] {
+        lassign $rule pattern channel
+        set group {}
+        foreach instance $macros {
+            if {[regexp $pattern [$instance getName]]} { lappend group $instance }
+        }
+        set pairs 0
+        set wrong 0
+        foreach upper $group {
+            if {[pin_side $upper] ne "south"} continue
+            set box [$upper getBBox]
+            set nearest {}
+            set distance {}
+            foreach lower $group {
+                set other [$lower getBBox]
+                if {$lower eq $upper || [$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} continue
+                if {[$other yMax] > [$box yMin]} continue
+                set gap [microns [expr {[$box yMin] - [$other yMax]}]]
+                if {$distance eq "" || $gap < $distance} {
+                    set nearest $lower
+                    set distance $gap
+                }
+            }
+            if {$nearest eq "" || [pin_side $nearest] ne "north"} {
+                fail "[$upper getName] faces no macro of its group across a channel"
+                incr wrong
+                continue
+            }
+            incr pairs
+            if {$distance < $channel - 0.01 || $distance > $channel + 8.0} {
+                fail [format "%s and %s face each other across %.2f um, wanted %.0f um" \
+                    [$upper getName] [$nearest getName] $distance $channel]
+                incr wrong
+            }
+        }
+        if {!$wrong} {
+            pass "$pairs pairs of $pattern face each other across a channel of $channel um"
+        }
+    }
+}
+
+# Channels between hardened blocks
+if {[dict exists $target channels]} {
+    lassign [dict get $target channels] master_name widest
+    set tiles {}
+    foreach instance $macros {
+        if {[[$instance getMaster] getName] eq $master_name} { lappend tiles $instance }
+    }
+    set gaps {}
+    foreach first $tiles {
+        set a [$first getBBox]
+        set east {}
+        set south {}
+        foreach second $tiles {
+            set b [$second getBBox]
+            if {[$b yMin] == [$a yMin] && [$b xMin] >= [$a xMax]} {
+                set gap [microns [expr {[$b xMin] - [$a xMax]}]]
+                if {$east eq "" || $gap < $east} { set east $gap }
+            }
+            if {[$b xMin] == [$a xMin] && [$b yMax] <= [$a yMin]} {
+                set gap [microns [expr {[$a yMin] - [$b yMax]}]]
+                if {$south eq "" || $gap < $south} { set south $gap }
+            }
+        }
+        if {$east ne ""} { lappend gaps [list [$first getName] east $east] }
+        if {$south ne ""} { lappend gaps [list [$first getName] south $south] }
+    }
+    set wide 0
+    foreach gap $gaps {
+        lassign $gap name side width
+        if {$width <= 0.0 || $width > $widest} {
+            fail [format "the channel %s of %s is %.2f um, wanted more than 0 and at most %.0f" $side $name $width $widest]
+            incr wide
+        }
+    }
+    if {[llength $tiles] && ![llength $gaps]} {
+        fail "the $master_name instances form no grid"
+    } elseif {!$wide} {
+        set widths [lsort -unique -real [lmap gap $gaps {format %.2f [lindex $gap 2]}]]
+        pass "[llength $gaps] channels between [llength $tiles] $master_name instances, [join $widths { and }] um wide"
+    }
+}
+
+# Halos: a ring of hard placement blockages of this width around each macro
+proc covered_by_blockage {left bottom right top} {
+    global block
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set area [$blockage getBBox]
+        if {[$area xMin] <= $left && [$area yMin] <= $bottom && [$area xMax] >= $right && [$area yMax] >= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[dict exists $target halos]} {
+    set bare 0
+    foreach instance $macros {
+        set margin {}
+        dict for {pattern width} [dict get $target halos] {
+            if {[string match $pattern [[$instance getMaster] getName]]} { set margin $width }
+        }
+        if {$margin eq ""} continue
+        set box [$instance getBBox]
+        set grow [expr {round($margin * $units) - 1}]
+        set left [expr {max([$box xMin] - $grow, [$core xMin])}]
+        set bottom [expr {max([$box yMin] - $grow, [$core yMin])}]
+        set right [expr {min([$box xMax] + $grow, [$core xMax])}]
+        set top [expr {min([$box yMax] + $grow, [$core yMax])}]
+        set ring [list \
+            [list $left $bottom [$box xMin] $top] [list [$box xMax] $bottom $right $top] \
+            [list [$box xMin] $bottom [$box xMax] [$box yMin]] [list [$box xMin] [$box yMax] [$box xMax] $top]]
+        foreach side $ring {
+            lassign $side x0 y0 x1 y1
+            if {$x1 > $x0 && $y1 > $y0 && ![covered_by_blockage {*}$side]} {
+                fail [format "%s has no %s um halo at (%.2f %.2f) (%.2f %.2f)" [$instance getName] $margin \
+                    [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+                incr bare
+                break
+            }
+        }
+    }
+    if {!$bare} {
+        pass "every macro has its halo ([join [dict get $target halos] { }] um)"
+    }
 }
 
 # Keep-outs
-# Cells stay inside the core, off hard placement blockages and out of macro
-# halos; the members of each placement guide stay inside it.
+# Cells stay inside the core, off hard placement blockages, out of macro
+# halos and off the macros; the members of each placement guide stay inside
+# it. Before legalization a cell counts by its centre, since the global
+# placer lets cells spill over an edge.
 puts "Keep-outs"
+set stage [file tail $::env(CHECK_ODB)]
+set legal [expr {![regexp {^([12]_|3_[1-4]_)} $stage]}]
 set outside 0
 set blocked 0
 set halo 0
@@ -311,17 +589,29 @@ foreach blockage [$block getBlockages] {
 }
 set halos {}
 foreach instance [$block getInsts] {
-    if {![[$instance getMaster] isBlock] || ![$instance hasHalo]} continue
-    set box [$instance getBBox]
+    if {![[$instance getMaster] isBlock]} continue
     set ring [$instance getHalo]
+    if {$ring eq "NULL"} continue
+    set box [$instance getBBox]
     lappend halos [list [expr {[$box xMin] - [$ring xMin]}] [expr {[$box yMin] - [$ring yMin]}] \
         [expr {[$box xMax] + [$ring xMax]}] [expr {[$box yMax] + [$ring yMax]}]]
 }
+set covered 0
+set macro_boxes {}
+foreach instance $macros {
+    lappend macro_boxes [$instance getBBox]
+}
 proc overlaps {box left bottom right top} {
-    return [expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}]
+    global legal
+    if {$legal} {
+        return [expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {$x > $left && $x < $right && $y > $bottom && $y < $top}]
 }
 foreach instance [$block getInsts] {
-    if {[$instance getPlacementStatus] eq "NONE"} continue
+    if {[$instance getPlacementStatus] in {NONE UNPLACED}} continue
     set master [$instance getMaster]
     if {[$master isBlock]} continue
     set box [$instance getBBox]
@@ -334,8 +624,12 @@ foreach instance [$block getInsts] {
     foreach area $halos {
         if {[overlaps $box {*}$area]} { incr halo }
     }
+    foreach area $macro_boxes {
+        if {[overlaps $box [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} { incr covered }
+    }
 }
-foreach {count text} [list $outside "cells outside the core" $blocked "cells on placement blockages" $halo "cells in macro halos"] {
+foreach {count text} [list $outside "cells outside the core" $blocked "cells on placement blockages" \
+        $halo "cells in macro halos" $covered "cells on macros"] {
     if {$count} { fail "$count $text" } else { pass "no $text" }
 }
 set strays 0
@@ -405,8 +699,6 @@ if {$chains == 0} {
 # Before detailed placement the cells sit off their rows, so only the grid's
 # own shapes are traced, from the supply pins down to the rails.
 puts "Power grid"
-set stage [file tail $::env(CHECK_ODB)]
-set legal [expr {![regexp {^([12]_|3_[1-4]_)} $stage]}]
 if {!$legal} {
     foreach instance [$block getInsts] {
         if {![[$instance getMaster] isBlock]} { $instance setPlacementStatus UNPLACED }

@@ -71,8 +71,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Scan ports
 # scan_in and scan_out carry data only while scan_en is high, which the shift
-# mode times; here scan_en is held low.
+# mode times. Here scan_en is held low, which already leaves the chains
+# without a timed path, so the ports only get a delay and no exception.
 set_input_delay 0.0 -clock clk [get_ports {scan_in[*]}]
 set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

@@ -25,9 +25,13 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(SA_TOP_VERILOG)
 export SDC_FILE = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc
 export SA_TOP_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7200
 export REMOVE_ABC_BUFFERS = 1
+# Map for the sign-off corner, as the tile does
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Macros
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(SA_TILE_LEF)
@@ -37,14 +41,18 @@ export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(SA_TILE_LIB_SLOW)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(SA_TILE_LIB_FAST)
 export CORNERS = slow fast
+export MODE_SDC_FILES = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc \
+                        $(YASAWA_ROOT)/flow/constraints/sa_top.shift.sdc
 
 # Floorplan
-# Width: four 702.83 um partial-sum macros with three gaps of 62.9 um, plus
-# 20.16 um of core margin each side. Height: 18.9 um margins, 374 um of
-# partial-sum band, a 100 um drain strip, two 740 um tile rows with their
-# channel, a 309 um weight feeder and the 118.78 um weight row.
-export DIE_AREA = 0 0 3040.32 2449.44
-export CORE_AREA = 20.16 18.9 3020.16 2430.54
+# Width: 20.16 um margins, the 596.48 um activation macros, 300 um of
+# activation feeder, three 663.84 um tiles with two channels of 29.76 um and a
+# 100 um strip east of the array, rounded up to sites. The partial-sum row
+# (four 702.83 um macros) then leaves gaps of 78.9 um. Height: 18.9 um margins,
+# 374 um of partial-sum band, a 100 um drain strip, two 793.8 um tile rows with
+# a 26.46 um channel, a 200 um weight feeder and the 118.78 um weight row.
+export DIE_AREA = 0 0 3088.32 2449.44
+export CORE_AREA = 20.16 18.9 3068.16 2430.54
 export MAKE_TRACKS = $(SA_TOP_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(SA_TOP_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -56,6 +64,10 @@ export PDN_TCL = $(SA_TOP_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Scan
+# Chains are not stitched yet; the floorplan check then expects no scan flop.
+export SCAN_CHAINS = 0
 
 # Clock tree
 # Leaves stay within the Liberty fanout limit of 8, which binds clocks too.

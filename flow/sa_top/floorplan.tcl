@@ -60,11 +60,19 @@ proc blockage {left bottom right top {soft 0}} {
     }
 }
 
+# A halo is a ring of four blockages, not one box over the macro: the flow's
+# macro placer counts blockages and macros apart and would find the core full.
 proc halo {inst margin} {
     global units
     set box [$inst getBBox]
-    blockage [expr {double([$box xMin]) / $units - $margin}] [expr {double([$box yMin]) / $units - $margin}] \
-        [expr {double([$box xMax]) / $units + $margin}] [expr {double([$box yMax]) / $units + $margin}]
+    set left [expr {double([$box xMin]) / $units}]
+    set bottom [expr {double([$box yMin]) / $units}]
+    set right [expr {double([$box xMax]) / $units}]
+    set top [expr {double([$box yMax]) / $units}]
+    blockage [expr {$left - $margin}] [expr {$bottom - $margin}] $left [expr {$top + $margin}]
+    blockage $right [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+    blockage $left [expr {$bottom - $margin}] $right $bottom
+    blockage $left $top $right [expr {$top + $margin}]
 }
 
 proc require_at_least {what value least} {
@@ -151,7 +159,8 @@ dict for {index inst} $act_macros {
     set tile_top [expr {$array_top - ($macro / 2) * $tile_pitch_y}]
     set centre [expr {$tile_top - (2 * ($macro % 2) + 1) * $tile_height / 4}]
     if {$bank == 0} {
-        place $inst $core_left [expr {$centre + $act_channel / 2}] R0
+        set y [expr {$core_bottom + ceil(($centre + $act_channel / 2 - $core_bottom) / $row_height - 1e-6) * $row_height}]
+        place $inst $core_left $y R0
     } else {
         place $inst $core_left [expr {$centre - $act_channel / 2 - $buffer_height}] MX
     }

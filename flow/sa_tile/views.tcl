@@ -1,0 +1,116 @@
+# Abstract and timing views of the tile for the top
+# VIEW_ODB database, VIEW_OUT output folder, VIEW_KIND abstract or a corner
+# name, VIEW_LIBS that corner's Liberty, VIEW_SDC the functional constraints.
+
+read_db $::env(VIEW_ODB)
+set design [[ord::get_db_block] getName]
+
+# Abstract
+# Metal1 to Metal4 are the tile's own signal layers and are closed over the
+# whole outline. Metal5 holds only the supply straps, which stay as pins, so
+# that the top's signals can pass between them.
+if {$::env(VIEW_KIND) eq "abstract"} {
+    set file [file join $::env(VIEW_OUT) $design.lef]
+    write_abstract_lef -bloat_occupied_layers $file.raw
+    set channel [open $file.raw]
+    set text [read $channel]
+    close $channel
+    set obstruction_start [string first "  OBS\n" $text]
+    set obstructions [string range $text $obstruction_start end]
+    regsub -all {    LAYER (Metal5|TopMetal1|TopMetal2) ;\n(     RECT [^\n]*\n)+} $obstructions {} obstructions
+    set text [string range $text 0 [expr {$obstruction_start - 1}]]$obstructions
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $file.raw
+    exit 0
+}
+
+# Timing model of one corner
+# Only this corner's Liberty is loaded: with several, every view would take
+# the slow corner's clock-to-output. The ports get no driving cell, because
+# the model would add its delay to every arc, and no derate, because the
+# top derates the model's arcs itself.
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
+set source [open $::env(VIEW_SDC)]
+set constraints {}
+foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} continue
+    lappend constraints $line
+}
+close $source
+set corner $::env(VIEW_KIND)
+set view_sdc [file join $::env(VIEW_OUT) ${design}_$corner.sdc]
+set channel [open $view_sdc w]
+puts $channel [join $constraints "\n"]
+close $channel
+
+# From the tree onwards the clock is propagated and the port budgets follow
+# the tree's mean arrival
+set built [regexp {^[4-6]_} [file tail $::env(VIEW_ODB)]]
+if {$built} {
+    set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+if {$built} {
+    set_propagated_clock [all_clocks]
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set spef [file rootname $::env(VIEW_ODB)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+
+# The model must not carry the clock's source latency
+set_clock_latency -source 0 [all_clocks]
+set file [file join $::env(VIEW_OUT) ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner $file
+
+# Supply pins
+# The model lists VDD and VSS as signal inputs, which the top would then see
+# as unconnected logic pins. They become supply pins at the corner's voltage.
+set channel [open $file]
+set text [read $channel]
+close $channel
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
+    error "$file: no nominal voltage"
+}
+set text [regsub {(\n\s*nom_voltage[^\n]*)} $text \
+    "\\1\n  voltage_map(VDD, $voltage);\n  voltage_map(VSS, 0.0);"]
+foreach {pin type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$pin\"\\) \\{\[^\}\]*\\}"
+    if {![regsub $pattern $text "pg_pin(\"$pin\") {\n      pg_type : $type;\n      voltage_name : $pin;\n    }" text]} {
+        error "$file: no $pin pin in the model"
+    }
+}
+
+# Clock insertion
+# Before the tree the model's clock tree path is the delay of unbuffered
+# gated clock nets (several ns). The top subtracts it even from an ideal
+# clock, so it is dropped until the view comes from a database with a tree.
+if {!$built} {
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type;" $text]
+        if {$at < 0} continue
+        set start [string last "timing() \{" $text $at]
+        set depth 0
+        for {set end $start} {$end < [string length $text]} {incr end} {
+            set character [string index $text $end]
+            if {$character eq "\{"} { incr depth }
+            if {$character eq "\}"} {
+                incr depth -1
+                if {$depth == 0} break
+            }
+        }
+        set text [string replace $text $start $end]
+    }
+}
+
+set channel [open $file w]
+puts -nonewline $channel $text
+close $channel
