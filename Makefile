@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
 .PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
-        top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing FORCE
+        top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing FORCE
 FORCE:
 
 ci-flow: tile-check
@@ -192,4 +192,13 @@ top-timing: $(sa_top_results)/3_3_place_gp.odb $(sa_top_results)/3_5_place_dp.od
 		REPORT_SDC=flow/constraints/sa_top.func.sdc \
 		$(OPENROAD_TOP) flow/lib/report_timing.tcl > $(BUILD)/sa_top/timing_$$stage.log 2>&1 || exit 1; \
 		grep -E '^(tns|wns|worst slack|failing)' $(BUILD)/sa_top/timing_$$stage.log; \
+	done
+
+# Setup timing of the tile after placement at the slow corner
+tile-timing: $(sa_tile_results)/3_5_place_dp.odb
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+		REPORT_ODB=$(sa_tile_results)/$$stage.odb REPORT_LIBS="$(corner_libs_slow)" \
+		REPORT_SDC=flow/constraints/sa_tile.func.sdc \
+		$(OPENROAD) flow/lib/report_timing.tcl > $(BUILD)/sa_tile/timing_$$stage.log 2>&1 || exit 1; \
+		grep -E '^(tns|wns|worst slack|failing)' $(BUILD)/sa_tile/timing_$$stage.log; \
 	done

@@ -24,7 +24,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 [[timing.port]]
-name = ["drain_shift*", "col_bypass*", "col_enable*", "rst_n", "scan_en", "test_mode"]
+name = ["drain_shift*", "col_bypass*", "col_enable*", "rst_n"]
+input_ns = [-0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 input_ns = [-0.1, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20.0

@@ -37,12 +37,13 @@ set_output_delay {*}$outside -max 3.7 $hop_outputs
 set_output_delay {*}$outside -min -0.15 $hop_outputs
 
 # Column controls and reset
-# drain_shift, col_bypass, col_enable and rst_n come from registers of the top,
-# which may sit across the array, so the outside gets 4.2 ns. Inside, 2.78 ns
-# remain for the buffer tree to up to 192 loads and, for col_enable, for the
-# clock gate, whose clock arrives ahead of the mean.
+# drain_shift, col_bypass, col_enable and rst_n come from registers of the top.
+# On the placed top they reach the tile pins in at most 2.3 ns (the first
+# placed top had 1.94 ns of slack against 4.2), so the outside gets 3.0 ns.
+# Inside, 3.98 ns remain for the buffer tree to up to 192 loads and, for
+# col_enable, for the clock gate, whose clock arrives ahead of the mean.
 set column_controls [get_ports {drain_shift[*] col_bypass[*] col_enable[*] rst_n}]
-set_input_delay {*}$outside -max 4.2 $column_controls
+set_input_delay {*}$outside -max 3.0 $column_controls
 set_input_delay {*}$outside -min -0.1 $column_controls
 
 # Scan
