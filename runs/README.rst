@@ -1,0 +1,68 @@
+=====
+Runs
+=====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (1.08 V, 125 C) with the functional SDC, ideal clocks and placement
+parasitics unless the stage says otherwise. Commits are those of the inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - tile-place-1
+     - c13e895
+     - sa_tile
+     - global placement (3_3)
+     - -4.13
+     - -1900
+     - not run
+     - not run
+     - not run
+     - 20,909 cells, 48.6% before growth
+   * - top-place-1
+     - bbc698b
+     - sa_top
+     - detailed placement (3_5)
+     - -0.58
+     - -4.64
+     - not run
+     - 12,318 (capped global route)
+     - not run
+     - 43,277 cells, 74% of the core with macros
+   * - tile-place-2
+     - c3d336e
+     - sa_tile
+     - detailed placement (3_5)
+     - 0.00 (worst slack +0.65)
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 257,311 um2, 50% before scan and tree
+   * - tile-route-trial
+     - c13e895
+     - sa_tile
+     - detailed route (5_2), scratch copy
+     - not measured
+     - not measured
+     - +0.03 after the tree (flow's own report)
+     - 0
+     - 0 router markers
+     - 276,747 um2, 54%
+
+Records:
+
+* ``tile_place.rst``: the tile through placement, and the column-control budget.
+* ``top_place.rst``: the top through placement with the tile's views.
+* ``stuck_column.txt``: the stuck-column regression's table, written by
+  ``tests/run_stuck.sh``.

@@ -1,0 +1,53 @@
+=========================
+sa_top through placement
+=========================
+
+Run top-place-1 placed the top with the views of the placed tile (3_5). The die
+is 3088.32 x 2449.44 um, because the real tile is 663.84 x 793.80 um and the
+activation feeder needs 300 um between the activation macros and the array.
+The macro placer found every macro fixed and moved nothing. The floorplan check
+(``make top-check``) is clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - 3_3, global placement
+     - -1.21
+     - -13.58
+     - 20
+   * - 3_5, after repair_design
+     - -0.58
+     - -4.64
+     - 13
+
+Two of the three worst paths come from the RTL's structure::
+
+    Startpoint: g_drain[6].u_drain_column/u_psum/read_data[3]
+    Endpoint:   u_out_engine/psum_unc_count[2]
+    slack (VIOLATED)   -0.58
+
+    Startpoint: m_axis_tready (input port clocked by clk)
+    Endpoint:   u_out_engine/beat_q[...]
+    slack (VIOLATED)   -0.31
+
+The first runs from a partial-sum macro's capture register through the
+(30,24) syndrome tree, across the partial-sum band and into an 8-way count.
+The fix is a register for each column's error flags before the count. The
+second gives ``m_axis_tready`` six cells into the beat register's select after
+its 3.2 ns outside budget. The fix is a registered ready with a skid buffer,
+which also keeps the port registered at the pin. The third path
+(``u_selftest/run_q`` to ``u_col_map``, -0.40 ns) is a long wire on weak cells
+that timing repair after the tree handles. The tile-to-tile hop passed at the
+top with +5.19 ns on ``act_in``.
+
+A global route capped at three iterations left 12,318 overflow: about 4,000
+places of vertical overflow in the activation macro column, 3,100 in the
+partial-sum band (the risk of design-review finding R7), 1,950 horizontal over
+``u_tile_r1_c0`` where only Metal5 is free, and 290 in the drain strip. An
+uncapped global route did not finish in 15 minutes. The floorplan needs more
+room for vertical routes in the activation column and the band's gaps. This is
+open.
