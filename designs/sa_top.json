@@ -78,7 +78,9 @@
       "+test=errors",
       "+test=races",
       "+test=resets +seed=3",
-      "+test=review"
+      "+test=review",
+      "+test=random +seed=7 +cfg_ns=13.1",
+      "+test=resets +seed=11 +cfg_ns=6.1"
     ]
   },
   "spec": "doc/spec.rst",
