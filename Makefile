@@ -202,3 +202,8 @@ tile-timing: $(sa_tile_results)/3_5_place_dp.odb
 		$(OPENROAD) flow/lib/report_timing.tcl > $(BUILD)/sa_tile/timing_$$stage.log 2>&1 || exit 1; \
 		grep -E '^(tns|wns|worst slack|failing)' $(BUILD)/sa_tile/timing_$$stage.log; \
 	done
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	tests/ci.sh

@@ -39,3 +39,10 @@ load_ff = 20.0
 name = ["clk"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# The tile's bench is the top's, whose buffers are these macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
