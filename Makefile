@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
 .PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
-        top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing FORCE
+        top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing top-place-repair FORCE
 FORCE:
 
 ci-flow: tile-check
@@ -83,6 +83,10 @@ $$($(1)_results)/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/place.hash | $$($(1)_res
 $$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_3_place_gp.odb
 	$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp
 
+# Setup repair after placement, ORFS's own post-placement step
+$$($(1)_results)/3_6_place_repair_timing.odb: $$($(1)_results)/3_5_place_dp.odb
+	$$($(1)_orfs) do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
 $(BUILD)/$(1)/settings.tcl: $(BUILD)/$(1)/stamps/place.hash
 	$$($(1)_orfs) vars
 	cp $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/vars.tcl $$@
@@ -153,6 +157,7 @@ top-synth: $(sa_top_results)/1_synth.odb
 top-floorplan: $(sa_top_results)/2_floorplan.odb
 top-place: $(sa_top_results)/3_3_place_gp.odb
 top-place-dp: $(sa_top_results)/3_5_place_dp.odb
+top-place-repair: $(sa_top_results)/3_6_place_repair_timing.odb
 
 # The check runs on the legalized placement, where keep-outs are exact
 TOP_CHECK_STAGE ?= 3_5_place_dp
@@ -186,8 +191,9 @@ top_slow_libs = $(corner_libs_slow) \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(BUILD)/sa_tile/views/sa_tile_slow.lib
-top-timing: $(sa_top_results)/3_3_place_gp.odb $(sa_top_results)/3_5_place_dp.odb
-	for stage in 3_3_place_gp 3_5_place_dp; do \
+top-timing: $(sa_top_results)/3_3_place_gp.odb $(sa_top_results)/3_5_place_dp.odb \
+	$(sa_top_results)/3_6_place_repair_timing.odb
+	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
 		REPORT_ODB=$(sa_top_results)/$$stage.odb REPORT_LIBS="$(top_slow_libs)" \
 		REPORT_SDC=flow/constraints/sa_top.func.sdc \
 		$(OPENROAD_TOP) flow/lib/report_timing.tcl > $(BUILD)/sa_top/timing_$$stage.log 2>&1 || exit 1; \
@@ -195,8 +201,8 @@ top-timing: $(sa_top_results)/3_3_place_gp.odb $(sa_top_results)/3_5_place_dp.od
 	done
 
 # Setup timing of the tile after placement at the slow corner
-tile-timing: $(sa_tile_results)/3_5_place_dp.odb
-	for stage in 3_3_place_gp 3_5_place_dp; do \
+tile-timing: $(sa_tile_results)/3_6_place_repair_timing.odb
+	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
 		REPORT_ODB=$(sa_tile_results)/$$stage.odb REPORT_LIBS="$(corner_libs_slow)" \
 		REPORT_SDC=flow/constraints/sa_tile.func.sdc \
 		$(OPENROAD) flow/lib/report_timing.tcl > $(BUILD)/sa_tile/timing_$$stage.log 2>&1 || exit 1; \

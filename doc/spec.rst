@@ -393,7 +393,7 @@ issues.
    * - last write of the pass, then ``pass_drained``
      - I + K + 46, then I + K + 47
    * - output engine: first read, first beat
-     - I + K + 49 and I + K + 54 at the earliest
+     - I + K + 49 and I + K + 55 at the earliest
 
 The output engine reads all eight partial-sum macros at one address, in cycles
 when no drain column uses port A, and keeps three rows in hand, which is enough
@@ -427,10 +427,13 @@ logical columns 0 to 3 and beat 2r + 1 holds columns 4 to 7, each sum
 sign-extended to 32 bits, with TLAST on beat 31. An uncorrectable partial sum
 is sent as read. The slot is free again once the last beat is accepted.
 
-A drain uses port A for at most 16 cycles of a pass of K >= 32 cycles, which
-leaves at least 16 cycles for the 16 reads of a slot by the output engine. At
-K = 32 with all passes accumulating and emitting, port A is fully used, and the
-master must then be ready in each cycle to keep up.
+Each drain column uses port A for 16 cycles of a pass, but the columns' windows
+are staggered by one cycle each, so together they cover 23 cycles. The output
+engine reads all eight macros at one address and needs a cycle in which none of
+them is in use. At K = 64 that leaves 41 free cycles of 64, more than the 16
+reads of a slot. At K = 32 with accumulating passes only 9 of 32 are free, so a
+pass emits more slowly than passes issue, and the queue then waits for slots.
+This is a known limit of back-to-back accumulating passes below K = 64.
 
 
 Self-test

@@ -1,8 +1,9 @@
 // Drain of one logical column into its partial-sum macro.
 // The column's 16 sums arrive at the bottom of the array, row 15 first, one per cycle. For
-// each row the stored sum is read on port A two cycles ahead, decoded, added with 24-bit
-// saturation, encoded and written back on port B three cycles after the sum arrived. Port A
-// serves the output engine whenever the drain does not read.
+// each row the stored sum is read on port A two cycles ahead, decoded into a register, added
+// with 24-bit saturation, encoded and written back on port B three cycles after the sum
+// arrived. Port A serves the output engine whenever the drain does not read, and the engine
+// takes its rows and ECC flags from the same decode register.
 
 module sa_drain_column #(
   parameter logic [2:0] LANE = 3'd0
@@ -57,7 +58,7 @@ module sa_drain_column #(
   // Arrival, add and encode stages
   logic [4:0]  stage_q;
   logic [23:0] new_sum_q;
-  logic [23:0] stored_sum_q;
+  logic [23:0] stored_sum;
   logic [24:0] wide_sum;
   logic [23:0] saturated;
   logic [23:0] saturated_q;
@@ -127,20 +128,36 @@ module sa_drain_column #(
   );
 
   // Decode the captured word, for the drain or the output engine
+  logic [23:0] decoded;
   logic        decode_corrected;
   logic        decode_uncorrectable;
 
   sa_secded30_dec u_decode (
     .codeword      (read_codeword),
-    .data          (read_sum),
+    .data          (decoded),
     .corrected     (decode_corrected),
     .uncorrectable (decode_uncorrectable)
   );
 
-  assign read_corrected = read_pending_q[1] && decode_corrected;
-  assign read_uncorrectable = read_pending_q[1] && decode_uncorrectable;
+  // Decode register. The flags go from here to the output engine's counters, which sit
+  // across the partial-sum band, so nothing after the syndrome tree leaves the column.
+  always_ff @(posedge clk) begin
+    if (read_pending_q[1]) begin
+      read_sum <= decoded;
+    end
+  end
 
-  // Stage 2 is the cycle a row's sum arrives, stage 4 its encode cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_corrected <= 1'b0;
+      read_uncorrectable <= 1'b0;
+    end else begin
+      read_corrected <= read_pending_q[1] && decode_corrected;
+      read_uncorrectable <= read_pending_q[1] && decode_uncorrectable;
+    end
+  end
+
+  // Stage 2 is the cycle a row's sum and captured word arrive, stage 4 its encode cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_q <= '0;
@@ -149,14 +166,15 @@ module sa_drain_column #(
     end
   end
 
-  // Arrival: new sum and stored sum into registers
+  // Arrival: new sum into a register, next to the decoded stored sum
   always_ff @(posedge clk) begin
     new_sum_q <= take_next ? sum_next : sum_own;
-    stored_sum_q <= accumulate_q ? read_sum : 24'd0;
   end
 
-  // Add and saturate
-  assign wide_sum = {stored_sum_q[23], stored_sum_q} + {new_sum_q[23], new_sum_q};
+  // Add and saturate. Without ACCUMULATE the drain reads nothing, and the decode register
+  // may then hold a row of the output engine.
+  assign stored_sum = accumulate_q ? read_sum : 24'd0;
+  assign wide_sum = {stored_sum[23], stored_sum} + {new_sum_q[23], new_sum_q};
 
   always_comb begin
     if (wide_sum[24] != wide_sum[23]) begin

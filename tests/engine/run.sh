@@ -1,5 +1,6 @@
 #!/bin/sh
-# Runs the (30,24) code check with Icarus and the engine smoke test of sa_top with Verilator.
+# Runs the (30,24) code check with Icarus, the output engine bench and the engine smoke test
+# of sa_top with Verilator.
 # Usage: run.sh [tile source]; without an argument the repository's sa_tile is used.
 set -e
 
@@ -13,6 +14,13 @@ iverilog -g2012 -o "$build/secded30.vvp" "$root"/tests/engine/sa_secded30_tb.sv 
   "$root"/rtl/sa_secded30_enc.sv "$root"/rtl/sa_secded30_dec.sv
 vvp -n "$build/secded30.vvp" | tee "$build-secded30.log"
 grep -q "^PASS" "$build-secded30.log"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module sa_out_engine_tb -Mdir "$build-out-engine" -o sa_out_engine_tb \
+  "$root"/tests/engine/sa_out_engine_tb.sv "$root"/rtl/sa_out_engine.sv \
+  > "$build-out-engine.log" 2>&1 || { tail -30 "$build-out-engine.log"; echo "FAIL output engine bench: build"; exit 1; }
+"$build-out-engine"/sa_out_engine_tb | tee "$build-out-engine-run.log"
+grep -q "^PASS" "$build-out-engine-run.log"
 
 if [ -z "$tile" ]; then
   tile="$root/rtl/sa_tile.sv $root/rtl/sa_pe.sv"

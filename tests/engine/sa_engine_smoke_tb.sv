@@ -154,6 +154,19 @@ module sa_engine_smoke_tb;
     else m_axis_tready <= 1'b1;
   end
 
+  // First pass: issue, last partial-sum write and first output beat
+  longint cycle = 0;
+  longint issue_cycle = -1;
+  longint write_cycle = -1;
+  longint beat_cycle = -1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (issue_cycle < 0 && dut.pass_valid && dut.pass_ready) issue_cycle = cycle;
+    if (write_cycle < 0 && dut.g_drain[7].u_drain_column.last_write_q) write_cycle = cycle;
+    if (beat_cycle < 0 && m_axis_tvalid) beat_cycle = cycle;
+  end
+
   function automatic logic signed [23:0] sat24(input longint value);
     if (value > 64'sd8388607) return 24'h7FFFFF;
     if (value < -64'sd8388608) return 24'h800000;
@@ -274,6 +287,12 @@ module sa_engine_smoke_tb;
     load_wgt(1'b0, 0, 256);
     push_pass(64, 0, 0, 2, 1'b0, 1'b1);
     check_packet("pass K=64", 64, 0, 0, 1);
+    $display("first pass: last write at I + K + %0d, first beat at I + K + %0d", write_cycle - issue_cycle - 64,
+             beat_cycle - issue_cycle - 64);
+    if (write_cycle - issue_cycle != 64 + 46 || beat_cycle - issue_cycle != 64 + 55) begin
+      $display("ERROR first pass timing");
+      errors++;
+    end
     push_pass(64, 0, 0, 2, 1'b1, 1'b1);
     check_packet("accumulated pass", 64, 0, 0, 2);
 
