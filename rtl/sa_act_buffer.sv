@@ -34,6 +34,8 @@ module sa_act_buffer (
   logic [31:0] decoded [4];
   logic [3:0]  corrected;
   logic [3:0]  uncorrectable;
+  logic [3:0]  corrected_q;
+  logic [3:0]  uncorrectable_q;
 
   // Port sharing
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -151,17 +153,31 @@ module sa_act_buffer (
     end
   end
 
-  // Error counts of this read
+  // Error flags of this read
+  // The flags are registered before they are counted, because the bank
+  // multiplexer and the decoder already take most of the cycle. The counts
+  // reach the registers one cycle later than the data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected_q <= '0;
+      uncorrectable_q <= '0;
+    end else if (read_d2_q) begin
+      corrected_q <= corrected;
+      uncorrectable_q <= uncorrectable;
+    end else begin
+      corrected_q <= '0;
+      uncorrectable_q <= '0;
+    end
+  end
+
+  // Error counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
-    end else if (read_d2_q) begin
-      corrected_count <= {2'd0, corrected[0]} + {2'd0, corrected[1]} + {2'd0, corrected[2]} + {2'd0, corrected[3]};
-      uncorrectable_count <= {2'd0, uncorrectable[0]} + {2'd0, uncorrectable[1]} + {2'd0, uncorrectable[2]} + {2'd0, uncorrectable[3]};
     end else begin
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
+      corrected_count <= {2'd0, corrected_q[0]} + {2'd0, corrected_q[1]} + {2'd0, corrected_q[2]} + {2'd0, corrected_q[3]};
+      uncorrectable_count <= {2'd0, uncorrectable_q[0]} + {2'd0, uncorrectable_q[1]} + {2'd0, uncorrectable_q[2]} + {2'd0, uncorrectable_q[3]};
     end
   end
 

@@ -34,6 +34,8 @@ module sa_wgt_buffer (
   logic [31:0] decoded [2];
   logic [1:0]  corrected;
   logic [1:0]  uncorrectable;
+  logic [1:0]  corrected_q;
+  logic [1:0]  uncorrectable_q;
 
   // Port sharing
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -115,17 +117,31 @@ module sa_wgt_buffer (
     end
   end
 
-  // Error counts of this read
+  // Error flags of this read
+  // The flags are registered before they are counted, because the bank
+  // multiplexer and the decoder already take most of the cycle. The counts
+  // reach the registers one cycle later than the data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corrected_q <= '0;
+      uncorrectable_q <= '0;
+    end else if (read_d2_q) begin
+      corrected_q <= corrected;
+      uncorrectable_q <= uncorrectable;
+    end else begin
+      corrected_q <= '0;
+      uncorrectable_q <= '0;
+    end
+  end
+
+  // Error counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
-    end else if (read_d2_q) begin
-      corrected_count <= {1'b0, corrected[0]} + {1'b0, corrected[1]};
-      uncorrectable_count <= {1'b0, uncorrectable[0]} + {1'b0, uncorrectable[1]};
     end else begin
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
+      corrected_count <= {1'b0, corrected_q[0]} + {1'b0, corrected_q[1]};
+      uncorrectable_count <= {1'b0, uncorrectable_q[0]} + {1'b0, uncorrectable_q[1]};
     end
   end
 
