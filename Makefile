@@ -140,6 +140,11 @@ corner_libs_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 corner_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 corner_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# The top's stages read the tile's views, which are built files: build them
+# before their contents are hashed
+$(BUILD)/sa_top/stamps/synth.hash: $(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile.lef
+$(BUILD)/sa_top/stamps/place.hash: $(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+
 tile-views: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
 	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
 
