@@ -37,7 +37,11 @@ and the run that covers it.
        once, with DESC_HIGH. At 50 compute cycles per descriptor at most, full
        rate holds for K >= 64. Smaller K runs correctly and may leave gaps.
      - ``sa_top_tb +test=k32`` (results exact, gaps only while the queue is
-       empty) and ``sa_top_tb +test=workload``
+       empty) and ``sa_top_tb +test=workload``. Not covered: with a faster
+       register port (``cfg_clk`` at 5.3 ns) and accumulating K = 32 passes,
+       passes were seen 54 cycles apart with descriptors queued, because the
+       output engine finds only 9 free port-A cycles in 32. This limit is
+       listed in the specification, Drain and output.
    * - R3
      - Pass 1 released W0 only at its end. Pass 2, written for a reloaded W0,
        passed its issue check on the old data while the new packet waited

@@ -222,7 +222,13 @@ def selftest(directory):
               "SELFTEST_RESULT of a healthy array, prior FAULT_MAP none then 0 to 8")
 
 
-STUCK_KINDS = {"act": 0, "wgt": 1, "acc": 2}
+STUCK_KINDS = {"act": 0, "wgt": 1, "acc": 2, "act_in": 3, "act_out": 4}
+NO_STUCK = 0xF
+
+# Self-test word flags
+RUNS = 1
+PASS_FOLLOWS = 2
+MAP_WRITTEN = 4
 
 
 def stuck_faults():
@@ -234,23 +240,153 @@ def stuck_faults():
     return faults
 
 
+# Tile activation pins
+# A stuck act_in pin of the tile holding column p breaks the link from column p - 1 into the
+# tile, and a stuck act_out pin the link from column p out of it. Either link carries the
+# west input of the next column and the bypass input of the one after it.
+
+def pin_link(fault):
+    if fault.kind == "act_in":
+        require(fault.column % 3 == 0, f"{fault} is not on a tile's west edge")
+        return fault.column - 1
+    require(fault.column % 3 == 2, f"{fault} is not on a tile's east edge")
+    return fault.column
+
+
+def pin_fault_sums(activations, weights, fault_map, fault):
+    """Sums of every active physical column and whether the leaving stream is intact.
+
+    fault_map None is a test run, with every column active and no bypass.
+    """
+    link = pin_link(fault)
+    if fault_map is None:
+        path = list(range(m.PHYSICAL_COLUMNS))
+        bypass = 0
+    else:
+        path = m.activation_path(fault_map)
+        bypass = m.column_bypass(fault_map)
+
+    broken = {}
+    sums = [None] * m.PHYSICAL_COLUMNS
+    for column in path:
+        source = column - 2 if bypass >> column & 1 else column - 1
+        broken[column] = source == link or broken.get(source, False)
+        column_sums = []
+        for row in range(m.ROWS):
+            a = activations[row]
+            if broken[column] and row == fault.row:
+                a = [fault.force(x, 8) for x in a]
+            column_sums.append(m.wrap24(sum(x * y for x, y in zip(a, weights[column]))))
+        sums[column] = column_sums
+
+    original = activations[fault.row]
+    stream_clean = not broken[path[-1]] or all(fault.force(a, 8) == a for a in original)
+    return sums, stream_clean
+
+
+def pin_fault_run(run, fault_map, fault):
+    activations = m.selftest_activations(run)
+    weights = [m.selftest_weights(run)] * m.PHYSICAL_COLUMNS
+    sums, stream_clean = pin_fault_sums(activations, weights, fault_map, fault)
+    return [m.misr(s) if s is not None else None for s in sums], stream_clean
+
+
+def pin_fault_selftest(prior, fault):
+    runs = [pin_fault_run(run, None, fault) for run in range(m.TEST_RUNS)]
+    return m.selftest_decide(runs, prior, lambda fault_map, run: pin_fault_run(run, fault_map, fault))
+
+
+def pin_fault_pass(vectors, rows, k, fault_map, fault):
+    """A pass through the repaired array with a stuck pin, C[row][logical column]."""
+    activations = [[vectors[step][row] for step in range(k)] for row in range(m.ROWS)]
+    weights = [None] * m.PHYSICAL_COLUMNS
+    for physical, logical in enumerate(m.weight_select(fault_map)):
+        if logical is not None:
+            weights[physical] = [rows[step][logical] for step in range(k)]
+    sums, _ = pin_fault_sums(activations, weights, fault_map, fault)
+    mapping = m.logical_to_physical(fault_map)
+    return [[sums[mapping[column]][row] for column in range(m.COLUMNS)] for row in range(m.ROWS)]
+
+
+# Review cases: one to three self-tests each, as (fault or None, flags)
+
+def review_cases():
+    act_in = m.Fault("act_in", 0, 0, 3, 1)
+    act_out = m.Fault("act_out", 1, 2, 3, 1)
+    first = m.Fault("acc", 4, 2, 9, 1)
+    second = m.Fault("acc", 10, 5, 12, 0)
+    return [
+        [(act_in, RUNS | MAP_WRITTEN)],
+        [(act_out, RUNS | PASS_FOLLOWS)],
+        [(first, RUNS), (None, RUNS | PASS_FOLLOWS), (second, RUNS)],
+    ]
+
+
+def fault_word(fault, flags):
+    if fault is None:
+        return flags << 28 | NO_STUCK << 24
+    return (flags << 28 | STUCK_KINDS[fault.kind] << 24 | fault.column << 20 | fault.row << 12
+            | fault.bit << 4 | fault.value)
+
+
 def stuck(directory, repair_cases):
     vectors, rows = repair_cases[0]
     expected = m.pass_sums(vectors, rows, 64, 0, 0)
-    lines = []
-    results = []
+    cases = []
     for fault in stuck_faults():
         result = m.selftest(fault=fault)
         require(result.repaired and result.fault_map == fault.column, f"{fault} not repaired")
         repaired = m.functional_sums(vectors, rows, 64, 0, 0, result.fault_map, fault)
         require(repaired == expected, f"{fault} corrupts the repaired pass")
-        lines.append(STUCK_KINDS[fault.kind] << 24 | fault.column << 20 | fault.row << 12
-                     | fault.bit << 4 | fault.value)
-        results.append(result.word)
-    write_hex(directory, "stuck_fault.hex", 7, lines,
-              "{kind[3:0] (0 act_q, 1 wgt_q, 2 acc_q), column[3:0], row[7:0], bit[7:0], value[3:0]}")
-    write_hex(directory, "stuck_result.hex", 5, results,
-              "SELFTEST_RESULT for the fault on the same line of stuck_fault.hex, prior map none")
+        cases.append([(fault, RUNS | PASS_FOLLOWS, result.word)])
+
+    # stuck act_in pin of column 0, also the bypass source of column 1
+    (act_in, flags), = review_cases()[0]
+    result = pin_fault_selftest(m.NO_FAULT, act_in)
+    feed = m.selftest(fault=m.Fault("feed", act_in.row, 0, act_in.bit, act_in.value))
+    require(result.word == feed.word, "act_in pin and array input disagree")
+    require(result.unrepairable and not result.map_write and result.fault_map == m.NO_FAULT,
+            f"{act_in} not unrepairable")
+    cases.append([(act_in, flags, result.word)])
+
+    # stuck act_out pin of column 2, retried onto column 2
+    (act_out, flags), = review_cases()[1]
+    result = pin_fault_selftest(m.NO_FAULT, act_out)
+    require(result.repaired and result.retried and result.fault_map == 2, f"{act_out} not retried")
+    repaired = pin_fault_pass(vectors, rows, 64, result.fault_map, act_out)
+    require(repaired == expected, f"{act_out} corrupts the repaired pass")
+    cases.append([(act_out, flags, result.word)])
+
+    # fault in the first self-test only, then none, then a second column
+    (first, first_flags), (_, clean_flags), (second, second_flags) = review_cases()[2]
+    before = m.selftest(fault=first)
+    require(before.repaired and before.fault_map == first.column, f"{first} not repaired")
+    kept = m.selftest(prior=before.fault_map)
+    require(kept.map_write and kept.fault_map == first.column and not kept.repaired
+            and not kept.unrepairable, "prior column not kept")
+    both = m.selftest(prior=kept.fault_map, fault=second)
+    require(both.unrepairable and both.fault_map == first.column, f"{second} not unrepairable")
+    cases.append([(first, first_flags, before.word), (None, clean_flags, kept.word),
+                  (second, second_flags, both.word)])
+
+    lines = []
+    results = []
+    for case in cases:
+        line = 0
+        result_line = 0
+        for test, (fault, flags, word) in enumerate(case):
+            line |= fault_word(fault, flags) << 32 * test
+            result_line |= word << 20 * test
+        lines.append(line)
+        results.append(result_line)
+    write_hex(directory, "stuck_fault.hex", 24, lines,
+              "self-tests 2, 1, 0 of a case, each {flags[3:0] (1 runs, 2 pass follows, 4 FAULT_MAP 0xF "
+              "written first), kind[3:0] (0 act_q, 1 wgt_q, 2 acc_q, 3 act_in pin, 4 act_out pin, "
+              "F none), column[3:0], row[7:0], bit[7:0], value[3:0]}")
+    write_hex(directory, "stuck_result.hex", 15, results,
+              "SELFTEST_RESULT[19:0] of self-tests 2, 1, 0 of the case on the same line of "
+              "stuck_fault.hex")
+    return len(cases)
 
 
 def ecc(directory):
@@ -314,8 +450,7 @@ def main():
     cases = repair(args.out)
     print(f"repair {len(cases)} passes")
     selftest(args.out)
-    stuck(args.out, cases)
-    print(f"stuck {len(stuck_faults())} faults")
+    print(f"stuck {stuck(args.out, cases)} cases")
     ecc(args.out)
     inject(args.out)
     print(f"wrote {args.out}")

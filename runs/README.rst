@@ -49,6 +49,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - not run
      - not run
      - 257,311 um2, 50% before scan and tree
+   * - top-place-2
+     - 30297de
+     - sa_top
+     - post-placement setup repair (3_6)
+     - -0.14 (3_5: -1.37)
+     - -0.16
+     - not run
+     - not run
+     - not run
+     - partial-sum counts fixed, m_axis_tready behind a skid buffer
+   * - top-place-3
+     - a85552e
+     - sa_top
+     - post-placement setup repair (3_6)
+     - 0.00 (worst slack +0.07; 3_5: -0.36)
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 44,864 cells (693 hold buffers), 74% of the core with macros
    * - tile-route-trial
      - c13e895
      - sa_tile

@@ -51,3 +51,51 @@ partial-sum band (the risk of design-review finding R7), 1,950 horizontal over
 uncapped global route did not finish in 15 minutes. The floorplan needs more
 room for vertical routes in the activation column and the band's gaps. This is
 open.
+
+Runs top-place-2 and top-place-3 followed with the fixes. The error flags of
+each partial-sum column are now registered before the output engine counts
+them, and ``m_axis_tready`` reaches only the output register, the skid
+register's valid flag and ``slot_done`` (commit 30297de). The flow now also
+runs ORFS's post-placement setup repair (3_6). Run top-place-2 then failed on
+two endpoints only::
+
+    Startpoint: u_host/u_act_buffer/bank_d2_q
+    Endpoint:   u_host/u_act_buffer/uncorrectable_count[0]
+    slack (VIOLATED)   -0.139
+
+This is the same structure in the activation and weight buffers: the bank
+multiplexer, the (39,32) decoder and the count adder in one cycle. Their flags
+are now registered before counting too (commit a85552e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 3_3 WNS (ns)
+     - 3_5 WNS (ns)
+     - 3_6 WNS (ns)
+     - 3_6 TNS (ns)
+     - Failing endpoints at 3_6
+   * - top-place-1
+     - -1.21
+     - -0.58
+     - not run
+     - not run
+     - 13 at 3_5
+   * - top-place-2
+     - -1.65
+     - -1.37
+     - -0.14
+     - -0.16
+     - 2
+   * - top-place-3
+     - -3.21
+     - -0.36
+     - 0.00 (worst slack +0.07)
+     - 0.00
+     - 0
+
+Post-placement repair added 693 hold buffers with ideal clocks, which will be
+redone once the tree is built. The 3_3 figures are before any electrical
+repair and are dominated by unbuffered high-fanout nets. Global routing of
+top-place-3 was not run, so the congestion found in top-place-1 is still open.

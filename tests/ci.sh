@@ -39,6 +39,10 @@ step cases-rebuilt bash -c 'python3 model/gen_cases.py --out build/ci/cases >/de
 signoff_step signoff-top-function signoff/sa_top.toml --only lock,design,bench -j 4
 signoff_step signoff-tile-function signoff/sa_tile.toml --only lock,design,bench -j 4
 
+# Mutants at both levels
+signoff_step signoff-top-mutants signoff/sa_top.toml --only mutants -j 8
+signoff_step signoff-tile-mutants signoff/sa_tile.toml --only mutants -j 8
+
 # Stuck-column regression
 step stuck-columns tests/run_stuck.sh
 

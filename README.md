@@ -13,15 +13,66 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-PICTURE
+![sa_top after placement: activation macros west, weight macros north, partial-sum macros south, six tiles](runs/sa_top_placed.png)
+
+The picture shows the top after placement (run top-place-3, commit a85552e), with the six tiles
+as blocks and the standard cells coloured by unit.
 
 ## Status
 
-The design is not signed off. STATUS
+The design is not signed off. It is synthesized and placed at full size at
+both levels, and placed timing at the slow corner meets 7.2 ns at both levels
+with ideal clocks. The testbench, the stuck-column regression and mutants pass.
+No level has a clock tree, scan chains, routing or GDS in the make flow yet,
+so no whole `signoff run` has been made, and every layout, timing, power and
+deck check is open. `signoff/pending` is not written yet, because no whole
+run has produced the list of misses.
+
+Open and known limits:
+
+- Top congestion: a capped global route of the first placement left 12,318
+  overflow, mostly vertical in the activation macro column and the
+  partial-sum band (design-review R7). Not rerun since.
+- Clock tree: in a trial of the tile the arrivals spread 0.9 ns under the
+  three column gates; the tree is not balanced yet.
+- Sizes: the tile has about 21,900 placed cells against 18,000 planned and
+  the top's own logic about 44,900 against 14,000 (9,465 tie cells: every
+  IHP flip-flop has a reset pin, and the macros' test pins are tied).
+- At K = 32 with accumulating passes the output engine finds only 9 free
+  port-A cycles in 32, so passes can be 54 cycles apart with descriptors
+  queued (seen with a 5.3 ns `cfg_clk`; the bench's k32 run at 20 ns passes).
+- Mutants that no port-level test reaches (survivors of the drawn set, top):
+  four uncorrectable activation codewords in one cycle, the capture register
+  loading after a write, the activation rule on column 8 alone, and three
+  self-test and PE reset details; the stuck-column bench is where a forced
+  fault can reach them.
+- The locked size limits (36,000 cells for the tile, 28,000 for the top) are
+  twice the requirements' estimates of 18,000 and 14,000.
 
 ## Targets and measured results
 
-TARGETS
+Figures name the run in `runs/README.rst` and the commit they come from.
+"Open" means not measured yet.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Compute clock, slow corner, tile | 7.2 ns | worst slack +0.65 ns after placement, ideal clock | tile-place-2, c3d336e | met at placement |
+| Compute clock, slow corner, top | 7.2 ns | worst slack +0.07 ns after post-placement repair, ideal clock | top-place-3, a85552e | met at placement |
+| Multiply-accumulate and bypass hop, selects free | one cycle | MAC +0.67 ns, hop met in the tile; hop +5.19 ns at the top | tile-place-1, top-place-1 | met at placement |
+| Hold, fast corner | 50 ps uncertainty | not measured | | open |
+| Insertion delay, skew (compute clock) | 5.1 ns, 0.7 ns | no tree built | | open |
+| Port budgets from the mean clock arrival | 3.2 / 3.6 / 9 ns | early signoff `sdc`, `constrained` and `exceptions` pass | top-place-3 | met as constrained |
+| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, a85552e | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass: three stuck bits per column, each retired and exact after, and review cases S1, S4, S5 | `tests/run_stuck.sh`, this commit | met |
+| Tile outline | 1.2 taller than wide, 58% | core 654.24 x 786.24 um (1.20), 50% before scan and tree, sized for 58% | tile-place-2 | open until scan and tree |
+| Channels between tiles | at most 30 um | 29.92 and 27.34 um | top-place-3 | met |
+| Top floorplan (sides, macro faces, layers) | as specified | `make top-check` clean | top-place-3 | met |
+| Top global route | no overflow | 12,318 overflow (capped) | top-place-1 | missed |
+| Static IR drop | 1.0% per level | not analysed | | open |
+| Cells | tile 18,000, top 14,000 | tile 21,932, top 44,864 placed | tile-place-2, top-place-3 | over the estimate |
+| signoff lock, design, bench | pass | pass at both levels | a85552e | met |
+| signoff mutants | 85% / 70% | top 90% / 80%, tile passes | a85552e | met |
+| Whole signoff run | SIGNOFF PASS | not run | | open |
 
 ## Layout of the repository
 
