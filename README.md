@@ -63,7 +63,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Insertion delay, skew (compute clock) | 5.1 ns, 0.7 ns | no tree built | | open |
 | Port budgets from the mean clock arrival | 3.2 / 3.6 / 9 ns | early signoff `sdc`, `constrained` and `exceptions` pass | top-place-3 | met as constrained |
 | Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, a85552e | met |
-| Stuck-column regression | all nine columns | 30 of 30 cases pass: three stuck bits per column, each retired and exact after, and review cases S1, S4, S5 | `tests/run_stuck.sh`, this commit | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass: three stuck bits per column, each retired and exact after, and review cases S1, S4, S5 | `tests/run_stuck.sh`, 66ae314 | met |
 | Tile outline | 1.2 taller than wide, 58% | core 654.24 x 786.24 um (1.20), 50% before scan and tree, sized for 58% | tile-place-2 | open until scan and tree |
 | Channels between tiles | at most 30 um | 29.92 and 27.34 um | top-place-3 | met |
 | Top floorplan (sides, macro faces, layers) | as specified | `make top-check` clean | top-place-3 | met |
