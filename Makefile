@@ -44,7 +44,8 @@ sa_tile_place := flow/sa_tile/config.mk
 # belongs to synthesis, because the synthesis database holds the masters.
 sa_top_rtl = $(filter-out rtl/sa_tile.sv rtl/sa_pe.sv,$(wildcard rtl/*.sv))
 sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/sa_top/config.mk \
-	$(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile.lef
+	$(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile_fast.lib \
+	$(BUILD)/sa_tile/views/sa_tile_typ.lib $(BUILD)/sa_tile/views/sa_tile.lef
 sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl \
 	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl
 sa_top_place := flow/sa_top/config.mk $(BUILD)/sa_tile/views/sa_tile_slow.lib \
@@ -141,9 +142,9 @@ corner_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 corner_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The top's stages read the tile's views, which are built files: build them
-# before their contents are hashed
-$(BUILD)/sa_top/stamps/synth.hash: $(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile.lef
-$(BUILD)/sa_top/stamps/place.hash: $(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+# before their contents are hashed. Synthesis already reads every corner.
+$(BUILD)/sa_top/stamps/synth.hash: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
 
 tile-views: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
 	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
