@@ -99,7 +99,8 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of every landing (see below) |
-| `make tile-place`, `make top-place` | each level through placement |
+| `make tile-place`, `make top-place-repair` | each level through placement (the top through ORFS's post-placement repair) |
+| `make tile-timing`, `make top-timing` | slow-corner setup timing of the placed stages |
 | `make tile-check`, `make top-check` | hold the placed design to its floorplan targets |
 | `python3 model/schedule.py` | check the workload schedule |
 | `tests/run_bench.sh` | build and run every run of the top-level testbench |
@@ -109,4 +110,7 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 vectors with the committed ones, `signoff run --only lock,design,bench` at both
 levels, the stuck-column regression, the tile through global placement with its
 floorplan check (and the check failing on a bad setting), and
-`signoff run --early` at both levels. It prints `ci: N passed, M failed`.
+`signoff run --early` at both levels, and mutants at both levels. It prints
+`ci: N passed, M failed`. From a clean checkout it takes about 35 minutes on
+this machine (mutants 7.5, the stuck-column regression 5.3, the tile and the
+top's synthesis most of the rest), over the 20 minutes aimed at.
