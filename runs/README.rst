@@ -66,7 +66,7 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 0.00 (worst slack +0.07; 3_5: -0.36)
      - 0.00
      - not run
-     - not run
+     - 16,614 (capped global route)
      - not run
      - 44,864 cells (693 hold buffers), 74% of the core with macros
    * - tile-route-trial

@@ -99,3 +99,19 @@ Post-placement repair added 693 hold buffers with ideal clocks, which will be
 redone once the tree is built. The 3_3 figures are before any electrical
 repair and are dominated by unbuffered high-fanout nets. Global routing of
 top-place-3 was not run, so the congestion found in top-place-1 is still open.
+
+Global route of top-place-3
+===========================
+
+A global route of top-place-3, capped at three congestion iterations as
+before, left 16,614 overflow (Metal2 1,189, Metal3 6,707, Metal4 7,770, Metal5
+948) at an average usage of 28%, so the overflow is local. Counting the nets in
+the congestion report by name, the largest groups are nets of ``u_host``
+(8,027 entries, the activation column and the register block), the self-test
+signatures ``st_signatures`` (4,971), the drain columns (4,023), the output
+engine (2,171) and ``bottom_sums`` (1,223). The signature bus is 216 bits from
+the self-test logic beside the drain strip to the register block in the
+north-west, and over the tiles it has only Metal5. The next run should read
+the signatures through a multiplexer inside the self-test logic, so that 24
+wires cross instead of 216, and give the activation column and the
+partial-sum gaps more room. This is open.

@@ -30,9 +30,10 @@ run has produced the list of misses.
 
 Open and known limits:
 
-- Top congestion: a capped global route of the first placement left 12,318
-  overflow, mostly vertical in the activation macro column and the
-  partial-sum band (design-review R7). Not rerun since.
+- Top congestion: a capped global route of the last placement left 16,614
+  overflow, in the activation macro column, the partial-sum band
+  (design-review R7) and over the tiles, where the 216-bit self-test
+  signature bus has only Metal5 (runs/top_place.rst).
 - Clock tree: in a trial of the tile the arrivals spread 0.9 ns under the
   three column gates; the tree is not balanced yet.
 - Sizes: the tile has about 21,900 placed cells against 18,000 planned and
@@ -67,7 +68,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Tile outline | 1.2 taller than wide, 58% | core 654.24 x 786.24 um (1.20), 50% before scan and tree, sized for 58% | tile-place-2 | open until scan and tree |
 | Channels between tiles | at most 30 um | 29.92 and 27.34 um | top-place-3 | met |
 | Top floorplan (sides, macro faces, layers) | as specified | `make top-check` clean | top-place-3 | met |
-| Top global route | no overflow | 12,318 overflow (capped) | top-place-1 | missed |
+| Top global route | no overflow | 16,614 overflow (capped) | top-place-3 | missed |
 | Static IR drop | 1.0% per level | not analysed | | open |
 | Cells | tile 18,000, top 14,000 | tile 21,932, top 44,864 placed | tile-place-2, top-place-3 | over the estimate |
 | signoff lock, design, bench | pass | pass at both levels | a85552e | met |
