@@ -58,7 +58,8 @@
     "seconds": 40,
     "instance": "dut.u_tile_r0_c0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=repair"
     ]
   },
   "spec": "doc/spec.rst",

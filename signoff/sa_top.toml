@@ -24,10 +24,27 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "sa_tile"
 lef = "build/sa_tile/views/sa_tile.lef"
-gds = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final.gds"
+gds = "build/sa_tile/views/sa_tile.gds"
 lib = { slow = "build/sa_tile/views/sa_tile_slow.lib", typical = "build/sa_tile/views/sa_tile_typ.lib", fast = "build/sa_tile/views/sa_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous resets, released through sa_reset_sync"
+
+# Scan chains are stitched in the layout flow: the RTL's scan_out is tied low
+# and scan_in unread until then
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Self-test outcomes of a faulty array
+# A healthy RTL array never disagrees with itself, and the bench cannot force a fault
+# from the ports. The stuck-column regression forces these cases inside the array.
+[[coverage.exclude]]
+module = "sa_selftest"
+text = ["if (!act_ok) begin", "end else if (!majority_q) begin", "if (no_majority_q || failed_count >= 4'd2) begin",
+        "end else if (run_q == 3'd3 && !check_prior_q && act_marked_q[check_col_q] && check_col_q != 4'd0) begin"]
+reason = "reached only with a faulty column: the activation path, no majority, two failed columns and the retry of the check run"

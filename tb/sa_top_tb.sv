@@ -1236,6 +1236,50 @@ module sa_top_tb;
     env.expect_reg(REG_SELFTEST_RESULT, 32'h3_FFFF, (32'h1 << 10) | 32'h2, "SELFTEST_RESULT with prior map 2");
     env.expect_reg(REG_FAULT_MAP, 32'hF, 32'h2, "prior map kept");
     env.expect_pass_count("passes after the self-test");
+
+    env.phase = "resets in test mode";
+    test_mode_resets();
+  endtask
+
+  // rst_n low for four periods from a falling clk edge; returns the rising clk edges until s_axis_tready is high
+  task automatic reset_and_time_release(output int edges);
+    @(negedge clk);
+    env.rst_n = 1'b0;
+    #0.1;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || irq !== 1'b0)
+      env.fail("stream handshakes and irq are not low at once when rst_n falls");
+    repeat (4) @(negedge clk);
+    env.rst_n = 1'b1;
+    edges = 0;
+    while (s_axis_tready !== 1'b1 && edges < 10) begin
+      @(posedge clk);
+      #0.1;
+      edges++;
+    end
+  endtask
+
+  // With test_mode high the reset pins act without their synchronizers
+  task automatic test_mode_resets();
+    int normal_edges;
+    int test_edges;
+    env.wait_stream_sent();
+    reset_and_time_release(normal_edges);
+    env.test_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    reset_and_time_release(test_edges);
+    env.note($sformatf("s_axis_tready rises %0d clk edges after rst_n, %0d in test mode", normal_edges, test_edges));
+    if (normal_edges >= 10 || test_edges != normal_edges - 2)
+      env.fail("test mode does not skip the two synchronizer stages of rst_n");
+    env.pulse_cfg_rst(4);
+    check_reset_values("after both resets in test mode", 1'b1);
+
+    env.reg_write(REG_FAULT_MAP, 32'h4);
+    env.load_act(1, 0, 64);
+    env.load_wgt(1, 0, 64);
+    env.issue(make_desc(64, 1, 0, 1, 0, 9, 1'b0, 1'b1, 1'b1, 1'b1));
+    env.wait_idle();
+    env.expect_pass_count("pass in test mode");
+    env.test_mode = 1'b0;
   endtask
 
 endmodule

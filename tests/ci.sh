@@ -43,6 +43,14 @@ signoff_step signoff-tile-function signoff/sa_tile.toml --only lock,design,bench
 signoff_step signoff-top-mutants signoff/sa_top.toml --only mutants -j 8
 signoff_step signoff-tile-mutants signoff/sa_tile.toml --only mutants -j 8
 
+# Coverage at both levels
+signoff_step signoff-top-coverage signoff/sa_top.toml --only coverage -j 4
+signoff_step signoff-tile-coverage signoff/sa_tile.toml --only coverage -j 4
+
+# Four-state simulation of the top after reset, and the check failing on bad inputs
+step xprop env XPROP_DIR=build/ci/xprop tests/xprop/run_xprop.sh
+step xprop-fails-on-x env XPROP_DIR=build/ci/xprop tests/xprop/run_xprop.sh --demo
+
 # Stuck-column regression
 step stuck-columns tests/run_stuck.sh
 
