@@ -75,7 +75,8 @@ module sa_host (
   input  logic [3:0]   st_map_col,
   output logic [3:0]   fault_col,
   output logic         map_valid,
-  input  logic [215:0] st_signatures,
+  output logic [3:0]   st_sig_column,
+  input  logic [23:0]  st_signature,
   input  logic [31:0]  st_act_sig_in,
   input  logic [31:0]  st_act_sig_out
 );
@@ -174,7 +175,8 @@ module sa_host (
     .st_result        (st_result),
     .st_map_wr        (st_map_wr),
     .st_map_col       (st_map_col),
-    .st_signatures    (st_signatures),
+    .st_sig_column    (st_sig_column),
+    .st_signature     (st_signature),
     .st_act_sig_in    (st_act_sig_in),
     .st_act_sig_out   (st_act_sig_out),
     .fault_col        (fault_col),

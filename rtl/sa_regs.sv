@@ -39,7 +39,8 @@ module sa_regs (
   input  logic [17:0]  st_result,
   input  logic         st_map_wr,
   input  logic [3:0]   st_map_col,
-  input  logic [215:0] st_signatures,
+  output logic [3:0]   st_sig_column,
+  input  logic [23:0]  st_signature,
   input  logic [31:0]  st_act_sig_in,
   input  logic [31:0]  st_act_sig_out,
   output logic [3:0]   fault_col,
@@ -166,6 +167,10 @@ module sa_regs (
       cmd_data <= cross_data;
     end
   end
+
+  // Self-test selects the signature with its own copy of the low address bits, loaded from
+  // this value in the same edge as cmd_addr.
+  assign st_sig_column = copy ? cross_addr[3:0] : cmd_addr[3:0];
 
   // Acknowledge and read data
   always_ff @(posedge clk or negedge rst_n) begin
@@ -362,10 +367,8 @@ module sa_regs (
       ADDR_ACT_SIG_OUT: read_value = st_act_sig_out;
       default: read_value = '0;
     endcase
-    for (int column = 0; column < 9; column++) begin
-      if (cmd_addr == ADDR_SIGNATURE0 + 8'(column)) begin
-        read_value = {8'd0, st_signatures[24 * column +: 24]};
-      end
+    if (cmd_addr >= ADDR_SIGNATURE0 && cmd_addr < ADDR_ACT_SIG_IN) begin
+      read_value = {8'd0, st_signature};
     end
   end
 

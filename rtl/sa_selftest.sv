@@ -17,7 +17,8 @@ module sa_selftest (
   output logic [17:0]  st_result,
   output logic         st_map_wr,
   output logic [3:0]   st_map_col,
-  output logic [215:0] st_signatures,
+  input  logic [3:0]   st_sig_column,
+  output logic [23:0]  st_signature,
   output logic [31:0]  st_act_sig_in,
   output logic [31:0]  st_act_sig_out,
 
@@ -260,7 +261,24 @@ module sa_selftest (
       .signature (signature[column])
     );
 
-    assign st_signatures[24 * column +: 24] = signature[column];
+  end
+
+  // Signature read
+  // The register block sends the next value of its address register, so this copy matches the
+  // address in the cycle the read is performed, and only the selected signature crosses the die.
+  logic [3:0] sig_column_q;
+
+  always_ff @(posedge clk) begin
+    sig_column_q <= st_sig_column;
+  end
+
+  always_comb begin
+    st_signature = '0;
+    for (int column = 0; column < 9; column++) begin
+      if (sig_column_q == 4'(column)) begin
+        st_signature = signature[column];
+      end
+    end
   end
 
   // Activation streams, folded to 32 bits. The leaving stream trails the entering one by

@@ -90,7 +90,8 @@ module sa_top (
   /* verilator lint_off UNUSEDSIGNAL */
   logic         map_valid;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [215:0] st_signatures;
+  logic [3:0]   st_sig_column;
+  logic [23:0]  st_signature;
   logic [31:0]  st_act_sig_in;
   logic [31:0]  st_act_sig_out;
   logic         st_test_run;
@@ -223,7 +224,8 @@ module sa_top (
     .st_map_col      (st_map_col),
     .fault_col       (fault_col),
     .map_valid       (map_valid),
-    .st_signatures   (st_signatures),
+    .st_sig_column   (st_sig_column),
+    .st_signature    (st_signature),
     .st_act_sig_in   (st_act_sig_in),
     .st_act_sig_out  (st_act_sig_out)
   );
@@ -502,7 +504,8 @@ module sa_top (
     .st_result      (st_result),
     .st_map_wr      (st_map_wr),
     .st_map_col     (st_map_col),
-    .st_signatures  (st_signatures),
+    .st_sig_column  (st_sig_column),
+    .st_signature   (st_signature),
     .st_act_sig_in  (st_act_sig_in),
     .st_act_sig_out (st_act_sig_out),
     .st_test_run    (st_test_run),

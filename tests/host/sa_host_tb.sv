@@ -97,16 +97,21 @@ module sa_host_tb;
   logic [3:0]   st_map_col = '0;
   logic [3:0]   fault_col;
   logic         map_valid;
-  logic [215:0] st_signatures;
+  logic [3:0]   st_sig_column;
+  logic [3:0]   sig_column_q;
+  logic [23:0]  st_signature;
   logic [31:0]  st_act_sig_in = 32'h1234_5678;
   logic [31:0]  st_act_sig_out = 32'h9ABC_DEF0;
 
   // The register master sits in the configuration domain, so cfg_rst_n also clears its request
   assign reg_req = master_req && cfg_rst_n_pin;
 
-  for (genvar column = 0; column < 9; column++) begin : g_signature
-    assign st_signatures[24 * column +: 24] = 24'h0A0000 + 24'(column * 24'h010101);
+  // Self-test side of the signature read: the column is registered, the signature returned
+  always_ff @(posedge clk) begin
+    sig_column_q <= st_sig_column;
   end
+
+  assign st_signature = sig_column_q <= 4'd8 ? 24'h0A0000 + 24'(sig_column_q * 24'h010101) : '0;
 
   sa_host dut (
     .clk             (clk),
@@ -164,7 +169,8 @@ module sa_host_tb;
     .st_map_col      (st_map_col),
     .fault_col       (fault_col),
     .map_valid       (map_valid),
-    .st_signatures   (st_signatures),
+    .st_sig_column   (st_sig_column),
+    .st_signature    (st_signature),
     .st_act_sig_in   (st_act_sig_in),
     .st_act_sig_out  (st_act_sig_out)
   );
