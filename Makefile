@@ -10,6 +10,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
 .PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
+        tile-cts tile-grt tile-route tile-final tile-gds tile-scan-demo top-scan-demo top-cts top-grt top-route top-final top-gds \
         top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing top-place-repair FORCE
 FORCE:
 
@@ -37,8 +38,8 @@ $(BUILD)/tools.version: FORCE
 sa_tile_synth := rtl/sa_tile.sv rtl/sa_pe.sv rtl/sa_clock_gate.sv \
 	flow/constraints/sa_tile.func.sdc flow/sa_tile/config.mk
 sa_tile_floorplan := flow/sa_tile/config.mk flow/sa_tile/setup.tcl flow/sa_tile/floorplan.tcl \
-	flow/sa_tile/pdn.tcl flow/lib/flow.tcl
-sa_tile_place := flow/sa_tile/config.mk
+	flow/sa_tile/pdn.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl
+sa_tile_place := flow/sa_tile/config.mk flow/sa_tile/place.tcl flow/lib/scan_stitch.tcl
 
 # The tile enters the top as a black box, through the views below. Its LEF
 # belongs to synthesis, because the synthesis database holds the masters.
@@ -47,9 +48,17 @@ sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/sa_top/config
 	$(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile_fast.lib \
 	$(BUILD)/sa_tile/views/sa_tile_typ.lib $(BUILD)/sa_tile/views/sa_tile.lef
 sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl \
-	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl
+	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl
 sa_top_place := flow/sa_top/config.mk $(BUILD)/sa_tile/views/sa_tile_slow.lib \
-	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib \
+	flow/lib/scan_stitch.tcl $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+
+sa_tile_cts := flow/sa_tile/clock.tcl
+sa_tile_route := flow/lib/pin_diodes.tcl
+sa_tile_placed := 3_5_place_dp
+sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl
+sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl
+sa_top_placed := 3_6_place_repair_timing
 
 sa_tile_cores = $(NUM_CORES)
 sa_top_cores = $(TOP_CORES)
@@ -88,6 +97,30 @@ $$($(1)_results)/3_5_place_dp.odb: $$($(1)_results)/3_3_place_gp.odb
 $$($(1)_results)/3_6_place_repair_timing.odb: $$($(1)_results)/3_5_place_dp.odb
 	$$($(1)_orfs) do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
+# Clock tree, from the block's last placement stage
+$(BUILD)/$(1)/stamps/cts.hash: $(BUILD)/$(1)/stamps/place.hash FORCE
+	@$$(call content_hash,$$@,$$< $$($(1)_cts))
+
+$$($(1)_results)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.hash $$($(1)_results)/$$($(1)_placed).odb
+	cp $$($(1)_results)/$$($(1)_placed).odb $$($(1)_results)/3_place.odb
+	$$($(1)_orfs) do-3_place.sdc do-4_1_cts do-4_cts
+
+# Routing, fill and the final database
+$(BUILD)/$(1)/stamps/route.hash: $(BUILD)/$(1)/stamps/cts.hash FORCE
+	@$$(call content_hash,$$@,$$< $$($(1)_route))
+
+$$($(1)_results)/5_1_grt.odb: $(BUILD)/$(1)/stamps/route.hash $$($(1)_results)/4_cts.odb
+	$$($(1)_orfs) do-5_1_grt
+
+$$($(1)_results)/5_route.odb: $$($(1)_results)/5_1_grt.odb
+	$$($(1)_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_results)/6_final.odb: $$($(1)_results)/5_route.odb
+	$$($(1)_orfs) do-finish
+
+$$($(1)_results)/6_final.gds: $$($(1)_results)/6_final.odb
+	$$($(1)_orfs) do-gds
+
 $(BUILD)/$(1)/settings.tcl: $(BUILD)/$(1)/stamps/place.hash
 	$$($(1)_orfs) vars
 	cp $(BUILD)/$(1)/objects/$(PLATFORM)/$(1)/base/vars.tcl $$@
@@ -96,11 +129,12 @@ endef
 # Settings that the top takes from this file
 sa_tile_views := $(CURDIR)/$(BUILD)/sa_tile/views
 sa_top_settings = SA_TILE_LEF=$(sa_tile_views)/sa_tile.lef \
-	SA_TILE_GDS=$(CURDIR)/$(sa_tile_results)/6_final.gds \
+	SA_TILE_GDS=$(sa_tile_views)/sa_tile.gds \
 	SA_TILE_LIB_SLOW=$(sa_tile_views)/sa_tile_slow.lib \
 	SA_TILE_LIB_FAST=$(sa_tile_views)/sa_tile_fast.lib \
 	SA_TILE_LIB_TYP=$(sa_tile_views)/sa_tile_typ.lib \
-	SA_TOP_VERILOG="$(addprefix $(CURDIR)/,$(sa_top_rtl))"
+	SA_TOP_VERILOG="$(addprefix $(CURDIR)/,$(sa_top_rtl))" \
+	SCAN_BLOCK_REPORTS="sa_tile $(sa_tile_views)/sa_tile_scan_chains.txt"
 
 $(eval $(call block_flow,sa_tile))
 $(eval $(call block_flow,sa_top))
@@ -109,12 +143,18 @@ $(eval $(call block_flow,sa_top))
 tile-synth: $(sa_tile_results)/1_synth.odb
 tile-floorplan: $(sa_tile_results)/2_floorplan.odb
 tile-place: $(sa_tile_results)/3_3_place_gp.odb
+tile-cts: $(sa_tile_results)/4_cts.odb
+tile-grt: $(sa_tile_results)/5_1_grt.odb
+tile-route: $(sa_tile_results)/5_route.odb
+tile-final: $(sa_tile_results)/6_final.odb
+tile-gds: $(sa_tile_results)/6_final.gds
 
-tile-check: $(sa_tile_results)/3_3_place_gp.odb $(BUILD)/sa_tile/settings.tcl
+# The check runs on the legalized placement, where the chains are stitched
+tile-check: $(sa_tile_results)/3_5_place_dp.odb $(BUILD)/sa_tile/settings.tcl
 	CHECK_ODB=$< CHECK_SETTINGS=$(BUILD)/sa_tile/settings.tcl $(OPENROAD) flow/check_floorplan.tcl
 
 # The check must fail on settings that let signals route on Metal5
-tile-check-demo: $(sa_tile_results)/3_3_place_gp.odb $(BUILD)/sa_tile/settings.tcl
+tile-check-demo: $(sa_tile_results)/3_5_place_dp.odb $(BUILD)/sa_tile/settings.tcl
 	mkdir -p $(BUILD)/sa_tile/check_demo
 	sed -e 's/^set env(MAX_ROUTING_LAYER) .*/set env(MAX_ROUTING_LAYER) "Metal5"/' \
 		$(BUILD)/sa_tile/settings.tcl > $(BUILD)/sa_tile/check_demo/settings.tcl
@@ -124,6 +164,14 @@ tile-check-demo: $(sa_tile_results)/3_3_place_gp.odb $(BUILD)/sa_tile/settings.t
 	else \
 		grep FAIL $(BUILD)/sa_tile/check_demo/check.log; echo "the check failed as it must"; \
 	fi
+
+# The chain check must fail on a broken or inverted chain
+tile-scan-demo: $(sa_tile_results)/3_5_place_dp.odb $(BUILD)/sa_tile/settings.tcl
+	flow/scan_check_demo.sh $< $(BUILD)/sa_tile/settings.tcl $(BUILD)/sa_tile/scan_demo
+
+top-scan-demo: $(sa_top_results)/3_5_place_dp.odb $(BUILD)/sa_top/settings.tcl $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+	CHECK_BLOCK_REPORTS="sa_tile $(sa_tile_views)/sa_tile_scan_chains.txt" \
+		flow/scan_check_demo.sh $< $(BUILD)/sa_top/settings.tcl $(BUILD)/sa_top/scan_demo
 
 tile-picture: $(sa_tile_results)/3_3_place_gp.odb
 	printf 'source flow/lib/flow.tcl\nread_db %s\n::yasawa::save_picture %s\n' \
@@ -135,7 +183,7 @@ tile-picture: $(sa_tile_results)/3_3_place_gp.odb
 # database, placed now and routed later (TILE_VIEW_STAGE=6_final). The
 # placement must have had its electrical repair: before it, drain_shift drives
 # its 192 loads unbuffered and the model asks for 6.6 ns of setup.
-TILE_VIEW_STAGE ?= 3_5_place_dp
+TILE_VIEW_STAGE ?= 6_final
 tile_view_odb = $(sa_tile_results)/$(TILE_VIEW_STAGE).odb
 corner_libs_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 corner_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -145,9 +193,30 @@ corner_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # before their contents are hashed. Synthesis already reads every corner.
 $(BUILD)/sa_top/stamps/synth.hash: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
 	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+$(BUILD)/sa_top/stamps/place.hash: $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
 
 tile-views: $(BUILD)/sa_tile/views/sa_tile.lef $(BUILD)/sa_tile/views/sa_tile_slow.lib \
-	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib \
+	$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile.spef $(BUILD)/sa_tile/views/sa_tile.gds \
+	$(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+
+# The tile's chains, which the top's chains pass through
+$(BUILD)/sa_tile/views/sa_tile_scan_chains.txt: $(sa_tile_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/sa_tile/reports/$(PLATFORM)/sa_tile/base/scan_chains.txt $@
+
+# Hand-off netlist, parasitics and layout of the routed tile
+$(BUILD)/sa_tile/views/sa_tile.v: $(sa_tile_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(sa_tile_results)/6_final.v $@
+
+$(BUILD)/sa_tile/views/sa_tile.spef: $(sa_tile_results)/6_final.odb
+	mkdir -p $(@D)
+	cp $(sa_tile_results)/6_final.spef $@
+
+$(BUILD)/sa_tile/views/sa_tile.gds: $(sa_tile_results)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(BUILD)/sa_tile/views/sa_tile.lef: $(tile_view_odb) flow/sa_tile/views.tcl
 	mkdir -p $(@D)
@@ -164,11 +233,17 @@ top-floorplan: $(sa_top_results)/2_floorplan.odb
 top-place: $(sa_top_results)/3_3_place_gp.odb
 top-place-dp: $(sa_top_results)/3_5_place_dp.odb
 top-place-repair: $(sa_top_results)/3_6_place_repair_timing.odb
+top-cts: $(sa_top_results)/4_cts.odb
+top-grt: $(sa_top_results)/5_1_grt.odb
+top-route: $(sa_top_results)/5_route.odb
+top-final: $(sa_top_results)/6_final.odb
+top-gds: $(sa_top_results)/6_final.gds
 
 # The check runs on the legalized placement, where keep-outs are exact
 TOP_CHECK_STAGE ?= 3_5_place_dp
 top-check: $(sa_top_results)/$(TOP_CHECK_STAGE).odb $(BUILD)/sa_top/settings.tcl
-	CHECK_ODB=$< CHECK_SETTINGS=$(BUILD)/sa_top/settings.tcl $(OPENROAD_TOP) flow/check_floorplan.tcl
+	CHECK_ODB=$< CHECK_SETTINGS=$(BUILD)/sa_top/settings.tcl \
+		CHECK_BLOCK_REPORTS="sa_tile $(sa_tile_views)/sa_tile_scan_chains.txt" $(OPENROAD_TOP) flow/check_floorplan.tcl
 
 # The check must fail on an activation macro turned away from its channel
 top-check-demo: $(sa_top_results)/$(TOP_CHECK_STAGE).odb $(BUILD)/sa_top/settings.tcl
@@ -219,3 +294,48 @@ tile-timing: $(sa_tile_results)/3_6_place_repair_timing.odb
 .PHONY: ci
 ci:
 	tests/ci.sh
+
+# Sign-off
+# signoff judges each level; the tile's run must pass before the top's, whose
+# levels check reads it. The project's own checks then read both runs'
+# netlists and parasitics. tests/signoff.sh runs every step even when an
+# earlier one fails, and lists what failed.
+CHECKS := $(BUILD)/checks
+TOP_SIGNOFF ?= $(BUILD)/signoff/sa_top
+TILE_SIGNOFF ?= $(BUILD)/signoff/sa_tile
+
+.PHONY: signoff signoff-tile signoff-top checks checks-flat-timing checks-clock-tree checks-floorplan \
+	checks-tm2 checks-demo
+
+signoff-tile: tile-views $(sa_tile_results)/6_final.gds
+	signoff run signoff/sa_tile.toml --out $(TILE_SIGNOFF)
+
+signoff-top: $(sa_top_results)/6_final.gds
+	signoff run signoff/sa_top.toml --out $(TOP_SIGNOFF)
+
+checks: checks-flat-timing checks-clock-tree checks-floorplan checks-tm2
+
+checks-flat-timing:
+	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh timing $(CHECKS)/flat_timing
+
+checks-clock-tree:
+	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh tree $(CHECKS)/clock_tree
+
+checks-floorplan: $(sa_tile_results)/6_final.odb $(sa_top_results)/6_final.odb
+	mkdir -p $(CHECKS)
+	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_results)/6_final.odb \
+		CHECK_REPORT=$(CHECKS)/floorplan.rpt openroad -exit -no_init -no_splash -threads 1 flow/checks/floorplan_figures.tcl
+
+checks-tm2: $(sa_top_results)/6_final.gds
+	mkdir -p $(CHECKS)
+	$(PYTHON_EXE) flow/checks/tm2_spacing.py $< --top sa_top --report $(CHECKS)/tm2_spacing.rpt
+
+# Each check above must fail on a broken input
+checks-demo:
+	CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHECK_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_results)/6_final.odb \
+		flow/checks/demo_fail.sh $(CHECKS)/demo
+
+signoff:
+	tests/signoff.sh

@@ -653,12 +653,103 @@ if {$strays} { fail $text } else { pass $text }
 
 # Scan chains
 # SCAN_CHAINS gives the chains that the flow stitches; with none, no flop
-# may be a scan flop yet.
+# may be a scan flop yet. The chains are stitched after detailed placement,
+# so an earlier stage may hold every scan flop with SCD still on its own Q.
+# Each chain is walked from scan_in[i] to scan_out[i] through buffers and held
+# to the stitch's report (CHECK_SCAN_REPORT, else scan_chains.txt in
+# REPORTS_DIR). A hardened block is stepped over from its scan_in[j] to its
+# scan_out[j] with the length from its own report, named in
+# CHECK_BLOCK_REPORTS as pairs of master and report.
 puts "Scan"
 set chains $::env(SCAN_CHAINS)
 set scan_flops {}
 foreach instance [$block getInsts] {
     if {[string match "sg13g2_sdf*" [[$instance getMaster] getName]]} { lappend scan_flops $instance }
+}
+
+proc scan_report {path} {
+    set lines [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\d+)\s+(\S+)\s+(\d+)} $line -> chain clock length]} {
+            dict set lines $chain [list $clock $length]
+        }
+    }
+    close $channel
+    return $lines
+}
+
+# Clock port behind a clock pin, through the tree's buffers and the gates
+proc scan_clock_root {net} {
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match "sg13g2_*lgcp_*" $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers and
+# inverters, each with the number of inverters on the way
+proc scan_loads {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    set seen [dict create]
+    while {[llength $queue] && [dict size $seen] < 10000} {
+        set queue [lassign $queue item]
+        lassign $item net inverters
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} { lappend found [list port $bterm $inverters] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set instance [$iterm getInst]
+            set master [[$instance getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ([[$instance getMaster] isBlock] && [string match "scan_in*" $pin])} {
+                lappend found [list pin $iterm $inverters]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [[$instance findITerm X] getNet] ne "NULL"} {
+                lappend queue [list [[$instance findITerm X] getNet] $inverters]
+            } elseif {[string match "sg13g2_inv_*" $master] && [[$instance findITerm Y] getNet] ne "NULL"} {
+                lappend queue [list [[$instance findITerm Y] getNet] [expr {$inverters + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# A flop counts as stitched unless SCD is fed by its own Q, directly or
+# through the buffers that repair_design puts on busy nets
+set stitched 0
+foreach instance $scan_flops {
+    set net [[$instance findITerm SCD] getNet]
+    set own [[$instance findITerm Q] getNet]
+    for {set hop 0} {$hop < 8 && $net ne "NULL" && $net ne $own} {incr hop} {
+        set source NULL
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                set source [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $source
+    }
+    if {$net ne $own} { incr stitched }
 }
 if {$chains == 0} {
     if {[llength $scan_flops]} {
@@ -666,32 +757,141 @@ if {$chains == 0} {
     } else {
         pass "no chain is stitched at this stage and no flop is a scan flop"
     }
+} elseif {!$legal && [llength $scan_flops] && !$stitched} {
+    pass "[llength $scan_flops] scan flops hold SCD on their own Q until the stitch after detailed placement"
 } else {
-    set stitched 0
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set length 0
-        set ended 0
-        while {$length <= [llength $scan_flops]} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
-            }
-            set outputs [lmap bterm [$net getBTerms] {$bterm getName}]
-            if {"scan_out\[$chain\]" in $outputs} { set ended 1; break }
-            if {$next eq ""} break
-            incr length
-            set net [[$next findITerm Q] getNet]
-        }
-        if {$ended} {
-            pass "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
-            incr stitched $length
-        } else {
-            fail "chain $chain breaks after $length flops"
+    # Reports
+    set report_path ""
+    if {[info exists ::env(CHECK_SCAN_REPORT)]} {
+        set report_path $::env(CHECK_SCAN_REPORT)
+    } elseif {[info exists ::env(REPORTS_DIR)]} {
+        set report_path [file join $::env(REPORTS_DIR) scan_chains.txt]
+    }
+    set report [dict create]
+    if {$report_path eq "" || ![file readable $report_path]} {
+        fail "no scan chain report '$report_path' to hold the chains to"
+    } else {
+        set report [scan_report $report_path]
+        if {[dict size $report] != $chains} {
+            fail "the report lists [dict size $report] chains, SCAN_CHAINS is $chains"
         }
     }
-    if {$stitched != [llength $scan_flops]} {
-        fail "$stitched flops on chains, [llength $scan_flops] scan flops in all"
+    set block_reports [dict create]
+    if {[info exists ::env(CHECK_BLOCK_REPORTS)]} {
+        foreach {master_name path} $::env(CHECK_BLOCK_REPORTS) {
+            if {![file readable $path]} {
+                fail "no scan chain report $path for $master_name"
+                continue
+            }
+            dict set block_reports $master_name [scan_report $path]
+        }
+    }
+    set block_chains 0
+    foreach instance $macros {
+        if {[$instance findITerm "scan_in\[0\]"] eq "NULL"} continue
+        set master_name [[$instance getMaster] getName]
+        if {![dict exists $block_reports $master_name]} {
+            fail "[$instance getName] has scan pins, but CHECK_BLOCK_REPORTS gives no report for $master_name"
+            continue
+        }
+        incr block_chains [dict size [dict get $block_reports $master_name]]
+    }
+
+    # Walk
+    set visited [dict create]
+    set total 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fail "chain $chain: no connected scan_in\[$chain\]"
+            continue
+        }
+        set wanted_clock ""
+        set wanted_length -1
+        if {[dict exists $report $chain]} {
+            lassign [dict get $report $chain] wanted_clock wanted_length
+        }
+        set net [$bterm getNet]
+        set length 0
+        set problem ""
+        set clocks {}
+        while {$problem eq ""} {
+            set loads [scan_loads $net]
+            if {[llength $loads] == 0} {
+                set problem "breaks after $length flops at [$net getName]"
+                break
+            }
+            if {[llength $loads] > 1} {
+                set problem "forks after $length flops at [$net getName] into [llength $loads] scan inputs"
+                break
+            }
+            lassign [lindex $loads 0] kind load inverters
+            if {$inverters} {
+                set problem "passes $inverters inverters after $length flops at [$net getName]"
+                break
+            }
+            if {$kind eq "port"} {
+                if {[$load getName] ne "scan_out\[$chain\]"} {
+                    set problem "ends on [$load getName]"
+                }
+                break
+            }
+            set instance [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SCD"} {
+                set key [$instance getName]
+                set clock [scan_clock_root [[$instance findITerm CLK] getNet]]
+                set output [$instance findITerm Q]
+                set step 1
+            } else {
+                set index [string range $pin 8 end-1]
+                set key "[$instance getName] $index"
+                set clock [scan_clock_root [[$instance findITerm clk] getNet]]
+                set output [$instance findITerm "scan_out\[$index\]"]
+                set step 0
+                set master_name [[$instance getMaster] getName]
+                if {[dict exists $block_reports $master_name] && [dict exists $block_reports $master_name $index]} {
+                    set step [lindex [dict get $block_reports $master_name $index] 1]
+                } else {
+                    set problem "enters [$instance getName]/$pin, which has no chain $index in its report"
+                    break
+                }
+            }
+            if {[dict exists $visited $key]} {
+                set problem "reaches $key a second time"
+                break
+            }
+            dict set visited $key [expr {$pin eq "SCD" ? "flop" : "block"}]
+            incr length $step
+            lappend clocks $clock
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set problem "ends after $length flops at [$instance getName], whose output has no net"
+            }
+        }
+        set clocks [lsort -unique $clocks]
+        if {$problem ne ""} {
+            fail "chain $chain $problem"
+        } elseif {$clocks ne [list $wanted_clock]} {
+            fail "chain $chain: clocks '[join $clocks]', the report gives '$wanted_clock'"
+        } elseif {$length != $wanted_length} {
+            fail "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\], the report gives $wanted_length"
+        } else {
+            pass "chain $chain: $length flops on $wanted_clock from scan_in\[$chain\] to scan_out\[$chain\], as reported"
+        }
+        incr total $length
+    }
+
+    # Coverage
+    set flops_on_chains 0
+    set blocks_on_chains 0
+    dict for {key kind} $visited {
+        if {$kind eq "flop"} { incr flops_on_chains } else { incr blocks_on_chains }
+    }
+    if {$flops_on_chains != [llength $scan_flops] || $blocks_on_chains != $block_chains} {
+        fail "the chains hold $flops_on_chains of [llength $scan_flops] scan flops and $blocks_on_chains of $block_chains block chains"
+    } else {
+        pass "every scan flop and block chain is on a chain, $total flops in all"
     }
 }
 

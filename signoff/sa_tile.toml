@@ -1,10 +1,14 @@
 include = "signoff/sa_tile.limits.toml"
 design = "designs/sa_tile.json"
 
+# The flow's results; -D results=FOLDER judges a copy
+[vars]
+results = "build/sa_tile/results/ihp-sg13g2/sa_tile/base"
+
 [files]
-synth = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/1_2_yosys.v"
-odb = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final.odb"
-gds = "build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

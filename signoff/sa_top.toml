@@ -2,10 +2,14 @@ include = "signoff/sa_top.limits.toml"
 design = "designs/sa_top.json"
 patience = 4
 
+# The flow's results; -D results=FOLDER judges a copy
+[vars]
+results = "build/sa_top/results/ihp-sg13g2/sa_top/base"
+
 [files]
-synth = "build/sa_top/results/ihp-sg13g2/sa_top/base/1_2_yosys.v"
-odb = "build/sa_top/results/ihp-sg13g2/sa_top/base/6_final.odb"
-gds = "build/sa_top/results/ihp-sg13g2/sa_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

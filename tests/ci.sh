@@ -57,10 +57,11 @@ step stuck-columns tests/run_stuck.sh
 # Tile through global placement, its floorplan check and the check's own test
 step tile-flow make ci-flow
 step floorplan-check-fails make tile-check-demo
+step scan-check-fails make tile-scan-demo
 
 # Constraints of every level
 signoff_step signoff-tile-early signoff/sa_tile.toml --early build/sa_tile/results/ihp-sg13g2/sa_tile/base/3_3_place_gp.odb -j 4
-step top-synth make top-synth
+step top-synth make top-synth TILE_VIEW_STAGE=3_5_place_dp
 signoff_step signoff-top-early signoff/sa_top.toml --early build/sa_top/results/ihp-sg13g2/sa_top/base/1_2_yosys.v -j 4
 
 echo "ci: $passed passed, $failed failed"

@@ -59,8 +59,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(TILE_DIR)/place.tcl
 
 # Scan
-# Chains are not stitched yet; the floorplan check then expects no scan flop.
-export SCAN_CHAINS = 0
+# Flops become scan flops before the power grid, where OpenROAD's own swap
+# would crash on this kit. The chains are stitched on the legalized placement,
+# so that they do not pull flops along a rough early order.
+export SCAN_CHAINS = 4
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lib/scan_replace.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/scan_stitch.tcl
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves too.
@@ -71,4 +75,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/clock.tcl
 # SDC_FILE is gone by the tree step, so the hook reads the SDC under this name
 export TILE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.03
+# Hold inside a block reads a few ps worse in flat timing than alone, so the
+# repair keeps a margin
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+# The abstract hides the gates behind the tile's inputs from the top's antenna
+# check, so each input gets a diode beside its pin before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/lib/pin_diodes.tcl
+export PIN_DIODES = ports
+
+# Fill, without decap cells, which break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

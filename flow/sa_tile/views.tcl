@@ -6,19 +6,34 @@ read_db $::env(VIEW_ODB)
 set design [[ord::get_db_block] getName]
 
 # Abstract
-# Metal1 to Metal4 are the tile's own signal layers and are closed over the
-# whole outline. Metal5 holds only the supply straps, which stay as pins, so
-# that the top's signals can pass between them.
+# Metal1 to Metal3 are closed over the whole outline. Metal4 keeps its real
+# shapes, the tile's few Metal4 wires and its supply stripes, because the
+# top's global router blocks the layer above a closed layer too: a closed
+# Metal4 would also take Metal5 away over all six tiles. Metal5 holds only the
+# supply straps, which stay as pins, so that the top's signals can pass
+# between them.
 if {$::env(VIEW_KIND) eq "abstract"} {
     set file [file join $::env(VIEW_OUT) $design.lef]
-    write_abstract_lef -bloat_occupied_layers $file.raw
+    write_abstract_lef $file.raw
     set channel [open $file.raw]
     set text [read $channel]
     close $channel
     set obstruction_start [string first "  OBS\n" $text]
-    set obstructions [string range $text $obstruction_start end]
-    regsub -all {    LAYER (Metal5|TopMetal1|TopMetal2) ;\n(     RECT [^\n]*\n)+} $obstructions {} obstructions
-    set text [string range $text 0 [expr {$obstruction_start - 1}]]$obstructions
+    set obstruction_end [string first "  END\n" $text $obstruction_start]
+    set obstructions [string range $text $obstruction_start [expr {$obstruction_end - 1}]]
+    set die [[ord::get_db_block] getDieArea]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set outline [format "     RECT  0 0 %.3f %.3f ;" \
+        [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+    set closed "  OBS\n"
+    foreach layer {Metal1 Metal2 Metal3} {
+        append closed "    LAYER $layer ;\n$outline\n"
+    }
+    if {![regexp {    LAYER Metal4 ;\n(     RECT [^\n]*\n)+} $obstructions metal4]} {
+        error "$file: no Metal4 shapes in the abstract"
+    }
+    append closed $metal4
+    set text [string range $text 0 [expr {$obstruction_start - 1}]]$closed[string range $text $obstruction_end end]
     set channel [open $file w]
     puts -nonewline $channel $text
     close $channel

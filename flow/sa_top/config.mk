@@ -66,8 +66,13 @@ export PLACE_DENSITY = 0.55
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Scan
-# Chains are not stitched yet; the floorplan check then expects no scan flop.
-export SCAN_CHAINS = 0
+# Sixteen chains on the legalized placement, each in one clock domain, with
+# the tiles' chains as segments. Synchronizer stages stay plain flops, so that
+# no chain ends on a first stage.
+export SCAN_CHAINS = 16
+export SCAN_EXCLUDE = u_rst_sync/* u_cfg_rst_sync/* u_host/u_reg_bridge/u_ack_sync/* u_host/u_regs/u_req_sync/*
+export POST_FLOORPLAN_TCL = $(YASAWA_ROOT)/flow/lib/scan_replace.tcl
+export POST_DETAIL_PLACE_TCL = $(YASAWA_ROOT)/flow/lib/scan_stitch.tcl
 
 # Clock tree
 # Leaves stay within the Liberty fanout limit of 8, which binds clocks too.
@@ -79,5 +84,12 @@ export POST_CTS_TCL = $(SA_TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+# A net that crosses a tile's edge can break the antenna rule in the GDS while
+# the check on the tile's abstract passes. Every gate that a tile output drives
+# gets a diode beside it, as every tile input has one inside the tile.
+export PRE_GLOBAL_ROUTE_TCL = $(YASAWA_ROOT)/flow/lib/pin_diodes.tcl
+export PIN_DIODES = block_outputs
