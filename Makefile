@@ -339,3 +339,23 @@ checks-demo:
 
 signoff:
 	tests/signoff.sh
+
+# Scan flush of the final netlists, and its bad-input demonstrations. The top
+# needs the tile's netlist from the run whose chain report the top's stitch read.
+sa_tile_chain_report = $(BUILD)/sa_tile/reports/$(PLATFORM)/sa_tile/base/scan_chains.txt
+sa_top_chain_report = $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/base/scan_chains.txt
+.PHONY: tile-scan-flush tile-scan-flush-demo top-scan-flush top-scan-flush-demo
+
+tile-scan-flush: $(sa_tile_results)/6_final.odb
+	tests/scan/run_scan_flush.sh sa_tile $(sa_tile_results)/6_final.v $(sa_tile_chain_report)
+
+tile-scan-flush-demo: $(sa_tile_results)/6_final.odb
+	tests/scan/run_scan_flush.sh --demo sa_tile $(sa_tile_results)/6_final.v $(sa_tile_chain_report)
+
+top-scan-flush: $(sa_top_results)/6_final.odb
+	tests/scan/run_scan_flush.sh sa_top $(sa_top_results)/6_final.v $(sa_top_chain_report) \
+		$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+
+top-scan-flush-demo: $(sa_top_results)/6_final.odb
+	tests/scan/run_scan_flush.sh --demo sa_top $(sa_top_results)/6_final.v $(sa_top_chain_report) \
+		$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt

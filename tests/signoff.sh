@@ -34,6 +34,7 @@ step floorplan make checks-floorplan
 step tm2-spacing make checks-tm2
 step checks-fail-on-bad-input make checks-demo
 step tile-scan-flush make tile-scan-flush
+step tile-scan-flush-fails make tile-scan-flush-demo
 step top-scan-flush make top-scan-flush
 step xprop env XPROP_DIR=build/checks/xprop tests/xprop/run_xprop.sh
 
