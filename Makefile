@@ -44,7 +44,7 @@ sa_tile_place := flow/sa_tile/config.mk flow/sa_tile/place.tcl flow/lib/scan_sti
 # The tile enters the top as a black box, through the views below. Its LEF
 # belongs to synthesis, because the synthesis database holds the masters.
 sa_top_rtl = $(filter-out rtl/sa_tile.sv rtl/sa_pe.sv,$(wildcard rtl/*.sv))
-sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/sa_top/config.mk \
+sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/constraints/sa_top.flow.sdc flow/sa_top/config.mk \
 	$(BUILD)/sa_tile/views/sa_tile_slow.lib $(BUILD)/sa_tile/views/sa_tile_fast.lib \
 	$(BUILD)/sa_tile/views/sa_tile_typ.lib $(BUILD)/sa_tile/views/sa_tile.lef
 sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl \

@@ -79,10 +79,52 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 0
      - 0 router markers
      - 276,747 um2, 54%
+   * - tile-route-1
+     - 9c36913 with the stages of eb597d1, scan off
+     - sa_tile
+     - GDS (6_final), no scan yet; whole signoff run
+     - 0.00 (worst slack +0.61 flow, +0.44 signoff)
+     - 0.00
+     - +0.05 (signoff, fast corner)
+     - 0
+     - 0 router markers; signoff drc, lvs, routing pass
+     - 280,230 um2, 54%
+   * - top-grt-1
+     - 9c36913
+     - sa_top
+     - capped global route (3 iterations) of 3_6, no scan
+     - -0.01 at 3_6
+     - not measured
+     - not run
+     - 12,287 (7,620 with the new tile abstract)
+     - not run
+     - signature multiplexer in; tiles blocked Metal5
+   * - top-place-4
+     - working tree after eb597d1
+     - sa_top
+     - global placement (3_3), failed
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - not run
+     - GPL-0305: guide regions beside macros diverged; guides dropped
+   * - top-grt-2
+     - working tree after 671c52e
+     - sa_top
+     - capped global route of 3_6, with scan
+     - -0.01 at 3_6
+     - not measured
+     - not run
+     - GRT-0229 crash: scan_en held by case analysis was never buffered (6,358 loads)
+     - not run
+     - chains 179,406 um after 2-opt
 
 Records:
 
 * ``tile_place.rst``: the tile through placement, and the column-control budget.
 * ``top_place.rst``: the top through placement with the tile's views.
+* ``top_congestion.rst``: the top's global-route supply, the tile abstract and
+  the scan enable's buffering.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

@@ -58,3 +58,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# test_mode belongs to the scan interface of every level; the tile has no
+# reset synchronizer or other test logic for it to select
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's scan interface carries test_mode, which only the top's reset synchronizers use"

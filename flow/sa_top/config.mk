@@ -23,7 +23,8 @@ export PLATFORM = ihp-sg13g2
 # Hierarchy is kept so that equal pipeline registers of different feeder
 # lanes and drain columns are not merged into one flop that spans the die.
 export VERILOG_FILES = $(SA_TOP_VERILOG)
-export SDC_FILE = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc
+export SDC_FILE = $(YASAWA_ROOT)/flow/constraints/sa_top.flow.sdc
+export SA_TOP_FUNC_SDC = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc
 export SA_TOP_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1

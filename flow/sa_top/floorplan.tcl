@@ -183,46 +183,6 @@ for {set column 1} {$column < 3} {incr column} {
 blockage $array_left [expr {$array_bottom + $tile_height}] [expr {$array_left + 3 * $tile_pitch_x}] \
     [expr {$array_bottom + $tile_pitch_y}] 1
 
-# Guides
-# Each SRAM's logic stays in the channel that its pins face. Placed elsewhere,
-# its read and write nets must cross a macro row upright, where Metal2 to
-# Metal4 are blocked and Metal5 runs across. Drain columns 2k and 2k+1 share
-# the partial-sum channel under position k, and both banks of an activation
-# pair share the pair's channel.
-proc members {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {[regexp -- $pattern [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {![llength $found]} {
-        error "no instance matches $pattern"
-    }
-    return $found
-}
-
-set halo_margin 5.0
-set psum_channel_bottom [expr {$core_bottom + $psum_height + $halo_margin}]
-set psum_channel_top [expr {$psum_upper_y - $halo_margin}]
-for {set position 0} {$position < 4} {incr position} {
-    set left [expr {$core_left + $position * ($psum_width + $psum_gap)}]
-    set pattern [format {^g_drain\\?\[(%d|%d)\\?\]\.u_drain_column/} [expr {2 * $position}] [expr {2 * $position + 1}]]
-    ::yasawa::create_region drain_$position \
-        [list $left $psum_channel_bottom [expr {$left + $psum_width}] $psum_channel_top] [members $pattern]
-}
-
-for {set pair 0} {$pair < 4} {incr pair} {
-    set upper [[dict get $act_macros [list 0 $pair]] getBBox]
-    set lower [[dict get $act_macros [list 1 $pair]] getBBox]
-    set bottom [expr {double([$lower yMax]) / $units + $halo_margin}]
-    set top [expr {double([$upper yMin]) / $units - $halo_margin}]
-    set pattern [format {^u_host/u_act_buffer/u_act_b[01]_m%d/} $pair]
-    ::yasawa::create_region activation_$pair \
-        [list $core_left $bottom [expr {$core_left + $buffer_width}] $top] [members $pattern]
-}
-
 # Ports
 # Every port sits on the west edge, on Metal3 at four tracks (1.68 um), which
 # leaves each route room to step up to Metal5 before it crosses a buffer macro.
