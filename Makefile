@@ -57,7 +57,7 @@ sa_tile_cts := flow/sa_tile/clock.tcl
 sa_tile_route := flow/lib/pin_diodes.tcl
 sa_tile_placed := 3_5_place_dp
 sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl
-sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl
+sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl flow/sa_top/route.mk
 sa_top_placed := 3_6_place_repair_timing
 
 sa_tile_cores = $(NUM_CORES)
@@ -127,6 +127,7 @@ $(BUILD)/$(1)/settings.tcl: $(BUILD)/$(1)/stamps/place.hash
 endef
 
 # Settings that the top takes from this file
+include flow/sa_top/route.mk
 sa_tile_views := $(CURDIR)/$(BUILD)/sa_tile/views
 sa_top_settings = SA_TILE_LEF=$(sa_tile_views)/sa_tile.lef \
 	SA_TILE_GDS=$(sa_tile_views)/sa_tile.gds \
@@ -134,7 +135,8 @@ sa_top_settings = SA_TILE_LEF=$(sa_tile_views)/sa_tile.lef \
 	SA_TILE_LIB_FAST=$(sa_tile_views)/sa_tile_fast.lib \
 	SA_TILE_LIB_TYP=$(sa_tile_views)/sa_tile_typ.lib \
 	SA_TOP_VERILOG="$(addprefix $(CURDIR)/,$(sa_top_rtl))" \
-	SCAN_BLOCK_REPORTS="sa_tile $(sa_tile_views)/sa_tile_scan_chains.txt"
+	SCAN_BLOCK_REPORTS="sa_tile $(sa_tile_views)/sa_tile_scan_chains.txt" \
+	$(sa_top_route_settings)
 
 $(eval $(call block_flow,sa_tile))
 $(eval $(call block_flow,sa_top))

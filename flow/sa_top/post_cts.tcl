@@ -1,19 +1,35 @@
 # Clock tree completion and timing repair
 
-# The clock net of the first register that a macro's read data reaches
+# The clock net of the first register that a macro's read data reaches,
+# looking through the buffers that repair may have put on the read nets
 proc capture_clock_net {inst} {
+    set nets {}
     foreach iterm [$inst getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            set register [$load getInst]
-            if {![[$register getMaster] isSequential]} continue
-            set clock [$register findITerm CLK]
-            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                return [$clock getNet]
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set register [$load getInst]
+                if {$register eq $inst} continue
+                if {[[$register getMaster] isSequential]} {
+                    set clock [$register findITerm CLK]
+                    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                        return [$clock getNet]
+                    }
+                }
+                foreach output [$register getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
             }
         }
+        set nets $next
     }
     error "[$inst getName]: no capture register found on its read data"
 }
