@@ -173,8 +173,24 @@ if {$macro_area > 0.0} {
 } else {
     set expected $::env(FLOORPLAN_UTILIZATION)
     if {!$tree_built} {
+        # The growth counts the scan swap, which the flow makes at the
+        # floorplan: scan flops are counted at their plain twins' size here.
+        set scan_growth 0.0
+        foreach instance [$block getInsts] {
+            set name [[$instance getMaster] getName]
+            if {![regsub {^sg13g2_sdf} $name {sg13g2_df} plain]} continue
+            set twin [[ord::get_db] findMaster $plain]
+            if {$twin eq "NULL"} {
+                fail "no plain twin $plain of $name"
+                continue
+            }
+            set scan_growth [expr {$scan_growth + [microns [[$instance getMaster] getWidth]] * [microns [[$instance getMaster] getHeight]] \
+                - [microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+        }
+        set cell_area [expr {$cell_area - $scan_growth}]
+        set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
         set expected [expr {$expected / $::env(FLOORPLAN_AREA_GROWTH)}]
-        set basis [format "%s%% at sign-off over a growth of %s" $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_AREA_GROWTH)]
+        set basis [format "%s%% at sign-off over a growth of %s, scan flops at their plain size" $::env(FLOORPLAN_UTILIZATION) $::env(FLOORPLAN_AREA_GROWTH)]
     } else {
         set basis "with the tree built"
     }
