@@ -361,3 +361,10 @@ top-scan-flush: $(sa_top_results)/6_final.odb
 top-scan-flush-demo: $(sa_top_results)/6_final.odb
 	tests/scan/run_scan_flush.sh --demo sa_top $(sa_top_results)/6_final.v $(sa_top_chain_report) \
 		$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+
+# Pictures of the routed levels for runs/, scaled from the flow's own images
+tile-routed-picture: $(sa_tile_results)/6_final.odb
+	convert $(BUILD)/sa_tile/reports/$(PLATFORM)/sa_tile/base/final_all.webp.png -resize 460x -colors 64 runs/sa_tile_routed.png
+
+top-routed-picture: $(sa_top_results)/6_final.odb
+	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/base/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png

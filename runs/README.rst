@@ -119,11 +119,22 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - GRT-0229 crash: scan_en held by case analysis was never buffered (6,358 loads)
      - not run
      - chains 179,406 um after 2-opt
+   * - tile-route-2
+     - 89b35fb
+     - sa_tile
+     - GDS with scan; whole signoff run: SIGNOFF PASS
+     - 0.00 (worst slack +0.064 signoff)
+     - 0.00
+     - +0.053 (signoff, fast corner)
+     - 0
+     - 0 router markers; signoff drc, lvs, routing pass
+     - 305,521 um2, 59.4%
 
 Records:
 
 * ``tile_place.rst``: the tile through placement, and the column-control budget.
 * ``top_place.rst``: the top through placement with the tile's views.
+* ``tile_route.rst``: the tile from placement to sign-off.
 * ``top_congestion.rst``: the top's global-route supply, the tile abstract and
   the scan enable's buffering.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
