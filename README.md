@@ -13,40 +13,43 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![sa_top after placement: activation macros west, weight macros north, partial-sum macros south, six tiles](runs/sa_top_placed.png)
+![The routed sa_tile: 8 x 3 elements, scan chains, clock tree and supply straps](runs/sa_tile_routed.png)
 
-The picture shows the top after placement (run top-place-3, commit a85552e), with the six tiles
-as blocks and the standard cells coloured by unit.
+The picture shows the routed tile (run tile-route-2, commit 89b35fb).
 
 ## Status
 
-The design is not signed off. It is synthesized and placed at full size at
-both levels, and placed timing at the slow corner meets 7.2 ns at both levels
-with ideal clocks. The testbench, the stuck-column regression and mutants pass.
-No level has a clock tree, scan chains, routing or GDS in the make flow yet,
-so no whole `signoff run` has been made, and every layout, timing, power and
-deck check is open. `signoff/pending` is not written yet, because no whole
-run has produced the list of misses.
+`sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
+tile-route-2, commit 89b35fb), with scan chains, clock tree, routing, GDS and
+every deck. The top is being taken through its first full pass; its figures
+below come from placement and global routing until that pass ends.
+
+The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
 Open and known limits:
 
-- Top congestion: a capped global route of the last placement left 16,614
-  overflow, in the activation macro column, the partial-sum band
-  (design-review R7) and over the tiles, where the 216-bit self-test
-  signature bus has only Metal5 (runs/top_place.rst).
-- Clock tree: in a trial of the tile the arrivals spread 0.9 ns under the
-  three column gates; the tree is not balanced yet.
-- Sizes: the tile has about 21,900 placed cells against 18,000 planned and
-  the top's own logic about 44,900 against 14,000 (9,465 tie cells: every
-  IHP flip-flop has a reset pin, and the macros' test pins are tied).
+- Top routing supply: a capped global route of the top's placement left
+  7,620 overflow, most of it where upright routes meet the activation macro
+  column and the partial-sum band (runs/top_congestion.rst).
+- The top's flow keeps global-routing overflow and stops detailed routing
+  after 20 iterations (flow/sa_top/route.mk), so that a first pass reaches the
+  GDS however dirty.
+- The tile's setup margin with scan is +0.064 ns at the slow corner.
+- Sizes: the tile has about 23,300 placed cells against 18,000 planned and
+  the top's own logic about 45,000 against 14,000 (every IHP flip-flop has a
+  reset pin, so each flop without one gets a tie cell, and the macros' test
+  pins are tied).
 - At K = 32 with accumulating passes the output engine finds only 9 free
   port-A cycles in 32, so passes can be 54 cycles apart with descriptors
   queued (seen with a 5.3 ns `cfg_clk`; the bench's k32 run at 20 ns passes).
-- Mutants that no port-level test reaches (survivors of the drawn set, top):
-  four uncorrectable activation codewords in one cycle, the capture register
-  loading after a write, the activation rule on column 8 alone, and three
-  self-test and PE reset details; the stuck-column bench is where a forced
-  fault can reach them.
+- Mutants that no port-level test reaches (survivors of the drawn set): at
+  the top, the capture register loading after a write, the activation rule on
+  column 8 alone, and self-test and element reset details; in the tile, the
+  clock gate's test enable inverted and the element's control register stuck
+  or never reset. The stuck-column bench is where a forced fault reaches them.
+- Coverage leaves the saturation of the ECC event counters uncovered (65,536
+  events), and excludes the self-test's faulty-column outcomes, which only the
+  stuck-column bench can force.
 - The locked size limits (36,000 cells for the tile, 28,000 for the top) are
   twice the requirements' estimates of 18,000 and 14,000.
 
@@ -57,23 +60,34 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Compute clock, slow corner, tile | 7.2 ns | worst slack +0.65 ns after placement, ideal clock | tile-place-2, c3d336e | met at placement |
-| Compute clock, slow corner, top | 7.2 ns | worst slack +0.07 ns after post-placement repair, ideal clock | top-place-3, a85552e | met at placement |
-| Multiply-accumulate and bypass hop, selects free | one cycle | MAC +0.67 ns, hop met in the tile; hop +5.19 ns at the top | tile-place-1, top-place-1 | met at placement |
-| Hold, fast corner | 50 ps uncertainty | not measured | | open |
-| Insertion delay, skew (compute clock) | 5.1 ns, 0.7 ns | no tree built | | open |
-| Port budgets from the mean clock arrival | 3.2 / 3.6 / 9 ns | early signoff `sdc`, `constrained` and `exceptions` pass | top-place-3 | met as constrained |
-| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, a85552e | met |
-| Stuck-column regression | all nine columns | 30 of 30 cases pass: three stuck bits per column, each retired and exact after, and review cases S1, S4, S5 | `tests/run_stuck.sh`, 66ae314 | met |
-| Tile outline | 1.2 taller than wide, 58% | core 654.24 x 786.24 um (1.20), 50% before scan and tree, sized for 58% | tile-place-2 | open until scan and tree |
-| Channels between tiles | at most 30 um | 29.92 and 27.34 um | top-place-3 | met |
-| Top floorplan (sides, macro faces, layers) | as specified | `make top-check` clean | top-place-3 | met |
-| Top global route | no overflow | 16,614 overflow (capped) | top-place-3 | missed |
-| Static IR drop | 1.0% per level | not analysed | | open |
-| Cells | tile 18,000, top 14,000 | tile 21,932, top 44,864 placed | tile-place-2, top-place-3 | over the estimate |
-| signoff lock, design, bench | pass | pass at both levels | a85552e | met |
-| signoff mutants | 85% / 70% | top 90% / 80%, tile passes | a85552e | met |
-| Whole signoff run | SIGNOFF PASS | not run | | open |
+| Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
+| Whole signoff run, top | SIGNOFF PASS | not run yet | | open |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
+| Compute clock, top, slow corner | 7.2 ns | worst slack -0.01 ns after post-placement repair, ideal clock | top-grt-2 | open |
+| Tile clock latency, skew (own registers) | within the top's 5.1 / 0.7 ns | 1.37 ns, 0.050 ns | tile-route-2, 89b35fb | met at the tile |
+| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | not measured | | open |
+| Flat timing across the hierarchy | no negative slack | not run | | open |
+| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 flushed; top 16 stitched (15 x 1,056-1,057 and 1 x 145) | tile-route-2; top-grt-2 | met at the tile |
+| Tile outline | 1.2 taller than wide, 58% | 654.24 x 786.24 um core (1.20), 59.4% | tile-route-2 | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um | top-grt-2 | met |
+| Static IR drop | 1.0% per level | tile 0.087% | tile-route-2 | met at the tile |
+| Top global route | no overflow | 7,620 overflow (capped, 3 iterations) | top-grt-1 with the new abstract | open |
+| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, 9c36913 | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass | `tests/run_stuck.sh`, 9c36913 | met |
+| Coverage, lines and branches | 90% | top 100% / 99.8%, tile 100% / 100% | 118fad2 | met |
+| signoff mutants | 85% / 70% | top 93% / 80%, tile 93% / 75% | 9c36913, 89b35fb | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, 118fad2 | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top about 45,000 | tile-route-2, top-grt-2 | over the estimate |
+
+## RTL freeze
+
+The RTL is frozen at commit 9c36913, the last RTL change, which read the
+self-test signatures through a multiplexer inside the self-test logic after a
+global route of the top found the 216-bit bus across the tiles
+(runs/top_place.rst). The tile's RTL has not changed since its placement runs.
+A later RTL change needs a reason from a report, a review or a failing test,
+and is listed in runs/README.rst.
 
 ## Layout of the repository
 
@@ -100,18 +114,27 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of every landing (see below) |
-| `make tile-place`, `make top-place-repair` | each level through placement (the top through ORFS's post-placement repair) |
-| `make tile-timing`, `make top-timing` | slow-corner setup timing of the placed stages |
-| `make tile-check`, `make top-check` | hold the placed design to its floorplan targets |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`tests/signoff.sh`) |
+| `make tile-gds`, `make top-gds` | each level to its GDS; `tile-views` writes the tile's hand-off views |
+| `make tile-check`, `make top-check` | hold the placed design to its floorplan and scan targets |
+| `make checks` | flat timing, flat clock insertion and skew, floorplan figures and TM2.bR on the results |
+| `make tile-scan-flush`, `make top-scan-flush` | the scan shift simulation of each final netlist |
+| `tests/xprop/run_xprop.sh` | the four-state reset simulation of the top in Icarus |
 | `python3 model/schedule.py` | check the workload schedule |
 | `tests/run_bench.sh` | build and run every run of the top-level testbench |
 | `tests/run_stuck.sh` | the stuck-column regression, writing `runs/stuck_column.txt` |
 
+Each own check has a demonstration that must fail: `make tile-check-demo`,
+`tile-scan-demo`, `checks-demo`, `tile-scan-flush-demo` and
+`tests/xprop/run_xprop.sh --demo`.
+
 `make ci` runs the model's tests and schedule check, compares regenerated
 vectors with the committed ones, `signoff run --only lock,design,bench` at both
-levels, the stuck-column regression, the tile through global placement with its
-floorplan check (and the check failing on a bad setting), and
-`signoff run --early` at both levels, and mutants at both levels. It prints
-`ci: N passed, M failed`. From a clean checkout it takes about 35 minutes on
-this machine (mutants 7.5, the stuck-column regression 5.3, the tile and the
-top's synthesis most of the rest), over the 20 minutes aimed at.
+levels, mutants and coverage at both levels, the four-state simulation and its
+failing demonstration, the stuck-column regression, the tile through detailed
+placement with its floorplan and chain check (and both checks failing on bad
+inputs), the top's synthesis, and `signoff run --early` at both levels. It
+prints `ci: N passed, M failed`. From a clean checkout it took about 30
+minutes on this machine (mutants 8.8, the stuck-column regression 6.1, the
+tile's flow 5, the top's synthesis and the rest), over the 20 minutes aimed
+at.
