@@ -2,7 +2,9 @@
 Runs
 =====
 
-Each row is one run of the flow that decided something. Slack is at the slow
+The RTL is frozen at commit 9c36913 (the self-test signature multiplexer);
+every run from top-grt-1 on uses it. Each row is one run of the flow that
+decided something. Slack is at the slow
 corner (1.08 V, 125 C) with the functional SDC, ideal clocks and placement
 parasitics unless the stage says otherwise. Commits are those of the inputs.
 

@@ -1,20 +1,19 @@
 #!/usr/bin/env python3
-"""Copy a stitched netlist with its scan chains damaged, for the flush demo.
-
-Two chains are crossed at the same depth, which leaves every length as it
-was, and a third chain skips one flop. The chains are named on stdout.
-"""
+"""Copy a stitched netlist with three of its scan chains damaged."""
 
 import re
 import sys
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
+SCAN_IN = re.compile(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", re.M)
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+DEPTH = 4
 
 
-def net_name(text):
-    return text.strip()
+def fail(message):
+    sys.exit("break_chain.py: " + message)
 
 
 def main():
@@ -23,7 +22,7 @@ def main():
     source, target = sys.argv[1:]
     text = open(source).read()
 
-    # Instances and their loads
+    # Instances and the pins on each net
     cells = {}
     loads = {}
     for match in STATEMENT.finditer(text):
@@ -33,80 +32,101 @@ def main():
         pins = {}
         for pin, net in CONNECTION.findall(body):
             if net.startswith("{"):
-                bits = [net_name(bit) for bit in net[1:-1].split(",")]
+                bits = [bit.strip() for bit in net[1:-1].split(",")]
                 for position, bit in enumerate(bits):
                     pins["%s[%d]" % (pin, len(bits) - 1 - position)] = bit
             else:
-                pins[pin] = net_name(net)
+                pins[pin] = net.strip()
         cells[name] = (master, pins, match.span(3))
         for pin, net in pins.items():
             loads.setdefault(net, []).append((name, pin))
     aliases = {}
     for match in ASSIGN.finditer(text):
-        aliases.setdefault(net_name(match.group(2)), []).append(net_name(match.group(1)))
+        aliases.setdefault(match.group(2).strip(), []).append(match.group(1).strip())
 
-    # Walk a chain from its port through flops, buffers and block segments
-    def walk(net):
-        elements = []
-        visited = set()
-        while net not in visited:
-            visited.add(net)
-            step = None
+    # Scan inputs behind a net
+    # Hold and repair buffers put the next SCD behind a tree that also feeds
+    # functional loads, so we search every branch instead of the first one.
+    def scan_loads(start):
+        found = []
+        queue = [start]
+        seen = {start}
+        while queue:
+            net = queue.pop()
+            if net.startswith("scan_out["):
+                found.append(("port", net, None))
+            following = list(aliases.get(net, []))
             for name, pin in loads.get(net, []):
                 master, pins, _ = cells[name]
                 if pin == "SCD":
-                    step = (name, pins.get("Q"))
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
-                    step = (None, pins.get("X"))
+                    found.append(("flop", name, pins.get("Q")))
                 elif pin.startswith("scan_in["):
-                    step = (None, pins.get("scan_out" + pin[7:]))
-                if step:
-                    break
-            if step is None:
-                if net in aliases:
-                    net = aliases[net][0]
-                    continue
-                break
-            if step[0]:
-                elements.append(step[0])
-            if step[1] is None:
-                break
-            net = step[1]
-        return elements
+                    found.append(("block", name, pins.get("scan_out" + pin[7:])))
+                elif BUFFER.match(master) and pin == "A" and "X" in pins:
+                    following.append(pins["X"])
+            for branch in following:
+                if branch not in seen:
+                    seen.add(branch)
+                    queue.append(branch)
+        return found
 
-    chains = []
-    index = 0
-    while "scan_in[%d]" % index in loads or "scan_in[%d]" % index in aliases:
-        chains.append(walk("scan_in[%d]" % index))
-        index += 1
-    usable = [c for c, elements in enumerate(chains) if len(elements) >= 8]
+    # Walk each chain from scan_in to its own scan_out
+    def walk(index):
+        steps = []
+        visited = set()
+        net = "scan_in[%d]" % index
+        while True:
+            found = scan_loads(net)
+            if len(found) != 1:
+                names = ", ".join(name for _, name, _ in found) or "nothing"
+                fail("chain %d: %s reaches %s" % (index, net, names))
+            kind, name, output = found[0]
+            if kind == "port":
+                if name != "scan_out[%d]" % index:
+                    fail("chain %d ends at %s" % (index, name))
+                return steps
+            if output is None or output in visited:
+                fail("chain %d: cannot continue after %s" % (index, name))
+            visited.add(output)
+            steps.append((kind, name))
+            net = output
+
+    width = SCAN_IN.search(text)
+    if not width:
+        fail("%s has no scan_in bus" % source)
+    chains = [walk(index) for index in range(int(width.group(1)) + 1)]
+
+    # Damage only chains that start with flops, so that the crossed pair
+    # keeps its lengths when a block segment comes later in a top chain.
+    usable = [index for index, steps in enumerate(chains)
+              if len(steps) >= 8 and all(kind == "flop" for kind, _ in steps[:DEPTH + 2])]
     if len(usable) < 3:
-        sys.exit("break_chain.py: fewer than three chains with flops from their scan_in")
+        fail("fewer than three chains start with %d flops" % (DEPTH + 2))
     first, second, third = usable[:3]
-    depth = 4
 
     # SCD edits, applied from the end of the file so that offsets hold
     edits = []
 
     def set_scd(name, net):
-        master, pins, (start, end) = cells[name]
-        body = text[start:end]
-        old = re.search(r"\.SCD\(\s*(\\\S+\s|[^()]*?)\s*\)", body)
-        edits.append((start + old.start(), start + old.end(), ".SCD(%s)" % (net if not net.startswith("\\") else net + " ")))
+        _, _, (start, end) = cells[name]
+        old = re.search(r"\.SCD\(\s*(\\\S+\s|[^()]*?)\s*\)", text[start:end])
+        if net.startswith("\\"):
+            net += " "
+        edits.append((start + old.start(), start + old.end(), ".SCD(%s)" % net))
 
-    crossed_a = chains[first][depth]
-    crossed_b = chains[second][depth]
+    crossed_a = chains[first][DEPTH][1]
+    crossed_b = chains[second][DEPTH][1]
     set_scd(crossed_a, cells[crossed_b][1]["SCD"])
     set_scd(crossed_b, cells[crossed_a][1]["SCD"])
-    skipped = chains[third][depth]
-    follower = chains[third][depth + 1]
+    skipped = chains[third][DEPTH][1]
+    follower = chains[third][DEPTH + 1][1]
     set_scd(follower, cells[skipped][1]["SCD"])
 
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     with open(target, "w") as handle:
         handle.write(text)
-    print("crossed chains %d and %d at depth %d (%s, %s)" % (first, second, depth + 1, crossed_a, crossed_b))
+    print("crossed chains %d and %d at flop %d (%s, %s)" % (first, second, DEPTH + 1, crossed_a, crossed_b))
     print("chain %d skips %s" % (third, skipped))
     print("broken chains: %d %d %d" % (first, second, third))
 

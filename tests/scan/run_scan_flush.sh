@@ -188,6 +188,12 @@ for chain in $(sed -n 's/^broken chains: //p' "$out/broken.txt"); do
 done
 refused "broken netlist" $status
 
+# The chain walk itself must refuse the damaged copy
+python3 "$here/break_chain.py" "$out/broken.v" /dev/null > "$out/rewalk.txt" 2>&1
+status=$?
+cat "$out/rewalk.txt"
+refused "chain walk on the broken netlist" $status
+
 # Report one flop too long on chain 0, on the clean netlist
 build_model model "$netlist" || exit 2
 awk '!/^#/ && $1 == 0 { $3 = $3 + 1 } { print }' "$report" > "$out/report_long.txt"
