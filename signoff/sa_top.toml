@@ -52,3 +52,19 @@ module = "sa_selftest"
 text = ["if (!act_ok) begin", "end else if (!majority_q) begin", "if (no_majority_q || failed_count >= 4'd2) begin",
         "end else if (run_q == 3'd3 && !check_prior_q && act_marked_q[check_col_q] && check_col_q != 4'd0) begin"]
 reason = "reached only with a faulty column: the activation path, no majority, two failed columns and the retry of the check run"
+
+# Register bridge between cfg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_reg_bridge.cross_req", "u_host.u_regs.cross_ack"]
+reason = "request and acknowledge toggles of the register bridge, each through a two-stage sa_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_reg_bridge.cross_addr", "u_host.u_reg_bridge.cross_data", "u_host.u_reg_bridge.cross_we"]
+reason = "held by the bridge from before the request toggles until the acknowledge returns; the compute side copies them on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_regs.cross_rdata"]
+reason = "held by the register block from before the acknowledge toggles; the bridge copies it on the synchronized acknowledge edge"

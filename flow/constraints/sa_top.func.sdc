@@ -71,7 +71,29 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Scan ports
 # scan_in and scan_out carry data only while scan_en is high, which the shift
-# mode times. Here scan_en is held low, which already leaves the chains
-# without a timed path, so the ports only get a delay and no exception.
-set_input_delay 0.0 -clock clk [get_ports {scan_in[*]}]
-set_output_delay 0.0 -clock clk [get_ports {scan_out[*]}]
+# mode times. Here scan_en is held low, so the ports only get a delay, on the
+# clock of their chain: the last flop of the configuration-clock chain also
+# drives a register-port output, and a scan_out on clk would make a crossing
+# of that path.
+set config_registers {}
+foreach register [all_registers -clock cfg_clk -cells] {
+    lappend config_registers [get_full_name $register]
+}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+    set clock clk
+    if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        if {[get_full_name [$pin instance]] in $config_registers} {
+            set clock cfg_clk
+        }
+    }
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0.0 -clock $clock $port
+    } else {
+        set_output_delay 0.0 -clock $clock $port
+    }
+}
