@@ -2,7 +2,9 @@
 # only the routing stages
 
 # A first pass must reach the GDS with whatever overflow is left, so that
-# every class of violation is seen: global routing keeps its overflow, and
-# detailed routing stops after 20 iterations.
-sa_top_route_settings = GLOBAL_ROUTE_ARGS="-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-	DETAILED_ROUTE_END_ITERATION=20
+# every class of violation is seen. Global routing keeps its overflow after
+# ten iterations (60 did not remove it, at 40 s each) and skips the repair
+# after it, since the tree's repair has run; detailed routing stops after 10
+# iterations.
+sa_top_route_settings = GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
+	SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=10
