@@ -7,4 +7,5 @@
 # after it, since the tree's repair has run; detailed routing stops after 10
 # iterations.
 sa_top_route_settings = GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
-	SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=10
+	SKIP_INCREMENTAL_REPAIR=1 DETAILED_ROUTE_END_ITERATION=10 \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sa_top/pre_route.tcl
