@@ -32,3 +32,30 @@ tree builder were tried on a copy of the placed database (clustering diameter
 the top's registers spread between 1.2 and 1.5 ns in every case. The fix has
 to come from the tree's structure, for example a trunk of its own for the
 east strip or delay added to the early branches after the tree, and is open.
+
+Global route
+============
+
+The flow's global route did not converge. With its default of 30 congestion
+iterations it ran 30, dropped the tree's non-default rule from one clock net
+(GRT-0273) and started 30 more, at about 40 s an iteration. The first pass
+therefore removes the tree's rules from its 37 trunk nets before routing,
+stops after ten iterations and keeps the overflow, and its incremental routes
+after repair keep it too (otherwise they stop with GRT-0116)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          233558         86381           36.98%             0 /  2 / 589
+    Metal3          426561        196852           46.15%             3 /  1 / 231
+    Metal4         1087440        162807           14.97%             1 /  4 / 3798
+    Metal5         1189959        235294           19.77%             5 /  0 / 1493
+    Total          2937518        681334           23.19%             9 /  7 / 6111
+
+The congestion report lists 5,787 routing cells, 5,540 of them of zero
+capacity, that is, over macros. Counted by the nets they name, the drain
+columns (4,702 mentions) and the output engine (823) cross the partial-sum
+band upright, and the host's activation-buffer nets (4,095) cross the
+activation macro column. Over the
+tiles only a few dozen remain. The band's drain logic must stay in the
+channel that its macros' pins face. Guides did that in top-place-4, but the
+global placer diverged on them; placement blockages over the drain strip
+and the macro rows' ends are the next step. This is open.

@@ -13,3 +13,17 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rules removed from $cleared nets"
 
 source [file join [file dirname [file normalize [info script]]] .. lib pin_diodes.tcl]
+
+# A first pass keeps global-routing overflow (flow/sa_top/route.mk). ORFS
+# passes -allow_congestion only to its first global_route call, and the
+# incremental calls after repair then stop on the same overflow (GRT-0116), so
+# every call gets the flag here.
+if {[info commands ::yasawa_global_route] eq ""} {
+    rename ::global_route ::yasawa_global_route
+    proc ::global_route {args} {
+        if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::yasawa_global_route {*}$args]
+    }
+}
