@@ -131,12 +131,23 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 0
      - 0 router markers; signoff drc, lvs, routing pass
      - 305,521 um2, 59.4%
+   * - top-route-1
+     - de1df0e (global route), 3341678 (tree)
+     - sa_top
+     - global route kept (5_1), detailed routing running
+     - not measured after the tree's repair
+     - not measured
+     - not measured (1,025 hold buffers at the tree)
+     - 6,111 after 10 iterations (kept)
+     - not reached
+     - flat clock: 4.48 ns insertion, 1.29 ns skew (slow, 4_cts)
 
 Records:
 
 * ``tile_place.rst``: the tile through placement, and the column-control budget.
 * ``top_place.rst``: the top through placement with the tile's views.
 * ``tile_route.rst``: the tile from placement to sign-off.
+* ``top_route.rst``: the top's first full pass, its clock tree and global route.
 * ``top_congestion.rst``: the top's global-route supply, the tile abstract and
   the scan enable's buffering.
 * ``stuck_column.txt``: the stuck-column regression's table, written by

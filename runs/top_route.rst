@@ -59,3 +59,28 @@ tiles only a few dozen remain. The band's drain logic must stay in the
 channel that its macros' pins face. Guides did that in top-place-4, but the
 global placer diverged on them; placement blockages over the drain strip
 and the macro rows' ends are the next step. This is open.
+
+Flat clock check after the tree
+===============================
+
+``flow/checks/run_flat.sh tree`` read the top's tree database (netlist and
+placement parasitics, written by ``flow/checks/prepare_inputs.tcl``) with the
+signed-off tile's netlist and extracted parasitics for all six copies, in
+the functional mode::
+
+    == slow func: FAIL
+    sinks            15886 (top 6210, tiles 9648, macro clock pins 28)
+    arrival min      3.186 ns
+    arrival max      4.480 ns (limit 5.1)
+    arrival mean     3.599 ns
+    skew             1.294 ns (limit 0.7)
+    clock slew max   0.980 ns (no set_max_transition -clock_path in the SDC)
+    FAIL skew 1.294 ns over 0.7 ns in func at slow
+
+The insertion delay is within its limit and the skew is not. By group, the
+top's registers spread from 3.19 to 4.48 ns, the macro clock pins from 3.33
+to 3.94 ns, and the six tiles' registers from 3.47 to 3.84 ns (0.37 ns
+between tiles, against the plan's 0.3). The worst clock-path slews are at
+the clock input of u_tile_r0_c0 (0.98 ns) and at leaf buffers of the
+register tree (0.87 ns); signoff judges clock slew at registers' clock pins
+against 150 ps, which this tree will fail too.

@@ -21,16 +21,24 @@ The picture shows the routed tile (run tile-route-2, commit 89b35fb).
 
 `sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
 tile-route-2, commit 89b35fb), with scan chains, clock tree, routing, GDS and
-every deck. The top is being taken through its first full pass; its figures
-below come from placement and global routing until that pass ends.
+every deck. The top is in its first full pass (run top-route-1): it is placed
+with scan, has its clock tree and a global route that keeps 6,111 overflow,
+and its detailed routing and GDS are not finished, so no whole signoff run of
+the top exists yet and `signoff/pending` is not written.
 
 The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
 Open and known limits:
 
-- Top routing supply: a capped global route of the top's placement left
-  7,620 overflow, most of it where upright routes meet the activation macro
-  column and the partial-sum band (runs/top_congestion.rst).
+- Top routing supply: the first pass's global route kept 6,111 overflow,
+  almost all of it over macros, where the drain columns' nets cross the
+  partial-sum band and the activation buffers' nets cross the activation
+  column upright (runs/top_route.rst, runs/top_congestion.rst).
+- Top clock tree: the flat design's registers and macro pins arrive between
+  3.19 and 4.48 ns at the slow corner (after the tree, placement parasitics),
+  so the skew of 1.29 ns is over the 0.7 ns limit; the late sinks sit east of
+  the array behind long leaf wires, and the clock path's slew reaches 0.98 ns
+  at the tiles' clock inputs (runs/top_route.rst).
 - The top's flow keeps global-routing overflow and stops detailed routing
   after 20 iterations (flow/sa_top/route.mk), so that a first pass reaches the
   GDS however dirty.
@@ -61,18 +69,18 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
-| Whole signoff run, top | SIGNOFF PASS | not run yet | | open |
+| Whole signoff run, top | SIGNOFF PASS | not run yet: detailed routing of the first pass unfinished | top-route-1 | open |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
-| Compute clock, top, slow corner | 7.2 ns | worst slack -0.01 ns after post-placement repair, ideal clock | top-grt-2 | open |
+| Compute clock, top, slow corner | 7.2 ns | worst slack -0.01 ns after post-placement repair, ideal clock; not yet measured after the tree's repair | top-grt-2, top-route-1 | open |
 | Tile clock latency, skew (own registers) | within the top's 5.1 / 0.7 ns | 1.37 ns, 0.050 ns | tile-route-2, 89b35fb | met at the tile |
-| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | not measured | | open |
+| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | 4.48 ns, 1.29 ns at the slow corner, after the top's tree with placement parasitics and the tile's extracted ones | top-route-1 (4_cts), 3341678 | insertion met, skew missed |
 | Flat timing across the hierarchy | no negative slack | not run | | open |
-| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 flushed; top 16 stitched (15 x 1,056-1,057 and 1 x 145) | tile-route-2; top-grt-2 | met at the tile |
+| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 flushed in the final netlist; top 16 stitched (15 x 1,056-1,057 and 1 x 145); a development netlist of the top flushed, the final one not yet | tile-route-2; top-route-1 | met at the tile |
 | Tile outline | 1.2 taller than wide, 58% | 654.24 x 786.24 um core (1.20), 59.4% | tile-route-2 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um | top-grt-2 | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` on the tree database) | top-route-1 | met |
 | Static IR drop | 1.0% per level | tile 0.087% | tile-route-2 | met at the tile |
-| Top global route | no overflow | 7,620 overflow (capped, 3 iterations) | top-grt-1 with the new abstract | open |
+| Top global route | no overflow | 6,111 overflow kept after 10 iterations | top-route-1, de1df0e | missed |
 | Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, 9c36913 | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass | `tests/run_stuck.sh`, 9c36913 | met |
 | Coverage, lines and branches | 90% | top 100% / 99.8%, tile 100% / 100% | 118fad2 | met |
