@@ -2,26 +2,8 @@
 # Checks of every landing, in order of cost. Each step is run even when an
 # earlier one fails, and the summary line counts them.
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/      /'
-  fi
-}
+STEP_LOGS=build/ci
+source tests/steps.sh
 
 # A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL, which exit 0
 signoff_step() {
@@ -64,5 +46,4 @@ signoff_step signoff-tile-early signoff/sa_tile.toml --early build/sa_tile/resul
 step top-synth make top-synth TILE_VIEW_STAGE=3_5_place_dp
 signoff_step signoff-top-early signoff/sa_top.toml --early build/sa_top/results/ihp-sg13g2/sa_top/base/1_2_yosys.v -j 4
 
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] || { echo "failed:$failures"; exit 1; }
+finish ci
