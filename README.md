@@ -39,9 +39,16 @@ Open and known limits:
   so the skew of 1.29 ns is over the 0.7 ns limit; the late sinks sit east of
   the array behind long leaf wires, and the clock path's slew reaches 0.98 ns
   at the tiles' clock inputs (runs/top_route.rst).
-- The top's flow keeps global-routing overflow and stops detailed routing
-  after 20 iterations (flow/sa_top/route.mk), so that a first pass reaches the
-  GDS however dirty.
+- The top's first-pass settings (flow/sa_top/route.mk) stop global routing
+  after ten iterations and keep its overflow, skip the repair after it, strip
+  the tree's non-default rules before it and cap detailed routing at ten
+  iterations, so that a dirty pass can reach the GDS and sign-off.
+- Own checks not yet run on a final top: flat timing, TM2.bR on the GDS and
+  the top's scan flush. The scripts exist, and each fails on its bad input.
+- The top's database was built with the functional SDC of before commit
+  24813d9, which put every scan port on clk; the change touches only the scan
+  ports' output and input delays, and the next build from a clean checkout
+  uses the new one.
 - The tile's setup margin with scan is +0.064 ns at the slow corner.
 - Sizes: the tile has about 23,300 placed cells against 18,000 planned and
   the top's own logic about 45,000 against 14,000 (every IHP flip-flop has a
