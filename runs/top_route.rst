@@ -84,3 +84,54 @@ between tiles, against the plan's 0.3). The worst clock-path slews are at
 the clock input of u_tile_r0_c0 (0.98 ns) and at leaf buffers of the
 register tree (0.87 ns); signoff judges clock slew at registers' clock pins
 against 150 ps, which this tree will fail too.
+
+Tree balancing
+==============
+
+flow/sa_top/clock_balance.tcl now runs in the tree step after the SRAM clock
+pins have joined their leaf nets. It gives the seven leaf buffers of the
+east strip a trunk of six sg13g2_buf_16 along the channel between the tile
+rows, fed from an early buffer of the register tree. It puts an sg13g2_buf_8
+among the registers of each of 17 slow clock pins on the H-tree's taps, an
+sg13g2_buf_16 at each tile's clock pin, and short chains on the early
+branches, so that every subtree ends within 0.45 ns of the latest sink: 77
+buffers in all. On a copy of the placed database, at the slow corner with
+placement parasitics and each tile's registers counted 1.22 ns after its
+clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Tree as built
+     - With the balancing
+   * - Top registers (6,210)
+     -
+     - 3.345 to 4.704 ns
+     - 3.709 to 4.207 ns
+   * - SRAM clock pins (28)
+     - up to 0.4 ns early
+     - 3.497 to 4.140 ns
+     - 3.817 to 4.178 ns
+   * - Tile registers
+     - 0.3 ns between tiles
+     - 3.545 to 3.931 ns
+     - 3.801 to 3.989 ns
+   * - Insertion delay
+     - 5.1 ns
+     - 4.704 ns
+     - 4.207 ns
+   * - Skew over both levels
+     - 0.7 ns
+     - 1.359 ns
+     - 0.498 ns
+   * - Register clock-pin slew
+     - 150 ps
+     - 675 ps
+     - 109 ps
+
+The hook was run from inside a procedure, as the flow sources it, with the
+same result. It is not yet in a full run: top-route-1's database was built
+before it, and routed parasitics, the other corners and the flat check with
+the tile's netlist have not been read with it.

@@ -40,6 +40,10 @@ proc capture_clock_net {inst} {
 foreach iterm $::sram_clock_pins {
     $iterm connect [capture_clock_net [$iterm getInst]]
 }
+
+# Balance the tree: a trunk for the east strip, local drivers for slow clock
+# pins, a driver at each tile's clock pin and delay on early branches
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 estimate_parasitics -placement
 
 # Port budgets now follow the built tree

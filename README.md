@@ -38,7 +38,10 @@ Open and known limits:
   3.19 and 4.48 ns at the slow corner (after the tree, placement parasitics),
   so the skew of 1.29 ns is over the 0.7 ns limit; the late sinks sit east of
   the array behind long leaf wires, and the clock path's slew reaches 0.98 ns
-  at the tiles' clock inputs (runs/top_route.rst).
+  at the tiles' clock inputs. A balancing step in the tree stage
+  (flow/sa_top/clock_balance.tcl) brought the skew to 0.50 ns and the clock
+  slew to 109 ps on a copy of the placed top; no full run has used it yet
+  (runs/top_route.rst).
 - The top's first-pass settings (flow/sa_top/route.mk) stop global routing
   after ten iterations and keep its overflow, skip the repair after it, strip
   the tree's non-default rules before it and cap detailed routing at ten
