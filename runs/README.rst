@@ -134,7 +134,7 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
    * - top-route-1
      - de1df0e (global route), 3341678 (tree)
      - sa_top
-     - global route kept (5_1), detailed routing running
+     - global route kept (5_1); stopped in its antenna repair after 70 minutes
      - not measured after the tree's repair
      - not measured
      - not measured (1,025 hold buffers at the tree)

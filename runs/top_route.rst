@@ -3,7 +3,11 @@ sa_top, the first pass
 =======================
 
 Run top-route-1 took the top with scan, the routed tile's views and the new
-tile abstract from synthesis to the GDS in one pass. The flow's settings of a
+tile abstract from synthesis through global routing. It was stopped after 70
+minutes in the antenna repair of the global-routing step (195 diodes
+inserted, each repair round rerouting the congested design), once the tree
+balancing below had made its tree obsolete. A full make of the top from
+commit 2f98fde (top-route-2) followed. The flow's settings of a
 first pass keep global-routing overflow and stop detailed routing after 20
 iterations, so that every class of violation reaches sign-off.
 

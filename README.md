@@ -21,10 +21,12 @@ The picture shows the routed tile (run tile-route-2, commit 89b35fb).
 
 `sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
 tile-route-2, commit 89b35fb), with scan chains, clock tree, routing, GDS and
-every deck. The top is in its first full pass (run top-route-1): it is placed
-with scan, has its clock tree and a global route that keeps 6,111 overflow,
-and its detailed routing and GDS are not finished, so no whole signoff run of
-the top exists yet and `signoff/pending` is not written.
+every deck. The top's first pass (run top-route-1) was placed with scan, got
+its clock tree and a global route that kept 6,111 overflow, and was stopped
+in the antenna repair of global routing once the tree balancing made its tree
+obsolete. No detailed route, GDS or whole signoff run of the top exists yet,
+so `signoff/pending` is not written. The next pass (top-route-2) is a full
+`make top-gds` from commit 2f98fde.
 
 The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
