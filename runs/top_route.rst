@@ -7,7 +7,7 @@ tile abstract from synthesis through global routing. It was stopped after 70
 minutes in the antenna repair of the global-routing step (195 diodes
 inserted, each repair round rerouting the congested design), once the tree
 balancing below had made its tree obsolete. A full make of the top from
-commit 2f98fde (top-route-2) followed. The flow's settings of a
+commit bf0fba9 (top-route-2) followed. The flow's settings of a
 first pass keep global-routing overflow and stop detailed routing after 20
 iterations, so that every class of violation reaches sign-off.
 

@@ -26,7 +26,7 @@ its clock tree and a global route that kept 6,111 overflow, and was stopped
 in the antenna repair of global routing once the tree balancing made its tree
 obsolete. No detailed route, GDS or whole signoff run of the top exists yet,
 so `signoff/pending` is not written. The next pass (top-route-2) is a full
-`make top-gds` from commit 2f98fde.
+`make top-gds` from commit bf0fba9.
 
 The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
