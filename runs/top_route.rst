@@ -8,7 +8,7 @@ minutes in the antenna repair of the global-routing step (195 diodes
 inserted, each repair round rerouting the congested design), once the tree
 balancing below had made its tree obsolete. A full make of the top from
 commit bf0fba9 (top-route-2) followed. The flow's settings of a
-first pass keep global-routing overflow and stop detailed routing after 20
+first pass keep global-routing overflow and stop detailed routing after 10
 iterations, so that every class of violation reaches sign-off.
 
 Clock tree
