@@ -139,3 +139,26 @@ The hook was run from inside a procedure, as the flow sources it, with the
 same result. It is not yet in a full run: top-route-1's database was built
 before it, and routed parasitics, the other corners and the flat check with
 the tile's netlist have not been read with it.
+
+Run top-route-2's tree
+======================
+
+Run top-route-2 built the top again from commit bf0fba9 with the balancing in
+the tree step (878 hold buffers in the repair after it). The flat clock check
+read its tree database with placement parasitics and the signed-off tile::
+
+    == slow func: PASS
+    arrival min      3.533 ns
+    arrival max      4.007 ns (limit 5.1)
+    skew             0.474 ns (limit 0.7)
+    == fast func: PASS
+    arrival min      1.813 ns
+    arrival max      2.305 ns (limit 5.1)
+    skew             0.492 ns (limit 0.7)
+
+The six tiles' registers arrive between 3.69 and 3.89 ns at the slow corner
+(0.20 ns apart) and the macro clock pins between 3.64 and 3.98 ns. The
+highest clock-path slews, 0.86 to 0.88 ns, are now at the inputs of leaf
+buffers of the register tree, not at register clock pins; those long nets
+from the H-tree's taps are open. Routed parasitics and the shift mode have
+not been read yet.

@@ -40,10 +40,10 @@ Open and known limits:
   3.19 and 4.48 ns at the slow corner (after the tree, placement parasitics),
   so the skew of 1.29 ns is over the 0.7 ns limit; the late sinks sit east of
   the array behind long leaf wires, and the clock path's slew reaches 0.98 ns
-  at the tiles' clock inputs. A balancing step in the tree stage
-  (flow/sa_top/clock_balance.tcl) brought the skew to 0.50 ns and the clock
-  slew to 109 ps on a copy of the placed top; no full run has used it yet
-  (runs/top_route.rst).
+  at the tiles' clock inputs. With a balancing step in the tree stage
+  (flow/sa_top/clock_balance.tcl), top-route-2's tree reads 0.47 ns of skew
+  at the slow corner and 0.49 ns at the fast one, before routing; leaf buffer
+  inputs still see up to 0.88 ns of slew (runs/top_route.rst).
 - The top's first-pass settings (flow/sa_top/route.mk) stop global routing
   after ten iterations and keep its overflow, skip the repair after it, strip
   the tree's non-default rules before it and cap detailed routing at ten
@@ -86,7 +86,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
 | Compute clock, top, slow corner | 7.2 ns | worst slack -0.01 ns after post-placement repair, ideal clock; not yet measured after the tree's repair | top-grt-2, top-route-1 | open |
 | Tile clock latency, skew (own registers) | within the top's 5.1 / 0.7 ns | 1.37 ns, 0.050 ns | tile-route-2, 89b35fb | met at the tile |
-| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | 4.48 ns, 1.29 ns at the slow corner, after the top's tree with placement parasitics and the tile's extracted ones | top-route-1 (4_cts), 3341678 | insertion met, skew missed |
+| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | slow 4.01 ns, 0.47 ns; fast 2.31 ns, 0.49 ns, after the top's balanced tree with placement parasitics and the tile's extracted ones (top-route-1 had 1.29 ns of skew) | top-route-2 (4_cts), bf0fba9 | met before routing |
 | Flat timing across the hierarchy | no negative slack | not run | | open |
 | Scan chains | 4 per tile, 16 at the top | tile 4 x 402 flushed in the final netlist; top 16 stitched (15 x 1,056-1,057 and 1 x 145); a development netlist of the top flushed, the final one not yet | tile-route-2; top-route-1 | met at the tile |
 | Tile outline | 1.2 taller than wide, 58% | 654.24 x 786.24 um core (1.20), 59.4% | tile-route-2 | met |
