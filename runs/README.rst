@@ -144,11 +144,11 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
    * - top-route-2
      - bf0fba9
      - sa_top
-     - tree (4_cts) built and balanced; global route running at the stop
+     - global route kept (6,164 overflow); antenna repair and detailed routing running at the stop
      - not measured
      - not measured
      - 878 hold buffers at the tree
-     - not reached
+     - 6,164 after 10 iterations (kept)
      - not reached
      - flat clock: slow 4.01 ns insertion, 0.47 ns skew; fast 2.31 ns, 0.49 ns
 
