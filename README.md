@@ -48,6 +48,10 @@ Open and known limits:
   after ten iterations and keep its overflow, skip the repair after it, strip
   the tree's non-default rules before it and cap detailed routing at ten
   iterations, so that a dirty pass can reach the GDS and sign-off.
+- Global routing of the top spends most of its time in the antenna repair's
+  incremental reroute of the congested design: over 40 minutes for one round
+  in top-route-2, after 70 minutes for five in top-route-1. The congestion
+  over the macro rows, not the repair, is the cause to fix.
 - Own checks not yet run on a final top: flat timing, TM2.bR on the GDS and
   the top's scan flush. The scripts exist, and each fails on its bad input.
 - The top's database was built with the functional SDC of before commit
