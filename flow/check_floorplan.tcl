@@ -74,7 +74,9 @@ dict set rules sa_tile {
 # its feeder or channel, and the tiles in a grid with narrow channels.
 # orientations: {instance pattern} orientation side, where side is the edge
 # that the macro's pins then face. facing: macros of a pattern that face each
-# other across a channel of the given width.
+# other across a channel of the given width. frontage: macros of a pattern
+# whose pin edge has at least the given depth clear before the next macro or
+# hardened block.
 dict set rules sa_top {
     outline {3050.0 2450.0}
     signal_top Metal5
@@ -84,12 +86,13 @@ dict set rules sa_top {
         {{u_act_b0_m\d[./]u_macro$} R0 south}
         {{u_act_b1_m\d[./]u_macro$} MX north}
         {{u_wgt_b\d_m\d[./]u_macro$} R0 south}
-        {{g_drain\\?\[[0246]\\?\].*u_psum[./]u_macro$} R0 south}
-        {{g_drain\\?\[[1357]\\?\].*u_psum[./]u_macro$} MX north}
+        {{g_drain\\?\[\d\\?\].*u_psum[./]u_macro$} MX north}
         {{^u_tile_r\d_c\d$} R0 {}}
     }
     facing {
         {{u_act_b\d_m\d[./]u_macro$} 60.0}
+    }
+    frontage {
         {{u_psum[./]u_macro$} 100.0}
     }
     channels {sa_tile 30.0}
@@ -497,6 +500,47 @@ if {[dict exists $target facing]} {
         }
         if {!$wrong} {
             pass "$pairs pairs of $pattern face each other across a channel of $channel um"
+        }
+    }
+}
+
+# Frontage
+# Between a macro's pin edge and the nearest macro or hardened block in front
+# of it, over the macro's width, lies the channel that holds its logic.
+if {[dict exists $target frontage]} {
+    foreach rule [dict get $target frontage] {
+        lassign $rule pattern depth
+        set checked 0
+        set wrong 0
+        foreach instance $macros {
+            if {![regexp $pattern [$instance getName]]} continue
+            incr checked
+            set side [pin_side $instance]
+            set box [$instance getBBox]
+            set clear {}
+            foreach other $macros {
+                if {$other eq $instance} continue
+                set b [$other getBBox]
+                if {[$b xMax] <= [$box xMin] || [$b xMin] >= [$box xMax]} continue
+                if {$side eq "north" && [$b yMin] >= [$box yMax]} {
+                    set gap [microns [expr {[$b yMin] - [$box yMax]}]]
+                } elseif {$side eq "south" && [$b yMax] <= [$box yMin]} {
+                    set gap [microns [expr {[$box yMin] - [$b yMax]}]]
+                } else {
+                    continue
+                }
+                if {$clear eq "" || $gap < $clear} { set clear $gap }
+            }
+            if {$clear ne "" && $clear < $depth - 0.01} {
+                fail [format "%s has %.2f um in front of its %s pins, wanted %.0f um" \
+                    [$instance getName] $clear $side $depth]
+                incr wrong
+            }
+        }
+        if {!$checked} {
+            fail "no macro matches $pattern"
+        } elseif {!$wrong} {
+            pass "$checked macros of $pattern have $depth um clear in front of their pins"
         }
     }
 }

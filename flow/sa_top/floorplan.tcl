@@ -92,11 +92,15 @@ lassign [master_size [lindex [dict values $act_macros] 0]] buffer_width buffer_h
 lassign [master_size [lindex [dict values $psum_macros] 0]] psum_width psum_height
 
 # Partial-sum band
-# Two rows of four along the south edge, pins facing a shared channel that holds
-# the drain pipelines and the output engine. Logical columns 2k and 2k+1 share
-# position k from the west, even ones in the upper row (R0, pins down), odd ones
-# in the lower row (MX, pins up). The gaps of the upper row carry the new sums
-# down from the drain strip, since the macros block Metal1 to Metal4.
+# Two rows of four along the south edge, every macro with its pins facing
+# north. Logical columns 2k and 2k+1 share position k from the west: odd ones
+# in the lower row, facing the channel between the rows, and even ones in the
+# upper row, facing the drain strip under the array. Each drain pipeline then
+# sits beside its own macro's pins. With both rows facing the channel, the
+# placer put part of each column's logic in the drain strip, and those nets
+# could not cross the upper row (its macros block Metal1 to Metal4): that was
+# most of the global route's overflow in the band. Now only the odd columns'
+# new sums cross the upper row, through its gaps.
 set psum_channel 100.0
 set psum_gap [expr {($core_right - $core_left - 4 * $psum_width) / 3}]
 require_at_least "the gap between partial-sum macros" $psum_gap 60.0
@@ -105,7 +109,7 @@ dict for {index inst} $psum_macros {
     set column [lindex $index 0]
     set x [expr {$core_left + ($column / 2) * ($psum_width + $psum_gap)}]
     if {$column % 2 == 0} {
-        place $inst $x $psum_upper_y R0
+        place $inst $x $psum_upper_y MX
     } else {
         place $inst $x $core_bottom MX
     }
@@ -175,6 +179,22 @@ foreach inst [concat [dict values $act_macros] [dict values $wgt_macros] [dict v
 }
 foreach inst [dict values $tiles] {
     halo $inst 2.0
+}
+# The activation stack's pins face its four pair channels. Between two pairs
+# lies a gap with no pins, where the placer put buffer and stream logic whose
+# nets then crossed a macro to reach a pair channel. Those gaps stay free of
+# cells and carry only wires.
+set act_boxes {}
+foreach inst [dict values $act_macros] {
+    set box [$inst getBBox]
+    lappend act_boxes [list [expr {double([$box yMin]) / $units}] [expr {double([$box yMax]) / $units}] \
+        [expr {double([$box xMax]) / $units}]]
+}
+set act_boxes [lsort -real -index 0 $act_boxes]
+for {set pair 1} {$pair < 4} {incr pair} {
+    lassign [lindex $act_boxes [expr {2 * $pair - 1}]] - below_top right
+    lassign [lindex $act_boxes [expr {2 * $pair}]] above_bottom
+    blockage $core_left [expr {$below_top + 5.0}] [expr {$right + 5.0}] [expr {$above_bottom - 5.0}]
 }
 for {set column 1} {$column < 3} {incr column} {
     set x [expr {$array_left + $column * $tile_pitch_x - $channel_x}]
