@@ -1,8 +1,7 @@
 # sa_top scan shift mode
 
 # Clocks
-# Both clock pins carry the same 25 MHz shift clock, so the two domains are
-# timed as one synchronous pair.
+# Both clock pins carry a 25 MHz shift clock.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -16,6 +15,16 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Crossings between clk and cfg_clk
+# Every scan chain lies in one clock domain (15 on clk, 1 on cfg_clk; the
+# floorplan check walks each chain and names its clock), so no shift data
+# passes between the two clocks. The paths between them are the register
+# bridge's request, acknowledge and held buses, which the functional mode
+# bounds; in shift their captures are not part of any chain. Setup stays
+# timed; hold is not checked across the two clocks, as in the functional mode.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Test controls
 # Shift with the reset synchronizers bypassed, so that rst_n and cfg_rst_n

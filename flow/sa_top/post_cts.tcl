@@ -36,10 +36,42 @@ proc capture_clock_net {inst} {
 
 # SRAM clock pins join their capture registers' leaf nets, so that each macro
 # and its capture register share a branch. Port B of a two-port macro writes
-# on the same clock as its port A.
+# on the same clock as its port A. Where a leaf net has no room for them under
+# the Liberty fanout limit of 8, the macro gets its own copy of the leaf
+# buffer, fed from the same parent net and placed at the macro's clock pin.
+set max_clock_fanout 8
+set macro_pins {}
 foreach iterm $::sram_clock_pins {
-    $iterm connect [capture_clock_net [$iterm getInst]]
+    dict lappend macro_pins [$iterm getInst] $iterm
 }
+set sram_leaves 0
+dict for {macro pins} $macro_pins {
+    set leaf [capture_clock_net $macro]
+    set loads 0
+    set driver ""
+    foreach load [$leaf getITerms] {
+        if {[$load isInputSignal]} { incr loads } elseif {[$load isOutputSignal]} { set driver $load }
+    }
+    if {$loads + [llength $pins] <= $max_clock_fanout || $driver eq ""} {
+        foreach iterm $pins { $iterm connect $leaf }
+        continue
+    }
+    set buffer [$driver getInst]
+    set parent [[$buffer findITerm A] getNet]
+    set block [ord::get_db_block]
+    set name "clkbuf_sram_$sram_leaves"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set net [odb::dbNet_create $block "clknet_sram_$sram_leaves"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    set box [[lindex $pins 0] getBBox]
+    $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $copy setPlacementStatus PLACED
+    incr sram_leaves
+}
+puts "SRAM clock pins: [dict size $macro_pins] macros, $sram_leaves on their own copy of a leaf buffer"
 
 # Balance the tree: a trunk for the east strip, local drivers for slow clock
 # pins, a driver at each tile's clock pin and delay on early branches
