@@ -97,3 +97,101 @@ port's net. The flow now reads its own SDC (sa_top.flow.sdc), the functional
 one with both ports left free and given the column controls' 4.2 ns budget.
 The flow then buffers them and repairs hold on the shift paths as the tile's
 flow already did. Sign-off keeps reading the functional and shift SDCs.
+
+Partial-sum band and activation gaps
+====================================
+
+Run top-route-2's global route kept 6,164 overflow after ten iterations,
+5,576 of it in cells of zero capacity. A census of its tree database by
+module and region (cell area in um2) showed where the crossing nets came
+from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Drain strip
+     - Upper-row gaps
+     - Channel
+   * - drain columns
+     - 51,716
+     - 7,074
+     - 125,230
+   * - self-test
+     - 35,593
+     - 71
+     - 0
+   * - output engine
+     - 15,562
+     - 3,787
+     - 5,155
+
+Both rows of partial-sum macros faced the channel, yet the placer had put a
+quarter of the drain columns' cells in the strip above the upper row, and
+their nets to the macro pins ran straight over the upper row, where Metal2
+and Metal4 have no capacity. In the activation stack, the gaps between one
+pair and the next have no macro pins, yet held 52,000 um2 of cells (buffer
+wrappers 15,885, stream input 14,651), whose nets crossed a macro to reach a
+pair channel.
+
+Fix (commit c5ac236): the upper row is mirrored so that its pins face the
+drain strip, where even logical columns' logic now sits beside its macro;
+odd columns face the channel as before. The three gaps between activation
+pairs are placement blockages and carry only wires. The floorplan check now
+holds each partial-sum macro to 100 um clear in front of its pins.
+
+The same ten-iteration global route (run top-route-3) kept 2,485 overflow,
+by region of its congestion report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - top-route-2
+     - top-route-3
+   * - partial-sum band (below the array)
+     - 3,321
+     - 1,693
+   * - over the tiles
+     - 1,267
+     - 393
+   * - west of the array (activation stack and feeders)
+     - 1,576
+     - 399
+
+What remains in the band is again crossing of the upper row at zero capacity:
+drain cells of odd columns left in the strip, even ones left in the channel,
+and the output engine, which reads both rows and drives the stream ports on
+the west edge. A probe that moved every drain cell to its own macro's side
+after global placement (run top-grt-3, not committed) raised the nets with
+pins on both sides of the upper row from 400 to 533, because the odd
+columns' column-select multiplexers then took both candidate sums across
+the row instead of the selected one; its ten-iteration global route kept
+4,462 overflow, against 2,485 without the move, and the move was dropped.
+
+A second probe (run top-grt-4, not committed) put a feedthrough buffer in
+the nearest gap of the upper row on each of 233 nets that had pins on both
+sides of the row and no gap within their span, so that the far side's pins
+hung on a net that starts in the gap. On the same detailed placement of
+top-route-3, a capped global route left the same overflow with and without
+the buffers: 5,883 and 5,885 after three iterations, 956 and 1,020 after
+fifteen. What removes overflow here is the router's iterations, not the
+nets' start points, and the buffers were dropped.
+
+A third probe (run top-grt-5, not committed) moved the 850 drain cells that
+lay on the far side of the upper row from their macro's pins, in x only, to
+the nearest gap, and legalized them. On top-route-3's global placement with
+fifteen iterations, the capped route kept 1,706 overflow against 895 without
+the move, and it was dropped too.
+
+More iterations alone do not remove the rest. Run top-route-4 routed
+top-route-3's tree database globally with forty iterations: the overflow
+read 2,760 after ten, 1,942 after twenty, 2,278 after thirty and 2,301 after
+forty, still almost all of it over the upper partial-sum row. In the band,
+the nets that cross a macro at zero capacity are of two kinds: an even
+column's address register, hold buffer or repair buffer in the channel that
+drives its macro's pins in the strip, and an odd column's new-sum register
+in the strip, drawn there by the tiles' sum pins, whose loads are in the
+channel; some lie within 30 um of a gap and still cross the macro, because
+the west gap also carries the output engine's read data. The band stays
+open (see top_route.rst for what it costs in detailed routing).
