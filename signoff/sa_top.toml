@@ -44,6 +44,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# Scan ports in the functional mode, where scan_en is held low and they carry
+# nothing: the stream ports' budget, on the clock of their chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
 # Self-test outcomes of a faulty array
 # A healthy RTL array never disagrees with itself, and the bench cannot force a fault
 # from the ports. The stuck-column regression forces these cases inside the array.

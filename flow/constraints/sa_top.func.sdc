@@ -71,16 +71,16 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Scan ports
 # scan_in and scan_out carry data only while scan_en is high, which the shift
-# mode times. Here scan_en is held low, so the ports only get a delay, on the
-# clock of their chain: the last flop of the configuration-clock chain also
-# drives a register-port output, and a scan_out on clk would make a crossing
-# of that path.
+# mode times. Here scan_en is held low, so the ports get the stream ports'
+# budget, on the clock of their chain: the last flop of the configuration-
+# clock chain also drives a register-port output, and a scan_out on clk would
+# make a crossing of that path.
 set config_registers {}
 foreach register [all_registers -clock cfg_clk -cells] {
     lappend config_registers [get_full_name $register]
 }
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
-    set clock clk
+    set reference $compute
     if {[get_property $port direction] eq "input"} {
         set pins [get_fanout -from $port -endpoints_only -flat]
     } else {
@@ -88,12 +88,14 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     }
     foreach pin $pins {
         if {[get_full_name [$pin instance]] in $config_registers} {
-            set clock cfg_clk
+            set reference $config
         }
     }
     if {[get_property $port direction] eq "input"} {
-        set_input_delay 0.0 -clock $clock $port
+        set_input_delay {*}$reference -max 3.2 $port
+        set_input_delay {*}$reference -min 0.0 $port
     } else {
-        set_output_delay 0.0 -clock $clock $port
+        set_output_delay {*}$reference -max 3.2 $port
+        set_output_delay {*}$reference -min 0.0 $port
     }
 }
