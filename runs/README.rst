@@ -151,13 +151,74 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 6,164 after 10 iterations (kept)
      - not reached
      - flat clock: slow 4.01 ns insertion, 0.47 ns skew; fast 2.31 ns, 0.49 ns
+   * - top-route-3
+     - c5ac236
+     - sa_top
+     - GDS (6_final); whole signoff run (see top_route.rst)
+     - -4.79 (signoff, func, slow); flat -4.792
+     - -163.8 over 261 endpoints (signoff)
+     - -0.227 (signoff, func, macro address pins)
+     - 2,485 after 10 iterations (kept)
+     - 4,966 router markers (4,436 Metal4 shorts); signoff routing, drc and lvs fail
+     - 49,996 standard cells, 33.6% of the core outside the macros
+   * - top-grt-3 (probe)
+     - working tree after c5ac236
+     - sa_top
+     - global route (10 iterations) after moving drain cells to their macro's side
+     - not measured
+     - not measured
+     - not measured
+     - 4,462 (2,485 without the move); dropped
+     - not run
+     - nets across the upper row 400 before, 533 after
+   * - top-grt-4 (probe)
+     - working tree after c5ac236
+     - sa_top
+     - capped global route of top-route-3's 3_5 with 233 gap feedthrough buffers
+     - not measured
+     - not measured
+     - not measured
+     - 5,885 against 5,883 (3 iterations), 1,020 against 956 (15); dropped
+     - not run
+     -
+   * - top-grt-5 (probe)
+     - working tree after c5ac236
+     - sa_top
+     - capped global route of top-route-3's 3_3 with 850 drain cells moved to the nearest gap
+     - not measured
+     - not measured
+     - not measured
+     - 1,706 against 895 (15 iterations); dropped
+     - not run
+     -
+   * - top-route-4
+     - c5ac236, 40 global-routing iterations
+     - sa_top
+     - global route (5_1) of top-route-3's tree database
+     - not measured
+     - not measured
+     - not measured
+     - 2,301 after 40 iterations (2,760 at 10, 1,942 at 20, 2,278 at 30)
+     - not run
+     -
+   * - top-route-5
+     - 89d32fe
+     - sa_top
+     - detailed route, with repair after global routing (running at the end of the pass)
+     - -1.42 after the repair at global routing (global-route parasitics)
+     - -12.3
+     - -0.005 after the repair at global routing
+     - 3,891 after 20 iterations (kept)
+     - 3,115 after 10 iterations; the antenna round (183 nets) rerouted to 10,040, then 6,284
+     - 188 repair buffers and 30 resized cells at global routing
 
 Records:
 
 * ``tile_place.rst``: the tile through placement, and the column-control budget.
 * ``top_place.rst``: the top through placement with the tile's views.
 * ``tile_route.rst``: the tile from placement to sign-off.
-* ``top_route.rst``: the top's first full pass, its clock tree and global route.
+* ``top_route.rst``: the top's first full pass, its clock tree, global route and the
+  first routed top (top-route-3) with its sign-off.
 * ``top_congestion.rst``: the top's global-route supply, the tile abstract and
   the scan enable's buffering.
 * ``stuck_column.txt``: the stuck-column regression's table, written by

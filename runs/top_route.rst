@@ -162,3 +162,31 @@ highest clock-path slews, 0.86 to 0.88 ns, are now at the inputs of leaf
 buffers of the register tree, not at register clock pins; those long nets
 from the H-tree's taps are open. Routed parasitics and the shift mode have
 not been read yet.
+
+Run top-route-3: the first routed top
+=====================================
+
+Run top-route-3 is `make top-gds` from commit c5ac236 (the upper
+partial-sum row facing the drain strip, no cells between activation pairs;
+runs/top_congestion.rst), with antenna repair moved from global to detailed
+routing. Its global route kept 2,485 overflow after ten iterations. Detailed
+routing read::
+
+    [INFO DRT-0199]   Number of violations = 20363.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 6014.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 2611.      (iteration 9)
+    [INFO GRT-0012] Found 194 antenna violations.
+    [INFO DRT-0199]   Number of violations = 4966.      (after the antenna round)
+
+Of the 4,966 markers, 4,436 are Metal4 shorts and 288 Metal4 spacing
+violations, 4,667 of them against VDD or VSS and 4,072 in the partial-sum
+band: wires that the global route kept over the upper row, at zero capacity,
+cross the SRAMs' upright Metal4 supply pins. The rest lie over the top pair
+of the activation stack. The antenna round of detailed routing added 361
+diodes and raised the markers from 2,611 to 4,966; they did not come down in
+its iterations.
+
+The flow's final report (flow SDC, with scan_en and test_mode free) read a
+worst setup slack of -3.84 ns, hold -0.245 ns. The picture
+(runs/sa_top_routed.png) marks the routing violations over the upper
+partial-sum row and the top activation pair.
