@@ -190,3 +190,40 @@ The flow's final report (flow SDC, with scan_en and test_mode free) read a
 worst setup slack of -3.84 ns, hold -0.245 ns. The picture
 (runs/sa_top_routed.png) marks the routing violations over the upper
 partial-sum row and the top activation pair.
+
+Run top-route-5: repair after global routing
+============================================
+
+Run top-route-5 is `make top-gds` from commit 89d32fe: SRAM clock pins on
+their own copy of a full leaf buffer, twenty global-routing iterations and
+the flow's repair with global-route parasitics. Its global route kept 3,891
+overflow (the iterations oscillate; top-route-4 read 1,942 after twenty on
+the older tree). The repair found 148 slew, 37 capacitance and 4 fanout
+violations (188 buffers, 30 resized cells) and 323 setup endpoints, and left
+-1.42 ns of setup and -0.005 ns of hold by its own parasitics. Detailed
+routing reached 3,115 markers after ten iterations; its antenna round (183
+nets) rerouted to 10,040 and ended at 5,844, as in top-route-3, where the
+round raised 2,611 to 4,966.
+
+A partial signoff run of its GDS (slack, electrical, clocks, antenna,
+routing and sdc, with the SDCs of e0d1672) read:
+
+* setup -3.73 ns at the slow corner (185 endpoints), led by scan_in paths to
+  the first flops' scan data pins, which the functional SDC of e0d1672 now
+  gives a 3.2 ns budget that this run's flow, built before it, never saw.
+  With those paths left out, flat timing reads -2.79 ns (161 endpoints) at
+  g_drain[1]'s saturation register, behind a nand3_1 with 2.74 ns of output
+  slew: the detailed router's detours around the upper partial-sum row are
+  longer than the global route that the repair read, which ran over it;
+* hold -0.181 ns at the slow corner on three endpoints (stream write data
+  into an activation macro's data pins) and -0.109 ns at the fast corner on
+  19 (drain data into a partial-sum macro);
+* slew misses down from 296 to 72 and capacitance misses from 69 to 43 at
+  the slow corner; no fanout miss (the leaf copies of 89d32fe);
+* antenna: 7 nets over the ratio (16 in top-route-3).
+
+The repair at global routing helps the electrical figures, but as long as
+global routing runs over the upper row and detailed routing around it,
+neither repair sees the wires that the layout will have. The band's
+congestion is the cause to remove, and antenna repair in detailed routing
+should not run on a congested route.
