@@ -900,13 +900,17 @@ the activation signature, and the east margin.
        toward the weight feeder. Both banks of macro 0 (logical columns 0 to 3)
        sit west of macro 1.
    * - Partial-sum macros
-     - Two rows of four along the south edge. Logical columns 2k and 2k + 1
-       share position k from the west, even columns in the upper row (R0, pins
-       down) and odd columns in the lower row (MX, pins up). Both rows face the
-       shared channel, which holds the drain pipelines and the output engine.
+     - Two rows of four along the south edge, every macro mirrored (MX) so
+       that its pins face north. Logical columns 2k and 2k + 1 share position
+       k from the west. The odd columns sit in the lower row and face the
+       channel between the rows, which holds their drain pipelines. The even
+       columns sit in the upper row and face the drain strip, which holds
+       theirs.
    * - Drain strip
-     - Between the array and the partial-sum band. It holds the unshift and
-       the wires that gather the sums of the tiles to the gaps.
+     - Between the array and the partial-sum band. It holds the even columns'
+       drain pipelines, the column signatures and the wires that gather the
+       sums of the tiles, and sends the odd columns' sums down through the
+       gaps.
    * - Ports
      - West edge, on Metal3 at 1.68 um (four tracks). Stream input and register
        port face the host logic above the activation stack, clocks and scan sit
@@ -916,9 +920,13 @@ the activation signature, and the east margin.
 The 387 ports at 1.68 um need 650 um of the 2,450 um west edge. A keep-out of 5
 um surrounds each SRAM macro and 2 um each tile.
 
-The new sums must cross the upper row of partial-sum macros, which block Metal1
-to Metal4, while Metal5 runs east-west. About 350 nets go down through the
-three gaps. Each 60 um gap, less the 5 um keep-out on each side, has 50 um,
+The odd columns' new sums must cross the upper row of partial-sum macros,
+which block Metal1 to Metal4, while Metal5 runs east-west. We first had both
+rows facing the channel, and the placer then left a quarter of the drain
+logic in the strip, with its nets across the macros; the upper row was
+mirrored to face the strip for that reason. About 400 nets have pins on
+both sides of the row in the placement of run top-route-3, and all of them
+must pass through the three gaps. Each 60 um gap, less the 5 um keep-out on each side, has 50 um,
 which holds 104 tracks on each of Metal2 and Metal4 at the 0.48 um pitch. The
 three gaps together give 624 vertical tracks and are less than 60% used. The
 100 um of the drain strip give 238 horizontal tracks on each of Metal3 and
