@@ -21,56 +21,65 @@ The picture shows the routed tile (run tile-route-2, commit 89b35fb).
 
 `sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
 tile-route-2, commit 89b35fb), with scan chains, clock tree, routing, GDS and
-every deck. The top's first pass (run top-route-1) was placed with scan, got
-its clock tree and a global route that kept 6,111 overflow, and was stopped
-in the antenna repair of global routing once the tree balancing made its tree
-obsolete. No detailed route, GDS or whole signoff run of the top exists yet,
-so `signoff/pending` is not written. The next pass (top-route-2) is a full
-`make top-gds` from commit bf0fba9.
+every deck.
+
+`sa_top` is not signed off. Its first routed pass, run top-route-3 (commit
+c5ac236), reached the GDS, and a whole `signoff run` (every check, both modes,
+every corner) judged it; every miss stands in `signoff/pending` with its
+figure. The drc check's flat decks of the top's GDS had not finished after two
+hours, so its row rests on the router's markers and the drc deck's back-end
+report so far (77 Metal4, Metal5 and Metal2 spacing markers). The flat timing, flat clock-tree, floorplan, TM2.bR and scan-flush
+scripts ran on the same results. Run top-route-5 (commit 89d32fe), with repair
+after global routing, was in detailed routing at the end of this pass.
+
+![The routed sa_top of run top-route-3: the markers over the upper partial-sum row and the top activation pair are the routing violations](runs/sa_top_routed.png)
 
 The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
 Open and known limits:
 
-- Top routing supply: the first pass's global route kept 6,111 overflow,
-  almost all of it over macros, where the drain columns' nets cross the
-  partial-sum band and the activation buffers' nets cross the activation
-  column upright (runs/top_route.rst, runs/top_congestion.rst).
-- Top clock tree: the flat design's registers and macro pins arrive between
-  3.19 and 4.48 ns at the slow corner (after the tree, placement parasitics),
-  so the skew of 1.29 ns is over the 0.7 ns limit; the late sinks sit east of
-  the array behind long leaf wires, and the clock path's slew reaches 0.98 ns
-  at the tiles' clock inputs. With a balancing step in the tree stage
-  (flow/sa_top/clock_balance.tcl), top-route-2's tree reads 0.47 ns of skew
-  at the slow corner and 0.49 ns at the fast one, before routing; leaf buffer
-  inputs still see up to 0.88 ns of slew (runs/top_route.rst).
-- The top's first-pass settings (flow/sa_top/route.mk) stop global routing
-  after ten iterations and keep its overflow, skip the repair after it, strip
-  the tree's non-default rules before it and cap detailed routing at ten
-  iterations, so that a dirty pass can reach the GDS and sign-off.
-- Global routing of the top spends most of its time in the antenna repair's
-  incremental reroute of the congested design: over 40 minutes for one round
-  in top-route-2, after 70 minutes for five in top-route-1. The congestion
-  over the macro rows, not the repair, is the cause to fix.
-- Own checks not yet run on a final top: flat timing, TM2.bR on the GDS and
-  the top's scan flush. The scripts exist, and each fails on its bad input.
-- The top's database was built with the functional SDC of before commit
-  24813d9, which put every scan port on clk; the change touches only the scan
-  ports' output and input delays, and the next build from a clean checkout
-  uses the new one.
+- Top routing: global routing keeps overflow over the upper partial-sum row
+  (2,485 after ten iterations in top-route-3, 2,301 after forty in
+  top-route-4), and detailed routing turns those wires into 4,966 markers,
+  almost all Metal4 shorts to the SRAMs' supply pins. Nets with pins on both
+  sides of the row (drain columns' address and new-sum registers, the output
+  engine's read data) do not all find the row's three gaps. Three placement
+  probes did not remove it (runs/top_congestion.rst). Sign-off's routing,
+  drc and lvs checks fail on it.
+- Top timing of top-route-3: setup -4.79 ns at the slow corner where weak
+  cells drive detoured wires with no repair after global routing (296 slew
+  and 69 capacitance misses), hold -0.227 ns at three macros' address pins.
+  Commit 89d32fe adds that repair; its run (top-route-5) was not judged yet.
+- Top clock, routed (top-route-3, flat, both levels): skew 0.860 ns at the
+  slow corner against 0.7 (tiles' registers between 3.21 and 3.70 ns), 0.420
+  ns at the fast corner; the balancing was tuned on placement parasitics,
+  which read 0.485 ns. Register clock-pin slew reaches 281 ps at three
+  configuration-clock pins at the typical corner (limit 150).
+- Sign-off's equiv check counts the 24 tile scan_in pins that the top's scan
+  stitching rewires as changed macro inputs, and its [[inserted]] list takes
+  only ports, so the row in `signoff/pending` starts with 'tool:'. The top's
+  scan flush of the final netlist stands in: it shifts every chain, with the
+  tiles' segments, through those pins.
+- Antenna: 16 top nets over the ratio after one round of repair in detailed
+  routing (worst 538 against 200).
+- The top's first-pass settings (flow/sa_top/route.mk) keep global-routing
+  overflow and cap detailed routing at ten iterations, so that a dirty pass
+  reaches the GDS and sign-off.
 - The tile's setup margin with scan is +0.064 ns at the slow corner.
 - Sizes: the tile has about 23,300 placed cells against 18,000 planned and
-  the top's own logic about 45,000 against 14,000 (every IHP flip-flop has a
+  the top's own logic about 50,000 against 14,000 (every IHP flip-flop has a
   reset pin, so each flop without one gets a tie cell, and the macros' test
   pins are tied).
 - At K = 32 with accumulating passes the output engine finds only 9 free
   port-A cycles in 32, so passes can be 54 cycles apart with descriptors
   queued (seen with a 5.3 ns `cfg_clk`; the bench's k32 run at 20 ns passes).
-- Mutants that no port-level test reaches (survivors of the drawn set): at
-  the top, the capture register loading after a write, the activation rule on
-  column 8 alone, and self-test and element reset details; in the tile, the
-  clock gate's test enable inverted and the element's control register stuck
-  or never reset. The stuck-column bench is where a forced fault reaches them.
+- Mutants that no port-level test reaches (survivors of the drawn set in
+  top-route-3's run): at the top, bit 2 of the activation buffer's
+  uncorrectable-error count stuck at 0 in the ECC flag, the west-difference
+  flag of column 8 stuck at 0, the self-test start inverted for the prior
+  check and the self-test's DECIDE case stuck on for the unrepairable flag;
+  inside the tiles, an element's control register never reset (two draws).
+  The stuck-column bench is where a forced fault reaches the self-test ones.
 - Coverage leaves the saturation of the ECC event counters uncovered (65,536
   events), and excludes the self-test's faulty-column outcomes, which only the
   stuck-column bench can force.
@@ -85,24 +94,27 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
-| Whole signoff run, top | SIGNOFF PASS | not run yet: detailed routing of the first pass unfinished | top-route-1 | open |
+| Whole signoff run, top | SIGNOFF PASS | not signed off: of the checks judged, routing, lvs, antenna, electrical, slack, clocks, sdc, equiv and rtl failed and the rest passed; drc's flat decks of the 7.6 mm2 GDS were still running after two hours | top-route-3, c5ac236 | open |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
-| Compute clock, top, slow corner | 7.2 ns | worst slack -0.01 ns after post-placement repair, ideal clock; not yet measured after the tree's repair | top-grt-2, top-route-1 | open |
+| Compute clock, top, slow corner | 7.2 ns | setup slack -4.79 ns (261 endpoints), extracted; -1.42 ns after the repair at global routing of top-route-5, with global-route parasitics | top-route-3, c5ac236; top-route-5, 89d32fe | missed |
+| Hold, top | no negative slack | -0.227 ns at three macros' address pins (func, slow); shift-mode misses across the clocks removed by the SDC of 89d32fe | top-route-3, c5ac236 | missed |
 | Tile clock latency, skew (own registers) | within the top's 5.1 / 0.7 ns | 1.37 ns, 0.050 ns | tile-route-2, 89b35fb | met at the tile |
-| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | slow 4.01 ns, 0.47 ns; fast 2.31 ns, 0.49 ns, after the top's balanced tree with placement parasitics and the tile's extracted ones (top-route-1 had 1.29 ns of skew) | top-route-2 (4_cts), bf0fba9 | met before routing |
-| Flat timing across the hierarchy | no negative slack | not run | | open |
-| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 flushed in the final netlist; top 16 stitched (15 x 1,056-1,057 and 1 x 145); a development netlist of the top flushed, the final one not yet | tile-route-2; top-route-1 | met at the tile |
+| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | routed: slow 3.92 ns, 0.860 ns; fast 1.82 ns, 0.420 ns (placement parasitics had read 4.12 ns, 0.485 ns) | top-route-3, c5ac236 | skew missed at the slow corner |
+| Flat timing across the hierarchy | no negative slack | setup -4.792 ns (slow func), hold -0.227 ns (slow), -0.221 ns (fast), both modes | top-route-3, e0d1672 SDCs | missed |
+| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 and top 16 chains (15,999 flops with the tiles' segments) flushed in the final netlists | tile-route-2; top-route-3 | met |
 | Tile outline | 1.2 taller than wide, 58% | 654.24 x 786.24 um core (1.20), 59.4% | tile-route-2 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` on the tree database) | top-route-1 | met |
-| Static IR drop | 1.0% per level | tile 0.087% | tile-route-2 | met at the tile |
-| Top global route | no overflow | 6,111 overflow kept after 10 iterations | top-route-1, de1df0e | missed |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` on the final top) | top-route-3 | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | top-route-3 | met |
+| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.15%, VSS 0.18% | tile-route-2; top-route-3 | met |
+| Top global route | no overflow | 2,485 overflow kept after 10 iterations (6,164 before the floorplan fix) | top-route-3, c5ac236 | missed |
+| Top detailed route | no violation | 4,966 router markers, almost all Metal4 shorts over the upper partial-sum row | top-route-3, c5ac236 | missed |
 | Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, 9c36913 | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass | `tests/run_stuck.sh`, 9c36913 | met |
 | Coverage, lines and branches | 90% | top 100% / 99.8%, tile 100% / 100% | 118fad2 | met |
-| signoff mutants | 85% / 70% | top 93% / 80%, tile 93% / 75% | 9c36913, 89b35fb | met |
+| signoff mutants | 85% / 70% | top 93% / 80% (28 of 30, 16 of 20), tile 93% / 75% | top-route-3 signoff run; 89b35fb | met |
 | Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, 118fad2 | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top about 45,000 | tile-route-2, top-grt-2 | over the estimate |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 49,996 standard cells routed | tile-route-2, top-route-3 | over the estimate |
 
 ## RTL freeze
 
