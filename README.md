@@ -28,9 +28,11 @@ c5ac236), reached the GDS, and a whole `signoff run` (every check, both modes,
 every corner) judged it; every miss stands in `signoff/pending` with its
 figure. The drc check's flat decks of the top's GDS had not finished after two
 hours, so its row rests on the router's markers and the drc deck's back-end
-report so far (77 Metal4, Metal5 and Metal2 spacing markers). The flat timing, flat clock-tree, floorplan, TM2.bR and scan-flush
-scripts ran on the same results. Run top-route-5 (commit 89d32fe), with repair
-after global routing, was in detailed routing at the end of this pass.
+report so far (77 Metal4, Metal5 and Metal2 spacing markers). The flat
+timing, flat clock-tree, floorplan, TM2.bR and scan-flush scripts ran on the
+same results. Run top-route-5 (commit 89d32fe), with repair after global
+routing, reached the GDS too, and a partial signoff run judged its timing,
+electrical, clock and routing checks (runs/top_route.rst).
 
 ![The routed sa_top of run top-route-3: the markers over the upper partial-sum row and the top activation pair are the routing violations](runs/sa_top_routed.png)
 
@@ -49,7 +51,11 @@ Open and known limits:
 - Top timing of top-route-3: setup -4.79 ns at the slow corner where weak
   cells drive detoured wires with no repair after global routing (296 slew
   and 69 capacitance misses), hold -0.227 ns at three macros' address pins.
-  Commit 89d32fe adds that repair; its run (top-route-5) was not judged yet.
+  With that repair (commit 89d32fe, run top-route-5) the slew misses fall to
+  72 and setup reads -2.79 ns without the scan_in paths, still through the
+  detours: global routing runs over the upper row where detailed routing
+  goes around it. Hold after routing (-0.18 to -0.23 ns at macro pins) has
+  no repair after detailed routing yet.
 - Top clock, routed (top-route-3, flat, both levels): skew 0.860 ns at the
   slow corner against 0.7 (tiles' registers between 3.21 and 3.70 ns), 0.420
   ns at the fast corner; the balancing was tuned on placement parasitics,
