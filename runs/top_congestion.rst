@@ -195,3 +195,14 @@ in the strip, drawn there by the tiles' sum pins, whose loads are in the
 channel; some lie within 30 um of a gap and still cross the macro, because
 the west gap also carries the output engine's read data. The band stays
 open (see top_route.rst for what it costs in detailed routing).
+
+A fourth probe (run top-grt-6, not committed) moved only the 193 cells of
+the 53 nets that a fifteen-iteration route of top-route-3's detailed
+placement had kept over the upper row, each to 15 um beside the nearest gap,
+and routed again: 1,198 overflow against 956. The figure of one capped route
+moves by a third or more between neighbouring placements and iteration
+counts (2,485 after ten iterations, 1,942 after twenty and 2,301 after forty
+on top-route-3's tree; 3,891 after twenty on top-route-5's), so a probe
+judged by a single route can hide a gain of that size. The next probes should
+be judged by the nets kept at zero capacity over several routes, or by
+detailed routing.
