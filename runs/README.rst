@@ -204,13 +204,23 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
    * - top-route-5
      - 89d32fe
      - sa_top
-     - detailed route, with repair after global routing (running at the end of the pass)
+     - GDS (6_final), with repair after global routing; partial signoff run
      - -1.42 after the repair at global routing (global-route parasitics)
      - -12.3
      - -0.005 after the repair at global routing
      - 3,891 after 20 iterations (kept)
      - 3,115 after 10 iterations; the antenna round (183 nets) rerouted to 10,040, then 6,284
      - 188 repair buffers and 30 resized cells at global routing
+   * - top-route-6
+     - 682c0c9
+     - sa_top
+     - GDS (6_final), from synthesis with the functional SDC of e0d1672; partial signoff run
+     - -0.79 after the repair at global routing; -1.24 in the flow's final report
+     - -3.9 after the repair at global routing
+     - +0.005 after the repair at global routing; -0.139 in the flow's final report
+     - 2,226 after 10 iterations (kept)
+     - 2,141 router markers (1,874 Metal4 shorts), 2,063 of them in the partial-sum band; no antenna round
+     - 50,228 standard cells, 33.9% of the core outside the macros
 
 Records:
 

@@ -227,3 +227,17 @@ global routing runs over the upper row and detailed routing around it,
 neither repair sees the wires that the layout will have. The band's
 congestion is the cause to remove, and antenna repair in detailed routing
 should not run on a congested route.
+
+Run top-route-6: no antenna round
+=================================
+
+Run top-route-6 is `make top-gds` from commit 682c0c9, from synthesis, since
+the functional SDC of e0d1672 gives the scan ports a budget: ten
+global-routing iterations, the repair with global-route parasitics and no
+antenna round. Its global route kept 2,226 overflow; the repair inserted 151
+buffers for 155 electrical misses and left -0.785 ns of setup and +0.005 ns
+of hold by its own parasitics. Detailed routing ended at 2,141 markers
+(1,874 Metal4 shorts, 140 Metal4 and 60 Metal5 spacing, 48 Metal5 shorts,
+19 Via4 cut spacing), 2,063 of them in the partial-sum band, against 4,966
+in top-route-3. The flow's final report reads -1.24 ns of setup and -0.139
+ns of hold. Its picture is runs/sa_top_routed.png.
