@@ -241,3 +241,26 @@ of hold by its own parasitics. Detailed routing ended at 2,141 markers
 19 Via4 cut spacing), 2,063 of them in the partial-sum band, against 4,966
 in top-route-3. The flow's final report reads -1.24 ns of setup and -0.139
 ns of hold. Its picture is runs/sa_top_routed.png.
+
+A partial signoff run of top-route-6's GDS read setup -1.75 ns at the slow
+corner (241 endpoints, led by a self-test signature into the register
+block's read data), hold -0.141 ns (two macro data pins), 110 slew and 65
+capacitance misses at the slow corner, 240 nets over the antenna ratio (no
+repair ran at all) and no sdc miss. Its routing check had not ended at the
+stop.
+
+Whole signoff run of top-route-3
+================================
+
+The whole run on top-route-3's GDS ended with::
+
+    SIGNOFF FAIL sa_top (not signed off): 20 passed; failed: equiv, rtl,
+    routing, antenna, drc, lvs, slack, clocks, electrical, sdc, record
+
+It took 3.9 hours, 3.85 of them in the drc decks, which run flat on the
+7.6 mm2 GDS; they found 75 markers (34 M4.b, 26 M5.b, 12 M4.e, 2 M5.e, 1
+M2.b), all where routing over the upper partial-sum row and the top
+activation pair left shorts and spacing violations. IR drop was 0.15% on VDD
+and 0.18% on VSS, mutants 93% and 80%, gatesim 24 of 24. Each failure has
+its row in signoff/pending; the sdc row is gone, because the SDC of e0d1672
+passes on the same results.

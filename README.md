@@ -26,15 +26,17 @@ every deck.
 `sa_top` is not signed off. Its first routed pass, run top-route-3 (commit
 c5ac236), reached the GDS, and a whole `signoff run` (every check, both modes,
 every corner) judged it; every miss stands in `signoff/pending` with its
-figure. The drc check's flat decks of the top's GDS had not finished after two
-hours, so its row rests on the router's markers and the drc deck's back-end
-report so far (77 Metal4, Metal5 and Metal2 spacing markers). The flat
+figure. The run printed SIGNOFF FAIL with 20 checks passed and took 3.9
+hours, most of it in the drc decks (75 markers, all over the upper
+partial-sum row and the top activation pair). The flat
 timing, flat clock-tree, floorplan, TM2.bR and scan-flush scripts ran on the
 same results. Run top-route-5 (commit 89d32fe), with repair after global
-routing, reached the GDS too, and a partial signoff run judged its timing,
-electrical, clock and routing checks (runs/top_route.rst).
+routing, reached the GDS too, and so did run top-route-6 (commit 682c0c9,
+with no antenna round), whose 2,141 router markers are the fewest so far;
+partial signoff runs judged their timing, electrical, clock and routing
+checks (runs/top_route.rst). The picture shows top-route-6.
 
-![The routed sa_top of run top-route-3: the markers over the upper partial-sum row and the top activation pair are the routing violations](runs/sa_top_routed.png)
+![The routed sa_top of run top-route-6: the markers over the upper partial-sum row and the top activation pair are the routing violations](runs/sa_top_routed.png)
 
 The RTL is frozen at commit 9c36913 (see RTL freeze below).
 
@@ -100,7 +102,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
-| Whole signoff run, top | SIGNOFF PASS | not signed off: of the checks judged, routing, lvs, antenna, electrical, slack, clocks, sdc, equiv and rtl failed and the rest passed; drc's flat decks of the 7.6 mm2 GDS were still running after two hours | top-route-3, c5ac236 | open |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed; equiv, rtl, routing, antenna, drc, lvs, slack, clocks, electrical, sdc and record failed (3.9 hours, most of it drc) | top-route-3, c5ac236 | open |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack -4.79 ns (261 endpoints), extracted; -1.42 ns after the repair at global routing of top-route-5, with global-route parasitics | top-route-3, c5ac236; top-route-5, 89d32fe | missed |
