@@ -246,8 +246,10 @@ A partial signoff run of top-route-6's GDS read setup -1.75 ns at the slow
 corner (241 endpoints, led by a self-test signature into the register
 block's read data), hold -0.141 ns (two macro data pins), 110 slew and 65
 capacitance misses at the slow corner, 240 nets over the antenna ratio (no
-repair ran at all) and no sdc miss. Its routing check had not ended at the
-stop.
+repair ran at all) and no sdc miss. Its routing check found 2,377 rule
+violations (2,121 Metal4 shorts, 131 Metal4 and 63 Metal5 spacing, 48
+Metal5 shorts, 14 Via4 cut spacing) and 138 shorts, against 2,633 and 166
+in top-route-3.
 
 Whole signoff run of top-route-3
 ================================
