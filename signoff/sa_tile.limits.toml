@@ -21,3 +21,12 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 305,521 um2 of placed cells at 58% utilization and
+# 1.2 times taller than wide give a core of about 662.6 x 795.1 um, or a die of
+# about 539,500 um2 with the core margins; the lower bound keeps the
+# utilization near 58% rather than above 60%
+[[goal]]
+figure = "die_area_um2"
+min = 520000
+max = 540000
