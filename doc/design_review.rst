@@ -195,3 +195,84 @@ self-test, reset and the queue.
      - The write is acknowledged and the descriptor discarded, QUEUE_FULL is
        set, and STATUS reports QUEUE_FREE.
      - ``sa_top_tb +test=errors`` and ``sa_top_tb +test=review``
+
+Partial-sum band and clock revision
+===================================
+
+The floorplan and clocking were revised after the first routed top, in which
+about 400 nets had to cross the upper partial-sum row. The revision was
+checked the same way before its first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - At 150 to 180 um the shared channel cannot hold its cells. The first
+       routed top had 244,000 um2 of drain, output and self-test cells there,
+       the output engine alone 927 flip-flops, before hold buffers for 384
+       register-driven macro inputs. At 150 um the channel is 57 to 65%
+       full, and its west end, beside the output engine, 64 to 96%.
+     - serious
+     - The channel's height comes from a census of every cell it must hold,
+       hold buffers included, at no more than 55% local density. The census
+       gives 312,853 um2 and 186 um, and the channel is 237 um.
+     - ``flow/checks/band_census.tcl`` on the floorplan (runs/top_census.rst);
+       global route of the band
+   * - B2
+     - More than the sums cross the upper row: drain and slot control,
+       column selects, error injection and counts, the signature and its
+       handshake, and the clock, reset, scan enable and chains of the
+       channel's registers. The west gap, nearest the host logic, would carry
+       about 190 nets on about 150 usable tracks.
+     - serious
+     - The census counts every crossing net by kind and gap: 199 on the west
+       gap. The die was widened by 202 um so that each gap is 146 um and the
+       west gap uses 59% of its vertical tracks.
+     - ``flow/checks/band_census.tcl`` (fails over 60%); global route with no
+       overflow at each gap
+   * - B3
+     - The gaps cannot sit under the tile columns, so column 8's sums run up
+       to 560 um along the drain strip into a tile output closed against
+       20 fF.
+     - serious
+     - The gaps stay evenly spaced, and the drain strip is a soft placement
+       blockage, so that repeaters can be placed along it near the tiles'
+       sum pins.
+     - routed slow-corner timing of every sum path, flat; the electrical
+       check at the tiles' sum pins
+   * - B4
+     - A column signature reaches the register port's read data through the
+       nine-way multiplexer in one cycle, the worst setup path of top-route-6
+       (-1.75 ns). With the MISRs in the channel it also crosses the row.
+     - medium
+     - The selected signature is registered beside its multiplexer and
+       sampled one cycle later, inside the register handshake.
+     - register reads of every signature in ``sa_top_tb`` and
+       ``sa_stuck_tb``; flat setup timing
+   * - B5
+     - The tile's timing model gives its clock latency as 1.22 ns, sign-off
+       measured 1.37 ns on the routed tile, and the difference is a fifth of
+       the 0.7 ns skew window.
+     - minor
+     - The top's tree is balanced to the measured latency.
+     - flat clock-tree script on routed parasitics at both corners
+   * - B6
+     - ``irq`` comes from the register block, north of the band, so a pin at
+       the channel's height adds a net through the west gap.
+     - minor
+     - ``irq`` sits with the register port on the upper half of the west
+       edge.
+     - floorplan check of pin sides; port budget in sign-off
+   * - B7
+     - The whole-design size was already at the top of its range in the
+       first routed pass, and the tiles' position and strip width in the
+       plan disagreed with the floorplan script.
+     - minor
+     - The sizes and positions in the specification are the measured ones.
+     - ``flow/checks/cell_census.tcl`` before and after the revision

@@ -317,12 +317,13 @@ Descriptor rate is set by the register port. A DESC_HIGH write is one
 four-phase crossing. We count it in ``cfg_clk`` periods for a host that answers
 on the edge after it sees ``reg_ack`` change. The request takes one period to
 reach the pin register and one more to start the crossing. The compute side
-needs two synchronizer stages and its acknowledge register (3 x 7.2 = 21.6 ns,
-about one period), and the acknowledge comes back through two synchronizer
-stages and the ``reg_ack`` register (three periods). The host drops ``reg_req``
-one period later, ``reg_ack`` falls two periods after that, and the host sees
-it in the next period. A crossing thus costs about 10 periods, and up to 12
-when the edges of the two clocks fall badly. The DESC_LOW write is acknowledged
+needs two synchronizer stages, the access cycle and its acknowledge register,
+so the acknowledge rises at most 5 x 7.2 = 36 ns after the crossing starts, in
+time for the second ``cfg_clk`` edge after it. It comes back through two
+synchronizer stages and the ``reg_ack`` register (three periods). The host
+drops ``reg_req`` one period later, ``reg_ack`` falls two periods after that,
+and the host sees it in the next period. A crossing thus costs about 10
+periods, and up to 12 when the edges of the two clocks fall badly. The DESC_LOW write is acknowledged
 on the configuration side from its pin registers and costs about 6 periods. One
 descriptor takes at most about 18 x 20 ns = 360 ns, or 50 compute cycles. Full
 rate is therefore sustained for K >= 64, where a pass lasts at least 64 cycles.
@@ -617,6 +618,15 @@ The out MISR reads ``act_out`` of tile column c2, or ``act_skip_out`` when
 column 8 is retired. The feeder carries the LFSR pattern in every cycle of the
 window, so both sides see the same stream on a healthy array.
 
+The register block reads a column signature through a nine-way multiplexer in
+the self-test logic, which sits with the column MISRs in the partial-sum
+channel. The selected signature is registered beside the multiplexer, in the
+cycle in which the read is performed, and the register block loads it into its
+read data one cycle later, together with the acknowledge. Every register
+access is acknowledged in that later cycle, so only register outputs cross the
+die on this path. At the nominal clocks the acknowledge still reaches the
+configuration side at the same ``cfg_clk`` edge, and the port sees no change.
+
 
 Clocks
 ======
@@ -828,11 +838,11 @@ stripes and Metal5 straps, and the supply pins are on Metal5.
 Top
 ---
 
-The top is about 3,050 x 2,450 um. Its width is set by the partial-sum band.
-Four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um) with three
-gaps of 60 um need 4 x 702.83 + 3 x 60 = 2,991 um of core, which leaves a
-margin of about 29 um at each side. The height stacks up from the south edge as
-follows, with the tiles at about 630 x 750 um.
+The top is 3,280.80 x 2,566.62 um. Its width is set by the partial-sum band:
+four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros (702.83 x 136.97 um) and three
+gaps of 143 um fill the 3,240 um core. The gaps are as wide as the census of
+the nets that cross the upper row asks for (below). The height stacks up from
+the south edge as follows.
 
 .. list-table::
    :header-rows: 1
@@ -842,38 +852,38 @@ follows, with the tiles at about 630 x 750 um.
      - Height (um)
      - y (um)
    * - margin
-     - 30
-     - 0 to 30
-   * - partial-sum macros, lower row
-     - 137
-     - 30 to 167
-   * - shared channel
-     - 100
-     - 167 to 268
-   * - partial-sum macros, upper row
-     - 137
-     - 268 to 405
+     - 18.9
+     - 0 to 18.9
+   * - partial-sum macros, lower row (MX, pins north)
+     - 136.97
+     - 18.9 to 155.9
+   * - partial-sum channel
+     - 237.3
+     - 155.9 to 393.1
+   * - partial-sum macros, upper row (R0, pins south)
+     - 136.97
+     - 393.1 to 530.1
    * - drain strip
-     - 100
-     - 405 to 505
+     - 82.3
+     - 530.1 to 612.4
    * - tile row r1, channel, tile row r0
-     - 2 x 750 + 30 = 1,530
-     - 505 to 2,035
-   * - weight feeder strip
-     - 266
-     - 2,035 to 2,301
+     - 2 x 793.8 + 26.46 = 1,614.1
+     - 612.4 to 2,226.4
+   * - weight feeder
+     - 202.5
+     - 2,226.4 to 2,428.9
    * - weight macros
-     - 119
-     - 2,301 to 2,420
+     - 118.78
+     - 2,428.9 to 2,547.7
    * - margin
-     - 30
-     - 2,420 to 2,450
+     - 18.9
+     - 2,547.7 to 2,566.6
 
-Across the array, from the west, there are the 29 um margin with the ports, the
-activation macros (596.48 um, to x = 626), the activation feeder (about 346
-um), the tiles (3 x 630 + 2 x 30 = 1,950 um, from x = 972 to 2,921), a 100 um
-strip that carries ``act_out`` and ``act_skip_out`` of tile column c2 back to
-the activation signature, and the east margin.
+Across the array, from the west, there are the 20.16 um margin, the
+activation macros (596.48 um), the activation feeder (493 um), the tiles
+(3 x 663.84 + 2 x 29.76 = 2,051 um, from x = 1,109.3), a 100 um strip that
+carries ``act_out`` and ``act_skip_out`` of tile column c2 back to the
+activation signature, and the east margin.
 
 .. list-table::
    :header-rows: 1
@@ -882,55 +892,64 @@ the activation signature, and the east margin.
    * - Region
      - Place
    * - Tiles
-     - 3 x 2 with channels of 30 um at most, above the drain strip and west of
-       the east strip. The channels take only repair and hold buffers.
+     - 3 x 2 with channels of 29.76 and 26.46 um, above the drain strip and
+       west of the east strip. The channels take only repair and hold
+       buffers (soft placement blockages).
    * - Activation macros
      - Four ping-pong pairs at the west edge. In each pair the macro of ACT0
        (R0, pins down) and the macro of ACT1 (MX, pins up) face a 60 um channel
-       that holds their write data and read registers. A pair is therefore
-       2 x 118.78 + 60 = 298 um tall. Pair m holds rows 4m to 4m + 3 and is
-       centred on them, beside half a tile (375 um), which leaves about 77 um
-       between pairs.
+       that holds their write data and read registers. Pair m holds rows 4m
+       to 4m + 3 and is centred on them. The gaps between pairs have no pins
+       and are kept free of cells.
    * - Activation feeder
      - Between the activation macros and tile column c0, with its outputs at
        the west pins of the tiles.
    * - Weight macros
-     - One row of four (4 x 596.48 um and three 20 um gaps, 2,446 um) along the
-       north edge, ending at the east edge of the core, pins facing south
-       toward the weight feeder. Both banks of macro 0 (logical columns 0 to 3)
-       sit west of macro 1.
+     - One row of four along the north edge, ending at the east edge of the
+       core, pins facing south toward the weight feeder. Both banks of macro 0
+       (logical columns 0 to 3) sit west of macro 1.
    * - Partial-sum macros
-     - Two rows of four along the south edge, every macro mirrored (MX) so
-       that its pins face north. Logical columns 2k and 2k + 1 share position
-       k from the west. The odd columns sit in the lower row and face the
-       channel between the rows, which holds their drain pipelines. The even
-       columns sit in the upper row and face the drain strip, which holds
-       theirs.
+     - Two rows of four along the south edge, both facing the partial-sum
+       channel. Logical columns 2k and 2k + 1 share position k from the west,
+       the even one in the upper row and the odd one in the lower row.
+   * - Partial-sum channel
+     - Every drain column, the whole output engine and the self-test's
+       column signatures with their multiplexer and output register.
    * - Drain strip
-     - Between the array and the partial-sum band. It holds the even columns'
-       drain pipelines, the column signatures and the wires that gather the
-       sums of the tiles, and sends the odd columns' sums down through the
-       gaps.
+     - Between the array and the upper row. It carries the tiles' sums east
+       and west to the gaps on Metal3 and Metal5 and holds only repeaters (a
+       soft placement blockage), so that no drain or output cell is placed
+       north of the upper row, away from its macro. The gaps are soft
+       blockages too.
    * - Ports
-     - West edge, on Metal3 at 1.68 um (four tracks). Stream input and register
-       port face the host logic above the activation stack, clocks and scan sit
-       level with the channel between the tile rows, and stream output and
-       interrupt face the partial-sum band.
+     - West edge, on Metal3. Stream input, register port and ``irq`` face the
+       host logic above the activation stack and clocks and scan sit level
+       with the channel between the tile rows, all at 1.68 um (four tracks,
+       room to step up to Metal5 before a buffer macro). Stream output sits
+       at the mouth of the partial-sum channel at 0.84 um (two tracks), which
+       takes 110 um for its 131 pins.
 
-The 387 ports at 1.68 um need 650 um of the 2,450 um west edge. A keep-out of 5
-um surrounds each SRAM macro and 2 um each tile.
+A keep-out of 5 um surrounds each SRAM macro and 2 um each tile.
 
-The odd columns' new sums must cross the upper row of partial-sum macros,
-which block Metal1 to Metal4, while Metal5 runs east-west. We first had both
-rows facing the channel, and the placer then left a quarter of the drain
-logic in the strip, with its nets across the macros; the upper row was
-mirrored to face the strip for that reason. About 400 nets have pins on
-both sides of the row in the placement of run top-route-3, and all of them
-must pass through the three gaps. Each 60 um gap, less the 5 um keep-out on each side, has 50 um,
-which holds 104 tracks on each of Metal2 and Metal4 at the 0.48 um pitch. The
-three gaps together give 624 vertical tracks and are less than 60% used. The
-100 um of the drain strip give 238 horizontal tracks on each of Metal3 and
-Metal5 at 0.42 um for the 216 sum bits that run east-west to the gaps.
+The channel's height comes from a census of the cells that it holds
+(``flow/checks/band_census.tcl``, results in runs/top_census.rst): about
+313,000 um2 of drain, output and signature logic, tie cells and one delay
+cell for each of the 384 register-driven macro inputs, which at 55% local
+density over the 3,038 um between the halos needs about 197 um. The west end
+is denser, because the output engine sits beside its ports, so the channel
+was given 237 um.
+
+Only the tiles' sums and the channel's control cross the upper row, and
+they do it through its three gaps, since the macros block Metal1 to Metal4
+and Metal5 runs east-west. The sums (216 bits, 24 for each of the nine
+physical columns) take the gap nearest their column. The control, about 150
+nets of drain and slot control, column selects, error injection and counts,
+the selected signature and its handshake, reset, scan enable and the scan
+chains of the channel's registers, takes the west gap, which is nearest the
+host logic. The clock reaches the channel as a few tree nets through the
+same gap. Global routing is given no Metal2 to Metal4 capacity over the
+SRAMs outside a 12 um strip along their pins, so that it sees the same
+detours as the detailed router.
 
 Signals route on Metal1 to Metal5. The grid uses Metal5, TopMetal1 and
 TopMetal2. TopMetal1 stripes cross the Metal5 straps of the tiles, and Metal5

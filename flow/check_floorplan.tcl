@@ -78,7 +78,7 @@ dict set rules sa_tile {
 # whose pin edge has at least the given depth clear before the next macro or
 # hardened block.
 dict set rules sa_top {
-    outline {3050.0 2450.0}
+    outline {3290.0 2560.0}
     signal_top Metal5
     supply_layer TopMetal2
     grid_layers {Metal5 TopMetal1 TopMetal2}
@@ -86,14 +86,16 @@ dict set rules sa_top {
         {{u_act_b0_m\d[./]u_macro$} R0 south}
         {{u_act_b1_m\d[./]u_macro$} MX north}
         {{u_wgt_b\d_m\d[./]u_macro$} R0 south}
-        {{g_drain\\?\[\d\\?\].*u_psum[./]u_macro$} MX north}
+        {{g_drain\\?\[[1357]\\?\].*u_psum[./]u_macro$} MX north}
+        {{g_drain\\?\[[0246]\\?\].*u_psum[./]u_macro$} R0 south}
         {{^u_tile_r\d_c\d$} R0 {}}
     }
     facing {
         {{u_act_b\d_m\d[./]u_macro$} 60.0}
+        {{u_psum[./]u_macro$} 234.0}
     }
     frontage {
-        {{u_psum[./]u_macro$} 100.0}
+        {{u_psum[./]u_macro$} 234.0}
     }
     channels {sa_tile 30.0}
     halos {RM_IHPSG13_* 5.0 sa_tile 2.0}

@@ -46,14 +46,18 @@ export MODE_SDC_FILES = $(YASAWA_ROOT)/flow/constraints/sa_top.func.sdc \
                         $(YASAWA_ROOT)/flow/constraints/sa_top.shift.sdc
 
 # Floorplan
-# Width: 20.16 um margins, the 596.48 um activation macros, 300 um of
-# activation feeder, three 663.84 um tiles with two channels of 29.76 um and a
-# 100 um strip east of the array, rounded up to sites. The partial-sum row
-# (four 702.83 um macros) then leaves gaps of 78.9 um. Height: 18.9 um margins,
-# 374 um of partial-sum band, a 100 um drain strip, two 793.8 um tile rows with
-# a 26.46 um channel, a 200 um weight feeder and the 118.78 um weight row.
-export DIE_AREA = 0 0 3088.32 2449.44
-export CORE_AREA = 20.16 18.9 3068.16 2430.54
+# Width: the partial-sum band. Four 702.83 um macros and three 146 um gaps
+# fill the core between 20.16 um margins. The census of the nets that cross
+# the upper row (runs/top_census.rst) puts about 200 on the west gap, which
+# needs 136 um between the halos to stay under 60% of its vertical tracks.
+# From the west there are the 596.48 um activation macros, the activation
+# feeder, three 663.84 um tiles with two channels of 29.76 um and a 100 um
+# strip east of the array. Height: 18.9 um margins, the 136.97 um partial-sum
+# rows around a 234 um channel, an 80 um drain strip, two 793.8 um tile rows
+# with a 26.46 um channel, a 200 um weight feeder and the 118.78 um weight
+# row, with room for rounding to rows.
+export DIE_AREA = 0 0 3289.92 2566.62
+export CORE_AREA = 20.16 18.9 3269.76 2547.72
 export MAKE_TRACKS = $(SA_TOP_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(SA_TOP_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -63,7 +67,10 @@ export TAPCELL_TCL = $(SA_TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(SA_TOP_DIR)/pdn.tcl
 
 # Placement
+# Global placement fences the partial-sum channel, and tie cells in one 20 um
+# square share one cell after it.
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(SA_TOP_DIR)/post_global_place.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Scan

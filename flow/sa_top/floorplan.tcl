@@ -92,24 +92,23 @@ lassign [master_size [lindex [dict values $act_macros] 0]] buffer_width buffer_h
 lassign [master_size [lindex [dict values $psum_macros] 0]] psum_width psum_height
 
 # Partial-sum band
-# Two rows of four along the south edge, every macro with its pins facing
-# north. Logical columns 2k and 2k+1 share position k from the west: odd ones
-# in the lower row, facing the channel between the rows, and even ones in the
-# upper row, facing the drain strip under the array. Each drain pipeline then
-# sits beside its own macro's pins. With both rows facing the channel, the
-# placer put part of each column's logic in the drain strip, and those nets
-# could not cross the upper row (its macros block Metal1 to Metal4): that was
-# most of the global route's overflow in the band. Now only the odd columns'
-# new sums cross the upper row, through its gaps.
-set psum_channel 100.0
+# Two rows of four along the south edge, both facing one channel: the lower
+# row mirrored (pins north), the upper row unmirrored (pins south). Logical
+# columns 2k and 2k+1 share position k from the west, odd ones in the lower
+# row. The channel holds every drain column, the output engine and the
+# self-test's signature registers, so that the only data crossing the upper
+# row are the tiles' 216 sum bits, through its three gaps. Its height comes
+# from the channel's cell census at no more than 55% local density.
+set psum_channel 234.0
 set psum_gap [expr {($core_right - $core_left - 4 * $psum_width) / 3}]
-require_at_least "the gap between partial-sum macros" $psum_gap 60.0
+require_at_least "the gap between partial-sum macros" $psum_gap 140.0
 set psum_upper_y [expr {$core_bottom + ceil(($psum_height + $psum_channel) / $row_height) * $row_height}]
+set psum_channel_bottom [expr {$core_bottom + $psum_height}]
 dict for {index inst} $psum_macros {
     set column [lindex $index 0]
     set x [expr {$core_left + ($column / 2) * ($psum_width + $psum_gap)}]
     if {$column % 2 == 0} {
-        place $inst $x $psum_upper_y MX
+        place $inst $x $psum_upper_y R0
     } else {
         place $inst $x $core_bottom MX
     }
@@ -117,11 +116,12 @@ dict for {index inst} $psum_macros {
 set psum_top [expr {$psum_upper_y + $psum_height}]
 
 # Tiles
-# A 100 um drain strip under the array gathers the tiles' sums to the gaps.
+# An 80 um drain strip under the array carries the tiles' sums east and west
+# to the gaps.
 # Channels of 30 um let east pins meet west pins and south pins meet north pins,
 # and leave room for hold buffers on the hop between tiles. A 100 um strip east
 # of column c2 carries its act_out and act_skip_out back to the self-test.
-set drain_strip 100.0
+set drain_strip 80.0
 set tile_channel 30.0
 set east_strip 100.0
 set tile_pitch_x [expr {floor(($tile_width + $tile_channel) / $site_width) * $site_width}]
@@ -202,13 +202,54 @@ for {set column 1} {$column < 3} {incr column} {
 }
 blockage $array_left [expr {$array_bottom + $tile_height}] [expr {$array_left + 3 * $tile_pitch_x}] \
     [expr {$array_bottom + $tile_pitch_y}] 1
+# The drain strip and the upper row's gaps hold only repeaters, so that no
+# drain or output cell lands north of the row, away from its macro.
+blockage $core_left [expr {$psum_top + 5.0}] $core_right [expr {$array_bottom - 2.0}] 1
+for {set gap 0} {$gap < 3} {incr gap} {
+    set x [expr {$core_left + ($gap + 1) * $psum_width + $gap * $psum_gap}]
+    blockage [expr {$x + 5.0}] $psum_upper_y [expr {$x + $psum_gap - 5.0}] [expr {$psum_top + 5.0}] 1
+}
+
+# Partial-sum channel fence
+# The placer counts a macro pin on the far side of the upper row as near, so
+# it put a fifth of the channel's logic north of the row, beside the tiles'
+# sums. For global placement the drain columns, the output engine, the column
+# signatures and the tie cells that serve only them are fenced into the
+# channel. post_global_place.tcl lifts the fence again, so that the tree
+# builder and repair place their buffers freely.
+set fence [odb::dbRegion_create $block partial_sum_channel]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [expr {round($core_left * $units)}] [expr {round(($psum_channel_bottom + 5.0) * $units)}] \
+    [expr {round($core_right * $units)}] [expr {round(($psum_upper_y - 5.0) * $units)}]
+set channel_group [odb::dbGroup_create $fence partial_sum_channel]
+set channel_pattern {^(g_drain\[\d\]\.u_drain_column|u_out_engine|u_selftest/g_column_misr\[\d+\]\.u_misr|u_selftest/(sig_column_q|\w*signature\w*_q)\[)}
+foreach inst [$block getInsts] {
+    if {[regexp $channel_pattern [string map {\\ {}} [$inst getName]]]} {
+        $channel_group addInst $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set inside 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm && [[$load getInst] getGroup] ne $channel_group} { set inside 0 }
+        }
+    }
+    if {$inside} {
+        $channel_group addInst $inst
+    }
+}
+puts "floorplan: [llength [$channel_group getInsts]] cells fenced into the partial-sum channel"
 
 # Ports
-# Every port sits on the west edge, on Metal3 at four tracks (1.68 um), which
-# leaves each route room to step up to Metal5 before it crosses a buffer macro.
-# Stream input and register port face the host above the activation stack,
-# stream output and interrupt face the partial-sum band, and clocks and scan
-# sit at the channel between the tile rows, where the clock trunk turns east.
+# Every port sits on the west edge, on Metal3. Stream input, register port
+# and interrupt face the host above the activation stack, clocks and scan sit
+# at the channel between the tile rows, where the clock trunk turns east, and
+# stream output sits at the partial-sum channel's mouth beside the output
+# engine. Pins that cross a buffer macro's row keep four tracks apart, room
+# for each route to step up to Metal5; the stream output keeps two.
 proc bits {name width {descending 1}} {
     set names {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -240,7 +281,7 @@ set act_stack_bottom [expr {$array_bottom + $tile_height / 4 - $act_channel / 2 
 
 set stream_in [concat [bits s_axis_tdata 128] [bits s_axis_tuser 11] \
     s_axis_tvalid s_axis_tlast s_axis_tready]
-set register_port [concat reg_req reg_we [bits reg_addr 8] [bits reg_wdata 32] reg_ack [bits reg_rdata 32]]
+set register_port [concat reg_req reg_we [bits reg_addr 8] [bits reg_wdata 32] reg_ack [bits reg_rdata 32] irq]
 place_group [concat $stream_in $register_port] [expr {($act_stack_top + $core_top) / 2}] $pin_pitch \
     $psum_top $core_top
 
@@ -248,10 +289,10 @@ set middle [concat cfg_clk cfg_rst_n scan_en test_mode [bits scan_in 16 0] clk r
 place_group $middle [expr {$array_bottom + $tile_height + $channel_y / 2}] $pin_pitch \
     $act_stack_bottom $act_stack_top
 
-set stream_out [concat irq m_axis_tvalid m_axis_tlast m_axis_tready [bits m_axis_tdata 128]]
-place_group $stream_out [expr {($psum_top + $act_stack_bottom) / 2}] $pin_pitch \
-    $core_bottom [expr {($core_bottom + $core_top) / 2}]
+set stream_out [concat m_axis_tvalid m_axis_tlast m_axis_tready [bits m_axis_tdata 128]]
+place_group $stream_out [expr {($psum_channel_bottom + $psum_upper_y) / 2}] [expr {$pin_pitch / 2}] \
+    [expr {$psum_channel_bottom + 6.0}] [expr {$psum_upper_y - 6.0}]
 
-puts [format "floorplan: array at (%.2f, %.2f), tile pitch %.2f x %.2f, channels %.2f x %.2f, partial-sum gaps %.2f, weight feeder %.2f, activation feeder %.2f" \
-    $array_left $array_bottom $tile_pitch_x $tile_pitch_y $channel_x $channel_y $psum_gap [expr {$wgt_y - $array_top}] \
+puts [format "floorplan: array at (%.2f, %.2f), tile pitch %.2f x %.2f, channels %.2f x %.2f, partial-sum gaps %.2f, channel %.2f, weight feeder %.2f, activation feeder %.2f" \
+    $array_left $array_bottom $tile_pitch_x $tile_pitch_y $channel_x $channel_y $psum_gap [expr {$psum_upper_y - $psum_channel_bottom}] [expr {$wgt_y - $array_top}] \
     [expr {$array_left - $core_left - $buffer_width}]]
