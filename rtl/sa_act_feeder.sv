@@ -9,7 +9,7 @@ module sa_act_feeder (
 );
 
   for (genvar row = 0; row < 16; row++) begin : g_row
-    logic [7:0] skew_q [row + 1];
+    logic [row:0][7:0] skew_q;
 
     // Buffer or self-test pattern, then the row's skew
     always_ff @(posedge clk) begin

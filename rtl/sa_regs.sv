@@ -1,6 +1,7 @@
 // Compute-clock side of the register port, with the register map.
-// A request is copied at the synchronized rising edge of cross_req, performed in the next cycle
-// and acknowledged with its read data, and the acknowledge falls after the request has fallen.
+// A request is copied at the synchronized rising edge of cross_req and performed in the next
+// cycle. The acknowledge rises one cycle after that, with the read data, and falls after the
+// request has fallen.
 // Events and interrupt, fault map, ECC counters, error injection and pass counters live here.
 
 module sa_regs (
@@ -97,6 +98,8 @@ module sa_regs (
   logic        req_sync;
   logic        copy;
   logic        cmd_valid;
+  logic        reply_q;
+  logic        signature_read;
   logic        cmd_we;
   logic [7:0]  cmd_addr;
   logic [34:0] cmd_data;
@@ -150,13 +153,15 @@ module sa_regs (
     .q     (req_sync)
   );
 
-  assign copy = req_sync && !cross_ack && !cmd_valid;
+  assign copy = req_sync && !cross_ack && !cmd_valid && !reply_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
+      reply_q <= 1'b0;
     end else begin
       cmd_valid <= copy;
+      reply_q <= cmd_valid;
     end
   end
 
@@ -173,10 +178,15 @@ module sa_regs (
   assign st_sig_column = copy ? cross_addr[3:0] : cmd_addr[3:0];
 
   // Acknowledge and read data
+  // A signature comes from the register beside its multiplexer, which samples it in the cycle
+  // the read is performed, so it is loaded one cycle after the other read values, with the
+  // acknowledge.
+  assign signature_read = cmd_addr >= ADDR_SIGNATURE0 && cmd_addr < ADDR_ACT_SIG_IN;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_ack <= 1'b0;
-    end else if (cmd_valid) begin
+    end else if (reply_q) begin
       cross_ack <= 1'b1;
     end else if (!req_sync) begin
       cross_ack <= 1'b0;
@@ -188,6 +198,8 @@ module sa_regs (
       cross_rdata <= '0;
     end else if (cmd_valid) begin
       cross_rdata <= read_value;
+    end else if (reply_q && signature_read) begin
+      cross_rdata <= {8'd0, st_signature};
     end
   end
 
@@ -367,14 +379,16 @@ module sa_regs (
       ADDR_ACT_SIG_OUT: read_value = st_act_sig_out;
       default: read_value = '0;
     endcase
-    if (cmd_addr >= ADDR_SIGNATURE0 && cmd_addr < ADDR_ACT_SIG_IN) begin
-      read_value = {8'd0, st_signature};
-    end
   end
 
   // Handshake order
   access_while_unacknowledged: assert property (
-    @(posedge clk) disable iff (!rst_n) !(cmd_valid && cross_ack)
+    @(posedge clk) disable iff (!rst_n) !((cmd_valid || reply_q) && cross_ack)
+  );
+
+  // The bridge may copy cross_rdata in any cycle in which the acknowledge is high.
+  read_data_held_while_acknowledged: assert property (
+    @(posedge clk) disable iff (!rst_n) !$past(cross_ack) || $stable(cross_rdata)
   );
 
 endmodule

@@ -66,6 +66,9 @@ module sa_selftest (
   localparam logic [15:0] ROW_STEP    = 16'h1F35;
   localparam logic [15:0] TO_NEXT_RUN = 16'hFB27;
 
+  // Synthesis keeps this coding, so that the netlist's state register compares bit for bit
+  // with the RTL's in an equivalence check.
+  (* fsm_encoding = "none" *)
   state_t      state_q;
   logic [6:0]  step_q;
   logic [2:0]  run_q;
@@ -265,21 +268,31 @@ module sa_selftest (
 
   // Signature read
   // The register block sends the next value of its address register, so this copy matches the
-  // address in the cycle the read is performed, and only the selected signature crosses the die.
-  logic [3:0] sig_column_q;
+  // address in the cycle the read is performed. The selected signature is registered here, beside
+  // its multiplexer, and the register block takes it one cycle later, so only a register output
+  // crosses the die to the read data.
+  logic [3:0]  sig_column_q;
+  logic [23:0] selected_signature;
+  logic [23:0] selected_signature_q;
 
   always_ff @(posedge clk) begin
     sig_column_q <= st_sig_column;
   end
 
   always_comb begin
-    st_signature = '0;
+    selected_signature = '0;
     for (int column = 0; column < 9; column++) begin
       if (sig_column_q == 4'(column)) begin
-        st_signature = signature[column];
+        selected_signature = signature[column];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    selected_signature_q <= selected_signature;
+  end
+
+  assign st_signature = selected_signature_q;
 
   // Activation streams, folded to 32 bits. The leaving stream trails the entering one by
   // one cycle per active column, nine in the test runs and eight in a check run.

@@ -133,6 +133,12 @@ module sa_top (
   logic [71:0]  sum_out_r0_c0;
   logic [71:0]  sum_out_r0_c1;
   logic [71:0]  sum_out_r0_c2;
+  logic [3:0]   scan_out_r0_c0;
+  logic [3:0]   scan_out_r0_c1;
+  logic [3:0]   scan_out_r0_c2;
+  logic [3:0]   scan_out_r1_c0;
+  logic [3:0]   scan_out_r1_c1;
+  logic [3:0]   scan_out_r1_c2;
 
   // Drain columns
   logic [7:0]   drain_start;
@@ -309,8 +315,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r0_c0[2], scan_in[1], scan_out_r0_c0[0], scan_in[0]}),
+    .scan_out     (scan_out_r0_c0),
     .act_in       (act_rows[63:0]),
     .act_skip_in  (act_rows[63:0]),
     .act_out      (act_out_r0_c0),
@@ -331,8 +337,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r0_c1[2], scan_in[3], scan_out_r0_c1[0], scan_in[2]}),
+    .scan_out     (scan_out_r0_c1),
     .act_in       (act_out_r0_c0),
     .act_skip_in  (act_skip_out_r0_c0),
     .act_out      (act_out_r0_c1),
@@ -353,8 +359,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r0_c2[2], scan_in[5], scan_out_r0_c2[0], scan_in[4]}),
+    .scan_out     (scan_out_r0_c2),
     .act_in       (act_out_r0_c1),
     .act_skip_in  (act_skip_out_r0_c1),
     .act_out      (act_out_r0_c2),
@@ -375,8 +381,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r1_c0[2], scan_in[7], scan_out_r1_c0[0], scan_in[6]}),
+    .scan_out     (scan_out_r1_c0),
     .act_in       (act_rows[127:64]),
     .act_skip_in  (act_rows[127:64]),
     .act_out      (act_out_r1_c0),
@@ -397,8 +403,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r1_c1[2], scan_in[9], scan_out_r1_c1[0], scan_in[8]}),
+    .scan_out     (scan_out_r1_c1),
     .act_in       (act_out_r1_c0),
     .act_skip_in  (act_skip_out_r1_c0),
     .act_out      (act_out_r1_c1),
@@ -419,8 +425,8 @@ module sa_top (
     .rst_n        (rst_n_sync),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'd0),
-    .scan_out     (),
+    .scan_in      ({scan_out_r1_c2[2], scan_in[11], scan_out_r1_c2[0], scan_in[10]}),
+    .scan_out     (scan_out_r1_c2),
     .act_in       (act_out_r1_c1),
     .act_skip_in  (act_skip_out_r1_c1),
     .act_out      (act_out_r1_c2),
@@ -521,6 +527,23 @@ module sa_top (
     .drain_shift    (drain_shift)
   );
 
-  assign scan_out = '0;
+  // Scan chains
+  // Chains 0 to 11 each enter a tile at its segment 0 or 2 and leave it after
+  // the next segment, whose pins are neighbours on the tile's north edge. The
+  // layout stitches the top's own flops between the tile and scan_out, and
+  // chains 12 to 15 carry only those flops.
+  assign scan_out[0] = scan_out_r0_c0[1];
+  assign scan_out[1] = scan_out_r0_c0[3];
+  assign scan_out[2] = scan_out_r0_c1[1];
+  assign scan_out[3] = scan_out_r0_c1[3];
+  assign scan_out[4] = scan_out_r0_c2[1];
+  assign scan_out[5] = scan_out_r0_c2[3];
+  assign scan_out[6] = scan_out_r1_c0[1];
+  assign scan_out[7] = scan_out_r1_c0[3];
+  assign scan_out[8] = scan_out_r1_c1[1];
+  assign scan_out[9] = scan_out_r1_c1[3];
+  assign scan_out[10] = scan_out_r1_c2[1];
+  assign scan_out[11] = scan_out_r1_c2[3];
+  assign scan_out[15:12] = '0;
 
 endmodule

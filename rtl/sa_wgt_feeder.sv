@@ -40,7 +40,7 @@ module sa_wgt_feeder (
   for (genvar lane = 1; lane < 8; lane++) begin : g_lane
     localparam int DEPTH = lane == 7 ? 8 : lane;
 
-    logic [7:0] skew_q [DEPTH];
+    logic [DEPTH-1:0][7:0] skew_q;
 
     always_ff @(posedge clk) begin
       skew_q[0] <= lane_in[lane];

@@ -10,6 +10,36 @@ proc ::yasawa::scan::centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Scan inputs and scan_out ports that a net reaches through buffers, each as
+# {kind object}: flop (an SCD pin), block (a block's scan_in pin) or port
+proc ::yasawa::scan::targets {net} {
+    set found {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[string match "scan_out*" [$bterm getName]]} { lappend found [list port $bterm] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set instance [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $iterm]
+            } elseif {[[$instance getMaster] isBlock] && [string match "scan_in*" $pin]} {
+                lappend found [list block $iterm]
+            } elseif {[::yasawa::scan::is_buffer [[$instance getMaster] getName]]} {
+                set output [$instance findITerm X]
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
 # A net left without loads goes, together with the tie cell or buffer that
 # drove it, and so on upstream while the buffers are left idle.
 proc ::yasawa::scan::release {net} {
@@ -39,68 +69,56 @@ proc ::yasawa::scan::release {net} {
     return $removed
 }
 
-# Greedy nearest-neighbour order from a point. An element is
-# {name length entry_x entry_y exit_x exit_y}. Backward, the order is built
-# from the chain's end, matching exits and moving on from entries.
-proc ::yasawa::scan::order {elements x y {direction forward}} {
-    lassign [expr {$direction eq "forward" ? {2 3 4 5} : {4 5 2 3}}] near_x near_y far_x far_y
+# Greedy nearest-neighbour order of flops {name x y} from a point
+proc ::yasawa::scan::order {flops x y} {
     set ordered {}
-    while {[llength $elements]} {
+    while {[llength $flops]} {
         set best 0
         set best_distance inf
         set index 0
-        foreach element $elements {
-            set distance [expr {abs([lindex $element $near_x] - $x) + abs([lindex $element $near_y] - $y)}]
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
             if {$distance < $best_distance} {
                 set best $index
                 set best_distance $distance
             }
             incr index
         }
-        set element [lindex $elements $best]
-        set elements [lreplace $elements $best $best]
-        lappend ordered $element
-        set x [lindex $element $far_x]
-        set y [lindex $element $far_y]
-    }
-    if {$direction ne "forward"} {
-        return [lreverse $ordered]
+        set flop [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lappend ordered $flop
+        lassign $flop name x y
     }
     return $ordered
 }
 
-# 2-opt within a window of positions, between fixed chain ends. Block chains
-# have a direction, so no reversed run may hold one.
-proc ::yasawa::scan::improve {elements start_x start_y end_x end_y window} {
-    set count [llength $elements]
-    set exit_x(0) $start_x
-    set exit_y(0) $start_y
+# 2-opt within a window of positions, between fixed chain ends
+proc ::yasawa::scan::improve {flops start_x start_y end_x end_y window} {
+    set count [llength $flops]
+    set x(0) $start_x
+    set y(0) $start_y
     set index 1
-    foreach element $elements {
-        lassign $element name($index) size($index) entry_x($index) entry_y($index) exit_x($index) exit_y($index)
-        set single($index) [expr {$size($index) == 1}]
+    foreach flop $flops {
+        lassign $flop name($index) x($index) y($index)
         incr index
     }
-    set entry_x($index) $end_x
-    set entry_y($index) $end_y
-    set single($index) 0
+    set x($index) $end_x
+    set y($index) $end_y
 
     for {set pass 0} {$pass < 50} {incr pass} {
         set improved 0
         for {set first 1} {$first < $count} {incr first} {
-            if {!$single($first)} continue
             set before [expr {$first - 1}]
             set last_limit [expr {min($count, $first + $window)}]
             for {set last [expr {$first + 1}]} {$last <= $last_limit} {incr last} {
-                if {!$single($last)} break
                 set after [expr {$last + 1}]
-                set delta [expr {abs($exit_x($before) - $entry_x($last)) + abs($exit_y($before) - $entry_y($last))
-                    + abs($exit_x($first) - $entry_x($after)) + abs($exit_y($first) - $entry_y($after))
-                    - abs($exit_x($before) - $entry_x($first)) - abs($exit_y($before) - $entry_y($first))
-                    - abs($exit_x($last) - $entry_x($after)) - abs($exit_y($last) - $entry_y($after))}]
+                set delta [expr {abs($x($before) - $x($last)) + abs($y($before) - $y($last))
+                    + abs($x($first) - $x($after)) + abs($y($first) - $y($after))
+                    - abs($x($before) - $x($first)) - abs($y($before) - $y($first))
+                    - abs($x($last) - $x($after)) - abs($y($last) - $y($after))}]
                 if {$delta >= 0} continue
                 for {set low $first; set high $last} {$low < $high} {incr low; incr high -1} {
-                    foreach field {name size entry_x entry_y exit_x exit_y} {
+                    foreach field {name x y} {
                         set swap [set ${field}($low)]
                         set ${field}($low) [set ${field}($high)]
                         set ${field}($high) $swap
@@ -114,7 +132,7 @@ proc ::yasawa::scan::improve {elements start_x start_y end_x end_y window} {
 
     set result {}
     for {set index 1} {$index <= $count} {incr index} {
-        lappend result [list $name($index) $size($index) $entry_x($index) $entry_y($index) $exit_x($index) $exit_y($index)]
+        lappend result [list $name($index) $x($index) $y($index)]
     }
     return $result
 }
@@ -149,91 +167,7 @@ if {![[lindex $scan_flops 0] isPlaced]} {
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
-# Chain ends
-# After port buffering a scan_in port can feed an input buffer, and a
-# scan_out port can be driven by a tie cell through an output buffer. The
-# chain starts behind the input buffer and ends on the output buffer's input,
-# so both buffers stay in use and the tie cell goes.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "no connected port scan_in\[$chain\]"
-    }
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
-        error "port scan_in\[$chain\] is not placed"
-    }
-    lassign [::yasawa::scan::centre [[lindex $pins 0] getBBox]] port_x(scan_in,$chain) port_y(scan_in,$chain)
-    set net [$bterm getNet]
-    set head_x($chain) $port_x(scan_in,$chain)
-    set head_y($chain) $port_y(scan_in,$chain)
-    while {[llength [$net getITerms]] == 1} {
-        set load [lindex [$net getITerms] 0]
-        set instance [$load getInst]
-        if {![$load isInputSignal] || ![::yasawa::scan::is_buffer [[$instance getMaster] getName]]} break
-        set net [[$instance findITerm X] getNet]
-        if {$net eq "NULL"} {
-            error "the buffer [$instance getName] behind scan_in\[$chain\] drives no net"
-        }
-        lassign [::yasawa::scan::centre [$instance getBBox]] head_x($chain) head_y($chain)
-    }
-    set head($chain) $net
-
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "no connected port scan_out\[$chain\]"
-    }
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
-        error "port scan_out\[$chain\] is not placed"
-    }
-    lassign [::yasawa::scan::centre [[lindex $pins 0] getBBox]] port_x(scan_out,$chain) port_y(scan_out,$chain)
-    set tail($chain) $bterm
-    set tail_is_port($chain) 1
-    set tail_x($chain) $port_x(scan_out,$chain)
-    set tail_y($chain) $port_y(scan_out,$chain)
-    set net [$bterm getNet]
-    while 1 {
-        set drivers [lmap iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set iterm
-        }]
-        if {[llength $drivers] != 1} {
-            error "scan_out\[$chain\] net [$net getName] has [llength $drivers] drivers"
-        }
-        set instance [[lindex $drivers 0] getInst]
-        set master_name [[$instance getMaster] getName]
-        if {[string match "sg13g2_tie*" $master_name]} break
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        if {![::yasawa::scan::is_buffer $master_name] || $loads != 1} {
-            error "scan_out\[$chain\] is driven by [$instance getName] ($master_name), not by a tie cell through buffers"
-        }
-        set tail($chain) [$instance findITerm A]
-        set tail_is_port($chain) 0
-        lassign [::yasawa::scan::centre [$instance getBBox]] tail_x($chain) tail_y($chain)
-        set net [$tail($chain) getNet]
-    }
-}
-
-# Stripe axis
-# The chains are cut into stripes across the edge that holds the scan ports,
-# so that every chain starts and ends near that edge.
-set die [$block getDieArea]
-set edge_x [expr {min($port_x(scan_in,0) - [$die xMin], [$die xMax] - $port_x(scan_in,0))}]
-set edge_y [expr {min($port_y(scan_in,0) - [$die yMin], [$die yMax] - $port_y(scan_in,0))}]
-set axis [expr {$edge_y <= $edge_x ? 2 : 3}]
-
-# Elements
-# A flop is one element. Each chain of a hardened block is another, entered at
-# its scan_in pin and left at its scan_out pin, with the length that the
-# block's own run reported.
-set domains [dict create]
-foreach instance $scan_flops {
-    set clock [[odb::dbStringProperty_find $instance scan_clock] getValue]
-    lassign [::yasawa::scan::centre [$instance getBBox]] x y
-    dict lappend domains $clock [list [$instance getName] 1 $x $y $x $y]
-}
-
+# Block chain lengths, from each block's own report
 set block_lengths [dict create]
 if {[info exists ::env(SCAN_BLOCK_REPORTS)]} {
     foreach {master_name report} $::env(SCAN_BLOCK_REPORTS) {
@@ -250,168 +184,296 @@ if {[info exists ::env(SCAN_BLOCK_REPORTS)]} {
         dict set block_lengths $master_name $lengths
     }
 }
+set block_chains 0
 foreach instance $blocks {
     set master_name [[$instance getMaster] getName]
     if {![dict exists $block_lengths $master_name]} {
         error "SCAN_BLOCK_REPORTS gives no chain lengths for $master_name ([$instance getName])"
     }
-    set lengths [dict get $block_lengths $master_name]
     set pins 0
     while {[$instance findITerm "scan_in\[$pins\]"] ne "NULL"} { incr pins }
-    if {$pins != [llength $lengths]} {
-        error "$master_name has $pins scan inputs, its report [llength $lengths] chains"
+    if {$pins != [llength [dict get $block_lengths $master_name]]} {
+        error "$master_name has $pins scan inputs, its report [llength [dict get $block_lengths $master_name]] chains"
     }
+    incr block_chains $pins
+}
+
+# Chains through blocks
+# The RTL wires the blocks' chains: scan_in[k] passes one or more block
+# segments and then reaches scan_out[k], through buffers only. The stitch
+# leaves that wiring as it is and puts the chain's own flops between the last
+# segment and the port. A chain that reaches no block is free and gets flops
+# from scan_in[k] to scan_out[k].
+set wired [dict create]
+set block_wire 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no connected port scan_in\[$chain\]"
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+        error "port scan_in\[$chain\] is not placed"
+    }
+    lassign [::yasawa::scan::centre [[lindex $pins 0] getBBox]] port_x(scan_in,$chain) port_y(scan_in,$chain)
+
+    set segments($chain) {}
+    set fixed($chain) 0
+    set clock_of($chain) ""
+    set net [$bterm getNet]
+    set x $port_x(scan_in,$chain)
+    set y $port_y(scan_in,$chain)
+    while 1 {
+        set found [::yasawa::scan::targets $net]
+        if {[llength $found] == 0 && [llength $segments($chain)] == 0} break
+        if {[llength $found] != 1} {
+            error "chain $chain: [$net getName] reaches [llength $found] scan inputs or ports, the RTL must wire one"
+        }
+        lassign [lindex $found 0] kind object
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} {
+                error "chain $chain: the RTL wires its blocks to [$object getName]"
+            }
+            break
+        }
+        if {$kind ne "block"} {
+            error "chain $chain: [$net getName] reaches a flop's SCD before the stitch"
+        }
+        set instance [$object getInst]
+        set pin [[$object getMTerm] getName]
+        set index [string range $pin 8 end-1]
+        set key "[$instance getName] $index"
+        lassign [::yasawa::scan::centre [$object getBBox]] entry_x entry_y
+        set block_wire [expr {$block_wire + abs($entry_x - $x) + abs($entry_y - $y)}]
+        if {[dict exists $wired $key]} {
+            error "chain $chain: [$instance getName]/$pin is on chain [dict get $wired $key] already"
+        }
+        dict set wired $key $chain
+        set clock [[odb::dbStringProperty_find $instance scan_clock] getValue]
+        if {$clock_of($chain) ne "" && $clock ne $clock_of($chain)} {
+            error "chain $chain: [$instance getName] is on $clock, the chain's earlier segments on $clock_of($chain)"
+        }
+        set clock_of($chain) $clock
+        lappend segments($chain) $key
+        incr fixed($chain) [lindex [dict get $block_lengths [[$instance getMaster] getName]] $index]
+        set output [$instance findITerm "scan_out\[$index\]"]
+        if {[$output getNet] eq "NULL"} {
+            error "chain $chain: [$instance getName]/scan_out\[$index\] has no net"
+        }
+        set net [$output getNet]
+        lassign [::yasawa::scan::centre [$output getBBox]] x y
+    }
+}
+if {[dict size $wired] != $block_chains} {
+    error "the RTL wires [dict size $wired] of $block_chains block chains to scan ports"
+}
+
+# Chain ends
+# The flops start at the last segment's scan_out pin, or at scan_in[k] and
+# behind its input buffer after port buffering. They end on the buffer that
+# drives scan_out[k], or on the port itself. The buffers and the tie cell
+# upstream of that buffer fall idle and are removed.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[llength $segments($chain)]} {
+        lassign [lindex $segments($chain) end] instance_name index
+        set output [[$block findInst $instance_name] findITerm "scan_out\[$index\]"]
+        set head($chain) [$output getNet]
+        lassign [::yasawa::scan::centre [$output getBBox]] head_x($chain) head_y($chain)
+    } else {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set head_x($chain) $port_x(scan_in,$chain)
+        set head_y($chain) $port_y(scan_in,$chain)
+        while {[llength [$net getITerms]] == 1} {
+            set load [lindex [$net getITerms] 0]
+            set instance [$load getInst]
+            if {![$load isInputSignal] || ![::yasawa::scan::is_buffer [[$instance getMaster] getName]]} break
+            set net [[$instance findITerm X] getNet]
+            if {$net eq "NULL"} {
+                error "the buffer [$instance getName] behind scan_in\[$chain\] drives no net"
+            }
+            lassign [::yasawa::scan::centre [$instance getBBox]] head_x($chain) head_y($chain)
+        }
+        set head($chain) $net
+    }
+
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no connected port scan_out\[$chain\]"
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+        error "port scan_out\[$chain\] is not placed"
+    }
+    lassign [::yasawa::scan::centre [[lindex $pins 0] getBBox]] tail_x($chain) tail_y($chain)
+    set tail($chain) $bterm
+    set tail_is_port($chain) 1
+    set net [$bterm getNet]
+    set drivers [lmap iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $drivers] != 1} {
+        error "scan_out\[$chain\] net [$net getName] has [llength $drivers] drivers"
+    }
+    set instance [[lindex $drivers 0] getInst]
+    set master_name [[$instance getMaster] getName]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {[::yasawa::scan::is_buffer $master_name] && $loads == 1} {
+        set tail($chain) [$instance findITerm A]
+        set tail_is_port($chain) 0
+        lassign [::yasawa::scan::centre [$instance getBBox]] tail_x($chain) tail_y($chain)
+    } elseif {![string match "sg13g2_tie*" $master_name] && !([[$instance getMaster] isBlock] && [llength $segments($chain)])} {
+        error "scan_out\[$chain\] is driven by [$instance getName] ($master_name), not by a tie cell or its chain's block through buffers"
+    }
+}
+
+# Stripe axis
+# The chains are cut into stripes across the edge that holds the scan ports,
+# so that every chain starts and ends near that edge.
+set die [$block getDieArea]
+set edge_x [expr {min($port_x(scan_in,0) - [$die xMin], [$die xMax] - $port_x(scan_in,0))}]
+set edge_y [expr {min($port_y(scan_in,0) - [$die yMin], [$die yMax] - $port_y(scan_in,0))}]
+set axis [expr {$edge_y <= $edge_x ? 1 : 2}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port_position($chain) [expr {$axis == 1 ? $port_x(scan_in,$chain) : $port_y(scan_in,$chain)}]
+}
+
+# Flops per clock
+set domains [dict create]
+foreach instance $scan_flops {
     set clock [[odb::dbStringProperty_find $instance scan_clock] getValue]
-    for {set chain 0} {$chain < $pins} {incr chain} {
-        set entry [::yasawa::scan::centre [[$instance findITerm "scan_in\[$chain\]"] getBBox]]
-        set exit [::yasawa::scan::centre [[$instance findITerm "scan_out\[$chain\]"] getBBox]]
-        dict lappend domains $clock [concat [list "[$instance getName] $chain" [lindex $lengths $chain]] $entry $exit]
-    }
+    lassign [::yasawa::scan::centre [$instance getBBox]] x y
+    dict lappend domains $clock [list [$instance getName] $x $y]
+}
+foreach instance $blocks {
+    set clock [[odb::dbStringProperty_find $instance scan_clock] getValue]
+    if {![dict exists $domains $clock]} { dict set domains $clock {} }
 }
 
 # Chains per clock
-# Each domain gets chains in proportion to its flops, at least one, with the
-# remainders going to the largest fractions.
-set total 0
-dict for {clock elements} $domains {
-    set length($clock) 0
-    foreach element $elements { incr length($clock) [lindex $element 1] }
-    incr total $length($clock)
+# A chain through blocks belongs to their clock. Each clock without one gets
+# a free chain, and every other free chain goes to the clock whose chains are
+# then longest. Free chains are handed out in port order, to the clocks in
+# the order of their flops' mean position along the edge.
+set free {}
+dict for {clock flops} $domains {
+    set chains_of($clock) {}
+    set length($clock) [llength $flops]
+    set position 0.0
+    foreach flop $flops { set position [expr {$position + [lindex $flop $axis]}] }
+    set mean($clock) [expr {[llength $flops] ? $position / [llength $flops] : 0.0}]
 }
-if {[dict size $domains] > $chain_count} {
-    error "[dict size $domains] clock domains need more than $chain_count chains"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[llength $segments($chain)]} {
+        lappend chains_of($clock_of($chain)) $chain
+        incr length($clock_of($chain)) $fixed($chain)
+    } else {
+        lappend free $chain
+    }
 }
-set given 0
-set fractions {}
-dict for {clock elements} $domains {
-    set share [expr {double($chain_count) * $length($clock) / $total}]
-    set chains($clock) [expr {max(1, int($share))}]
-    incr given $chains($clock)
-    lappend fractions [list $clock [expr {$share - int($share)}]]
+set wanted [dict create]
+dict for {clock flops} $domains {
+    dict set wanted $clock [expr {[llength $chains_of($clock)] == 0}]
 }
-foreach entry [lsort -real -decreasing -index 1 $fractions] {
-    if {$given >= $chain_count} break
-    incr chains([lindex $entry 0])
-    incr given
+set spare [expr {[llength $free] - [tcl::mathop::+ 0 {*}[dict values $wanted]]}]
+if {$spare < 0} {
+    error "[llength $free] free chains for [expr {[llength $free] - $spare}] clocks without a block chain"
 }
-if {$given != $chain_count} {
-    error "cannot share $chain_count chains among the clocks"
+for {} {$spare > 0} {incr spare -1} {
+    set best ""
+    dict for {clock count} $wanted {
+        set per_chain [expr {double($length($clock)) / ([llength $chains_of($clock)] + $count)}]
+        if {$best eq "" || $per_chain > $best_length} {
+            set best $clock
+            set best_length $per_chain
+        }
+    }
+    dict incr wanted $best
+}
+set free [lmap entry [lsort -real -index 1 [lmap chain $free { list $chain $port_position($chain) }]] { lindex $entry 0 }]
+set clocks [lmap entry [lsort -real -index 1 [lmap clock [dict keys $domains] { list $clock $mean($clock) }]] { lindex $entry 0 }]
+foreach clock $clocks {
+    set count [dict get $wanted $clock]
+    foreach chain [lrange $free 0 [expr {$count - 1}]] {
+        lappend chains_of($clock) $chain
+        set clock_of($chain) $clock
+    }
+    set free [lrange $free $count end]
 }
 
 # Stripes
-# Elements are sorted across the port edge and cut into stripes of equal
-# length. A block chain cannot be split, so it goes to the stripe that holds
-# its middle, or to a neighbour where that stripe would overfill. The flops
-# then make up every stripe's length in sorted order.
-set stripes {}
-dict for {clock elements} $domains {
-    set count $chains($clock)
-    set size [expr {double($length($clock)) / $count}]
-    set position 0
-    set flops {}
-    for {set stripe 0} {$stripe < $count} {incr stripe} {
-        set target($stripe) [expr {round(($stripe + 1) * $size) - round($stripe * $size)}]
-        set segments($stripe) {}
-    }
-    foreach element [lsort -integer -index $axis $elements] {
-        set element_length [lindex $element 1]
-        if {$element_length == 1} {
-            lappend flops $element
-        } else {
-            set stripe [expr {min($count - 1, int(($position + $element_length / 2.0) / $size))}]
-            lappend segments($stripe) $element
-        }
-        incr position $element_length
-    }
-
-    for {set stripe 0} {$stripe < $count} {incr stripe} {
-        set used($stripe) 0
-        foreach element $segments($stripe) { incr used($stripe) [lindex $element 1] }
-    }
-    for {set stripe 0} {$stripe < $count - 1} {incr stripe} {
-        set next [expr {$stripe + 1}]
-        while {$used($stripe) > $target($stripe)} {
-            set element [lindex $segments($stripe) end]
-            set segments($stripe) [lrange $segments($stripe) 0 end-1]
-            set segments($next) [linsert $segments($next) 0 $element]
-            incr used($stripe) -[lindex $element 1]
-            incr used($next) [lindex $element 1]
-        }
-    }
-    for {set stripe [expr {$count - 1}]} {$stripe > 0} {incr stripe -1} {
-        set previous [expr {$stripe - 1}]
-        while {$used($stripe) > $target($stripe)} {
-            set element [lindex $segments($stripe) 0]
-            set segments($stripe) [lrange $segments($stripe) 1 end]
-            lappend segments($previous) $element
-            incr used($stripe) -[lindex $element 1]
-            incr used($previous) [lindex $element 1]
-        }
-    }
-
+# Each clock's chains are made equally long, and the flops, sorted across the
+# port edge, are cut into one stripe for each chain, in the chains' port
+# order. A chain gets as many flops as its blocks leave short of that length.
+set report_lines {}
+dict for {clock flops} $domains {
+    set count [llength $chains_of($clock)]
+    set chains [lmap entry [lsort -real -index 1 [lmap chain $chains_of($clock) { list $chain $port_position($chain) }]] { lindex $entry 0 }]
+    set flops [lsort -integer -index $axis $flops]
     set taken 0
-    for {set stripe 0} {$stripe < $count} {incr stripe} {
-        if {$used($stripe) > $target($stripe)} {
-            error "$clock: block chains of $used($stripe) flops exceed a chain of $target($stripe)"
+    set stripe 0
+    foreach chain $chains {
+        set target [expr {$length($clock) / $count + ($stripe < $length($clock) % $count)}]
+        set needed [expr {$target - $fixed($chain)}]
+        if {$needed < 0} {
+            error "chain $chain ($clock): its blocks hold $fixed($chain) flops, more than a balanced chain of $target"
         }
-        set needed [expr {$target($stripe) - $used($stripe)}]
-        set members [concat $segments($stripe) [lrange $flops $taken [expr {$taken + $needed - 1}]]]
+        if {$needed == 0 && [llength $segments($chain)] == 0} {
+            error "$clock has fewer flops than free chains"
+        }
+        set members($chain) [lrange $flops $taken [expr {$taken + $needed - 1}]]
+        set target_of($chain) $target
         incr taken $needed
-        if {[llength $members] == 0} {
-            error "$clock has fewer elements than chains"
-        }
-        set centre 0.0
-        foreach element $members { set centre [expr {$centre + [lindex $element $axis]}] }
-        lappend stripes [list $clock $target($stripe) [expr {$centre / [llength $members]}] $members]
+        incr stripe
     }
-    array unset target
-    array unset segments
-    array unset used
 }
-
-# Stripes take the ports in order along the edge
-set port_order {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lappend port_order [list $chain [expr {$axis == 2 ? $port_x(scan_in,$chain) : $port_y(scan_in,$chain)}]]
-}
-set port_order [lsort -integer -index 1 $port_order]
-set stripes [lsort -real -index 2 $stripes]
 
 # Stitching
 # A 2-opt window of 200 positions takes a few seconds per thousand flops
 set window 200
-set report_lines {}
 set wire 0
 set wire_unimproved 0
 set old_nets {}
-foreach stripe $stripes port $port_order {
-    lassign $stripe clock chain_length centre members
-    set chain [lindex $port 0]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock $clock_of($chain)
+    set first ""
+    if {[llength $segments($chain)]} {
+        lassign [lindex $segments($chain) 0] instance_name index
+        set first "$instance_name/scan_in\[$index\]"
+        lassign [lindex $segments($chain) end] instance_name index
+        set last "$instance_name/scan_out\[$index\]"
+    }
+    if {[llength $members($chain)] == 0} {
+        set distance [expr {abs($tail_x($chain) - $head_x($chain)) + abs($tail_y($chain) - $head_y($chain))}]
+        set wire [expr {$wire + $distance}]
+        set wire_unimproved [expr {$wire_unimproved + $distance}]
+        lappend report_lines [list $chain $clock $target_of($chain) $first $last]
+        continue
+    }
 
     # One half of the stripe runs away from the edge, the other comes back, so
     # that the chain ends near its scan_out port.
-    set members [lsort -integer -index $axis $members]
-    set half [expr {[llength $members] / 2}]
+    set flops [lsort -integer -index $axis $members($chain)]
+    set half [expr {[llength $flops] / 2}]
     set ordered [concat \
-        [::yasawa::scan::order [lrange $members 0 [expr {$half - 1}]] $head_x($chain) $head_y($chain)] \
-        [::yasawa::scan::order [lrange $members $half end] $tail_x($chain) $tail_y($chain) backward]]
+        [::yasawa::scan::order [lrange $flops 0 [expr {$half - 1}]] $head_x($chain) $head_y($chain)] \
+        [lreverse [::yasawa::scan::order [lrange $flops $half end] $tail_x($chain) $tail_y($chain)]]]
     set x $head_x($chain)
     set y $head_y($chain)
-    foreach element $ordered {
-        set wire_unimproved [expr {$wire_unimproved + abs([lindex $element 2] - $x) + abs([lindex $element 3] - $y)}]
-        lassign [lrange $element 4 5] x y
+    foreach flop $ordered {
+        set wire_unimproved [expr {$wire_unimproved + abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        lassign $flop name x y
     }
     set wire_unimproved [expr {$wire_unimproved + abs($tail_x($chain) - $x) + abs($tail_y($chain) - $y)}]
     set ordered [::yasawa::scan::improve $ordered $head_x($chain) $head_y($chain) $tail_x($chain) $tail_y($chain) $window]
 
     # Where the chain drives the port itself, a flop that already drives an
     # output port cannot end it, since its net would then carry two ports.
-    # The nearest other element takes its place.
+    # The nearest other flop takes its place.
     if {$tail_is_port($chain)} {
         for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
-            set name [lindex $ordered $index 0]
-            if {[llength $name] == 2} break
-            if {[llength [[[[$block findInst $name] findITerm Q] getNet] getBTerms]] == 0} break
+            set output [[$block findInst [lindex $ordered $index 0]] findITerm Q]
+            if {[$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] == 0} break
         }
         if {$index < 0} {
             error "every flop of chain $chain drives a port"
@@ -422,23 +484,16 @@ foreach stripe $stripes port $port_order {
     set previous $head($chain)
     set x $head_x($chain)
     set y $head_y($chain)
-    foreach element $ordered {
-        lassign $element name size entry_x entry_y exit_x exit_y
-        set wire [expr {$wire + abs($entry_x - $x) + abs($entry_y - $y)}]
-        set x $exit_x
-        set y $exit_y
-        if {[llength $name] == 1} {
-            set instance [$block findInst $name]
-            set input [$instance findITerm SCD]
-            set output [$instance findITerm Q]
-        } else {
-            lassign $name instance_name index
-            set instance [$block findInst $instance_name]
-            set input [$instance findITerm "scan_in\[$index\]"]
-            set output [$instance findITerm "scan_out\[$index\]"]
-            if {[$output getNet] eq "NULL"} {
-                $output connect [odb::dbNet_create $block "scan_${instance_name}_$index"]
-            }
+    foreach flop $ordered {
+        lassign $flop name flop_x flop_y
+        set wire [expr {$wire + abs($flop_x - $x) + abs($flop_y - $y)}]
+        set x $flop_x
+        set y $flop_y
+        set instance [$block findInst $name]
+        set input [$instance findITerm SCD]
+        set output [$instance findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "scan_${name}_q"]
         }
         if {[$input getNet] ne "NULL"} {
             lappend old_nets [[$input getNet] getName]
@@ -449,18 +504,15 @@ foreach stripe $stripes port $port_order {
     }
     set wire [expr {$wire + abs($tail_x($chain) - $x) + abs($tail_y($chain) - $y)}]
 
-    # The last element drives the output buffer or the port in place of the
-    # RTL's tie cell
+    # The last flop drives the output buffer or the port in place of the
+    # RTL's tie cell or block pin
     lappend old_nets [[$tail($chain) getNet] getName]
     $tail($chain) disconnect
     $tail($chain) connect $previous
-    set tail_net($chain) $previous
 
-    set first [lindex $ordered 0 0]
+    if {$first eq ""} { set first [lindex $ordered 0 0] }
     set last [lindex $ordered end 0]
-    if {[llength $first] == 2} { set first "[lindex $first 0]/scan_in\[[lindex $first 1]\]" }
-    if {[llength $last] == 2} { set last "[lindex $last 0]/scan_out\[[lindex $last 1]\]" }
-    lappend report_lines [list $chain $clock $chain_length $first $last]
+    lappend report_lines [list $chain $clock $target_of($chain) $first $last]
 }
 
 # Idle tie cells and buffers
@@ -472,43 +524,49 @@ foreach name [lsort -unique $old_nets] {
     }
 }
 
-# Trace every chain from its head
-set visited 0
-foreach line [lsort -integer -index 0 $report_lines] {
+# Trace every chain from its port
+set visited [dict create]
+foreach line $report_lines {
     lassign $line chain clock expected
-    set net $head($chain)
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set traced 0
-    for {set step 0} {$step <= [llength $scan_flops] + 4 * [llength $blocks]} {incr step} {
-        if {$net eq $tail_net($chain)} break
-        set loads [lmap iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin ne "SCD" && ![string match "scan_in*" $pin]} continue
-            set iterm
-        }]
-        if {[llength $loads] != 1} {
-            error "chain $chain: [$net getName] feeds [llength $loads] scan inputs"
+    while 1 {
+        set found [::yasawa::scan::targets $net]
+        if {[llength $found] != 1} {
+            error "chain $chain: [$net getName] reaches [llength $found] scan inputs or ports"
         }
-        set instance [[lindex $loads 0] getInst]
-        set pin [[[lindex $loads 0] getMTerm] getName]
+        lassign [lindex $found 0] kind object
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} {
+                error "chain $chain ends on [$object getName]"
+            }
+            break
+        }
+        set instance [$object getInst]
         if {[[odb::dbStringProperty_find $instance scan_clock] getValue] ne $clock} {
             error "chain $chain ($clock) reaches [$instance getName] on another clock"
         }
-        if {$pin eq "SCD"} {
+        if {$kind eq "flop"} {
+            set key [$instance getName]
             incr traced
-            incr visited
             set net [[$instance findITerm Q] getNet]
         } else {
-            set index [string range $pin 8 end-1]
+            set index [string range [[$object getMTerm] getName] 8 end-1]
+            set key "[$instance getName] $index"
             incr traced [lindex [dict get $block_lengths [[$instance getMaster] getName]] $index]
             set net [[$instance findITerm "scan_out\[$index\]"] getNet]
         }
+        if {[dict exists $visited $key]} {
+            error "chain $chain reaches $key a second time"
+        }
+        dict set visited $key $chain
     }
-    if {$net ne $tail_net($chain) || $traced != $expected} {
+    if {$traced != $expected} {
         error "chain $chain traces $traced flops, $expected were stitched"
     }
 }
-if {$visited != [llength $scan_flops]} {
-    error "the chains reach $visited of [llength $scan_flops] scan flops"
+if {[dict size $visited] != [llength $scan_flops] + $block_chains} {
+    error "the chains reach [dict size $visited] of [llength $scan_flops] scan flops and $block_chains block chains"
 }
 
 # Legalization
@@ -525,10 +583,15 @@ if {$removed && $legalized} {
 set lengths [lmap line $report_lines {lindex $line 2}]
 set channel [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $channel "# chain clock length first last"
-foreach line [lsort -integer -index 0 $report_lines] {
+foreach line $report_lines {
     puts $channel [join $line " "]
 }
 close $channel
-puts [format "Scan: %d chains of %d to %d flops, %.0f um of chain wire (%.0f um before 2-opt), %d idle cells removed" \
+set blocks_part ""
+if {$block_chains} {
+    set blocks_part [format ", %.0f um of it from the RTL's wiring into %d block chains" [expr {double($block_wire) / $units}] $block_chains]
+}
+puts [format "Scan: %d chains of %d to %d flops, %.0f um of chain wire (%.0f um before 2-opt)%s, %d idle cells removed" \
     [llength $report_lines] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-    [expr {double($wire) / $units}] [expr {double($wire_unimproved) / $units}] $removed]
+    [expr {double($wire + $block_wire) / $units}] [expr {double($wire_unimproved + $block_wire) / $units}] \
+    $blocks_part $removed]

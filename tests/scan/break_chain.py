@@ -96,13 +96,27 @@ def main():
         fail("%s has no scan_in bus" % source)
     chains = [walk(index) for index in range(int(width.group(1)) + 1)]
 
-    # Damage only chains that start with flops, so that the crossed pair
-    # keeps its lengths when a block segment comes later in a top chain.
-    usable = [index for index, steps in enumerate(chains)
-              if len(steps) >= 8 and all(kind == "flop" for kind, _ in steps[:DEPTH + 2])]
-    if len(usable) < 3:
-        fail("fewer than three chains start with %d flops" % (DEPTH + 2))
-    first, second, third = usable[:3]
+    # The crossed pair starts with flops, so that both keep their lengths. The
+    # skip goes behind a chain's block segments where a chain has some, so
+    # that a fault after a tile is seen too.
+    def leading_blocks(steps):
+        count = 0
+        while count < len(steps) and steps[count][0] == "block":
+            count += 1
+        return count
+
+    def usable(steps):
+        lead = leading_blocks(steps)
+        window = steps[lead:lead + DEPTH + 2]
+        return len(window) == DEPTH + 2 and all(kind == "flop" for kind, _ in window)
+
+    plain = [index for index, steps in enumerate(chains) if usable(steps) and leading_blocks(steps) == 0]
+    behind = [index for index, steps in enumerate(chains) if usable(steps) and leading_blocks(steps) > 0]
+    if len(plain) < 2 or len(plain) + len(behind) < 3:
+        fail("too few chains with %d flops in a row to damage" % (DEPTH + 2))
+    first, second = plain[:2]
+    third = behind[0] if behind else plain[2]
+    skip_at = leading_blocks(chains[third]) + DEPTH
 
     # SCD edits, applied from the end of the file so that offsets hold
     edits = []
@@ -118,8 +132,8 @@ def main():
     crossed_b = chains[second][DEPTH][1]
     set_scd(crossed_a, cells[crossed_b][1]["SCD"])
     set_scd(crossed_b, cells[crossed_a][1]["SCD"])
-    skipped = chains[third][DEPTH][1]
-    follower = chains[third][DEPTH + 1][1]
+    skipped = chains[third][skip_at][1]
+    follower = chains[third][skip_at + 1][1]
     set_scd(follower, cells[skipped][1]["SCD"])
 
     for start, end, replacement in sorted(edits, reverse=True):
@@ -127,7 +141,8 @@ def main():
     with open(target, "w") as handle:
         handle.write(text)
     print("crossed chains %d and %d at flop %d (%s, %s)" % (first, second, DEPTH + 1, crossed_a, crossed_b))
-    print("chain %d skips %s" % (third, skipped))
+    print("chain %d skips %s, its flop %d after %d block segments"
+          % (third, skipped, DEPTH + 1, leading_blocks(chains[third])))
     print("broken chains: %d %d %d" % (first, second, third))
 
 
