@@ -51,12 +51,13 @@ sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/
 	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl
 sa_top_place := flow/sa_top/config.mk $(BUILD)/sa_tile/views/sa_tile_slow.lib \
 	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib \
-	flow/lib/scan_stitch.tcl flow/lib/tie_share.tcl $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
+	flow/lib/scan_stitch.tcl flow/lib/tie_share.tcl flow/sa_top/post_global_place.tcl \
+	$(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
 
 sa_tile_cts := flow/sa_tile/clock.tcl
 sa_tile_route := flow/lib/pin_diodes.tcl
 sa_tile_placed := 3_5_place_dp
-sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl flow/sa_top/clock_balance.tcl
+sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl flow/sa_top/clock_balance.tcl flow/sa_top/clock_trunk.tcl
 sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl flow/sa_top/route.mk flow/sa_top/pre_route.tcl \
 	flow/sa_top/sram_regions.tcl
 sa_top_placed := 3_6_place_repair_timing

@@ -1,10 +1,17 @@
-# Compute-clock tree balancing of the top, sourced after the SRAM clock pins join their leaf nets
+# Compute-clock balancing of the top, sourced after the SRAM clock pins join their leaf nets
 
-set ::tile_latency 1.22
+# Tile latency at the slow corner, from its clock pin to its registers. The
+# tile's sign-off measured 1.37 ns with the pin driven by the SDC's buf_4, a
+# slow edge. Driven by its own buf_16 beside the pin (50 ps of slew), the flat
+# design gives 1.24 ns on the signed-off tile, so that figure is used. The
+# Liberty view's 1.22 ns is within 20 ps of it.
+set ::tile_latency 1.24
 set ::macro_early 0.4
 set ::tile_spread 0.1
-set ::window 0.45
+set ::window 0.3
 set ::pad_step 0.12
+set ::delay_step 0.7
+set ::leaf_span 150.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -50,6 +57,11 @@ proc tile_clock_pins {} {
         lappend pins [get_pins [get_full_name $cell]/clk]
     }
     return $pins
+}
+
+proc tile_target {} {
+    set arrivals [lmap pin [tile_clock_pins] {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathfunc::max {*}$arrivals] + $::tile_latency}]
 }
 
 # Sink arrivals as the window sees them: tiles with their own latency,
@@ -124,82 +136,109 @@ proc pad_branch {inst window_low window_high} {
     }
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Tile outline and the channel between the tile rows
-set tile_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sa_tile"} { lappend tile_boxes [$inst getBBox] }
+# Sinks of one leaf in groups that each span at most leaf_span, cut at the
+# widest gap along the longer side
+proc leaf_groups {iterms} {
+    set points [lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+    }]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $::leaf_span || [llength $iterms] < 2} { return [list $iterms] }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+    set second [lmap point [lrange $points $cut end] {lindex $point 0}]
+    return [concat [leaf_groups $first] [leaf_groups $second]]
 }
-set east_edge [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box xMax}]]
-set north_edge [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMax}]]
-set lower_row_top [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box yMax}]]
-set upper_row_bottom [tcl::mathfunc::max {*}[lmap box $tile_boxes {$box yMin}]]
-set channel_y [expr {($lower_row_top + $upper_row_bottom) / 2}]
-set first_column_end [tcl::mathfunc::min {*}[lmap box $tile_boxes {$box xMax}]]
 
-# East strip trunk
-# The strip beside the upper tile row has no tap of its own. Its leaf buffers
-# move to a buf_16 chain that starts at the register tree's buffer nearest the
-# channel crossing east of tile column c0 and runs along the channel between
-# the tile rows, with a repeater every 350 um at most.
-set east_leaves {}
-set sum_y 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x > $east_edge && $y > $channel_y - 50000 && $y < $north_edge} {
-        lappend east_leaves $inst
+proc group_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
         incr sum_y $y
     }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-set feed ""
-set best 1e12
-foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_clk_regs$} [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($y - $channel_y) + abs($x - $first_column_end)}]
-    if {$distance < $best} {
-        set best $distance
-        set feed $inst
-    }
-}
+# Arrivals are nominal here, as the skew and insertion limits are. The SDC
+# that post_cts.tcl reads next sets the derates again.
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
 
-if {[llength $east_leaves] > 0} {
-    set start_x [expr {$first_column_end + 15000}]
-    set end_x [expr {$east_edge + 20000}]
-    set count [expr {int(ceil(($end_x - $start_x) / 350000.0))}]
-    set stops {}
-    for {set i 0} {$i <= $count} {incr i} {
-        lappend stops [list [expr {$start_x + $i * ($end_x - $start_x) / $count}] $channel_y]
+# Wide clock leaves
+# The tree builder's clusters can reach across a macro: a cfg_clk leaf of
+# top-route-6 spanned 620 um around an activation macro, and its routed wire
+# gave three register clock pins 382 ps of slew at the typical corner. Each
+# leaf of either clock is cut into groups of at most 150 um, and every group
+# after the first gets its own copy of the leaf buffer among its sinks.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_cell $inst] && $iterm eq [clock_input $inst]} {
+            set output [clock_output $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { set leaf 0 }
+            continue
+        }
+        if {[[$inst getMaster] getName] eq "sa_tile"} { set leaf 0 }
+        lappend sinks $iterm
     }
-    lappend stops [list $end_x [expr {$sum_y / [llength $east_leaves]}]]
-
-    set driver_net [[$feed findITerm X] getNet]
-    set master [$db findMaster sg13g2_buf_16]
-    foreach stop $stops {
-        set repeater [odb::dbInst_create $block $master [$block makeNewInstName NULL clkeast]]
-        $repeater setLocation {*}$stop
-        $repeater setPlacementStatus PLACED
-        [$repeater findITerm A] connect $driver_net
-        set driver_net [odb::dbNet_create $block [$block makeNewNetName]]
-        $driver_net setSigType CLOCK
-        [$repeater findITerm X] connect $driver_net
-    }
-    foreach leaf $east_leaves {
-        set input [$leaf findITerm A]
-        $input disconnect
-        $input connect $driver_net
-    }
+    if {$leaf && [llength $sinks] > 1} { lappend leaves [list $net $sinks] }
 }
-puts "east strip: [llength $east_leaves] leaf buffers on a trunk from [$feed getName]"
+set split_leaves 0
+set leaf_copies 0
+foreach item $leaves {
+    lassign $item net sinks
+    set groups [leaf_groups $sinks]
+    if {[llength $groups] < 2} continue
+    set buffer [[$net getFirstOutput] getInst]
+    set parent [[clock_input $buffer] getNet]
+    $buffer setLocation {*}[group_centre [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+        set name [$block makeNewInstName NULL clkleaf]
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        [$copy findITerm A] connect $parent
+        set copy_net [odb::dbNet_create $block [$block makeNewNetName]]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[group_centre $group]
+        $copy setPlacementStatus PLACED
+        incr leaf_copies
+    }
+    incr split_leaves
+}
+puts "wide clock leaves: $split_leaves split, $leaf_copies leaf buffer copies"
 estimate_parasitics -placement
 
 # Local drivers for slow register clock pins
-# Registers that the clustering left alone on an H-tree tap see up to 0.7 ns
-# of slew. Each such group gets a buf_8 placed among its registers.
+# A register that is still left with a slow clock pin gets a buf_8 placed
+# among the slow pins of its net.
 set slow_pins [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max_rise]
@@ -210,15 +249,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set master [$db findMaster sg13g2_buf_8]
 dict for {net iterms} $slow_pins {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
     set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clkslew]]
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setLocation {*}[group_centre $iterms]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set local_net [odb::dbNet_create $block [$block makeNewNetName]]
@@ -229,43 +261,65 @@ dict for {net iterms} $slow_pins {
         $iterm connect $local_net
     }
 }
-puts "slew repair: [dict size $slow_pins] local clock buffers"
+puts "slow clock pins: [dict size $slow_pins] local clock buffers"
 estimate_parasitics -placement
 
-# Tile clock drivers
-# The macro tree reaches the tiles' clock pins with up to 0.9 ns of slew,
-# which the tile's own tree was not built for. Each tile gets a buf_16 just
-# north of its clock pin.
-set master [$db findMaster sg13g2_buf_16]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sa_tile"} continue
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    insert_chain $pin [list $x [expr {[[$inst getBBox] yMax] + 2000}]] 1 $master clktile
-}
-estimate_parasitics -placement
-
-# Tiles within their own window
-# The macro tree delivers the six tiles up to 0.4 ns apart, over the 0.3 ns
-# allowed between them. Early tiles get a chain in front of their driver.
-# Two passes, because each chain changes the load on the shared nets.
-set master [$db findMaster sg13g2_buf_2]
-for {set pass 0} {$pass < 2} {incr pass} {
-    set tiles [lmap pin [tile_clock_pins] {list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]}]
-    set latest [lindex [lsort -real -index 0 $tiles] end 0]
-    foreach tile $tiles {
-        lassign $tile arrival iterm
-        set stages [expr {int(floor(($latest - $::tile_spread - $arrival) / $::pad_step))}]
-        if {$stages <= 0} continue
-        set driver [[[$iterm getNet] getFirstOutput] getInst]
-        insert_chain [clock_input $driver] [$driver getLocation] $stages $master clktile
+# Branches to the tiles' first registers
+# Each branch root gets delay in front of it until the middle of its sinks'
+# range meets the tiles' first registers. Delay cells take the bulk and
+# buffers the rest. Should a branch come out later than the tiles, the tile
+# tree's root is delayed instead.
+set delay_master [$db findMaster sg13g2_dlygate4sd3_1]
+set pad_master [$db findMaster sg13g2_buf_2]
+set tile_root [$block findInst clktile_root]
+for {set pass 0} {$pass < 3} {incr pass} {
+    array unset ::net_ranges
+    sink_arrivals
+    set target [tile_target]
+    set middles {}
+    foreach root $::branch_roots {
+        lassign [net_range [[clock_output $root] getNet]] low high
+        lappend middles [expr {($low + $high) / 2}]
+    }
+    set latest [tcl::mathfunc::max {*}$middles]
+    if {$latest > $target + $::pad_step / 2} {
+        set stages [expr {int(floor(($latest - $target) / $::pad_step + 0.5))}]
+        insert_chain [clock_input $tile_root] [$tile_root getLocation] $stages $pad_master clkpad
+        set target [expr {$target + $stages * $::pad_step}]
+    }
+    foreach root $::branch_roots middle $middles {
+        set need [expr {$target - $middle}]
+        set delays [expr {$pass == 0 ? int(floor($need / $::delay_step)) : 0}]
+        if {$delays > 0} {
+            insert_chain [clock_input $root] [$root getLocation] $delays $delay_master clkdelay
+            set need [expr {$need - $delays * $::delay_step}]
+        }
+        set stages [expr {$pass == 0 ? 0 : int(floor($need / $::pad_step + 0.5))}]
+        if {$stages > 0} {
+            insert_chain [clock_input $root] [$root getLocation] $stages $pad_master clkpad
+        }
+        puts [format "pass %d: %s middle %.3f ns, target %.3f ns, %d delay cells, %d buffers" \
+            $pass [$root getName] $middle $target $delays $stages]
     }
     estimate_parasitics -placement
 }
 
-# Early branches
+# Tiles within their own window
+set master [$db findMaster sg13g2_buf_2]
+set tiles [lmap pin [tile_clock_pins] {list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]}]
+set latest [lindex [lsort -real -index 0 $tiles] end 0]
+foreach tile $tiles {
+    lassign $tile arrival iterm
+    set stages [expr {int(floor(($latest - $::tile_spread - $arrival) / $::pad_step))}]
+    if {$stages <= 0} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    insert_chain [clock_input $driver] [$driver getLocation] $stages $master clktile
+}
+estimate_parasitics -placement
+
+# Early subtrees
 # The window ends at the latest sink after the steps above. Three passes
-# catch branches that the rounding of a chain left short.
+# catch subtrees that the rounding of a chain left short.
 set clock_net [[$block findBTerm clk] getNet]
 for {set pass 0} {$pass < 3} {incr pass} {
     array unset ::net_ranges
@@ -280,5 +334,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
 }
 
+foreach pin [tile_clock_pins] {
+    puts [format "%s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 detailed_placement
 estimate_parasitics -placement

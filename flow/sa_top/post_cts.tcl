@@ -73,8 +73,7 @@ dict for {macro pins} $macro_pins {
 }
 puts "SRAM clock pins: [dict size $macro_pins] macros, $sram_leaves on their own copy of a leaf buffer"
 
-# Balance the tree: a trunk for the east strip, local drivers for slow clock
-# pins, a driver at each tile's clock pin and delay on early branches
+# Branches balanced to the tiles' first registers
 source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 estimate_parasitics -placement
 
