@@ -154,7 +154,6 @@ foreach half {0 1} {
     }
 }
 
-set tile_drivers {}
 foreach column $columns index {0 1 2} {
     lassign $column lower upper
     set mouth [lindex $mouths $index]
@@ -171,7 +170,6 @@ foreach column $columns index {0 1 2} {
             [list [list $mouth $node_y] [list $mouth $y] [list $pin_x $y]] clktile_[$tile getName]]
         $pin disconnect
         $pin connect [output_net $driver]
-        lappend tile_drivers $driver
     }
 }
 
@@ -182,7 +180,8 @@ foreach column $columns index {0 1 2} {
 # west of the column nearest their centre, and the east strip from the tile
 # tree's fourth mouth. The self-test's clock gate gets its own branch, so that
 # its gated tree can be balanced apart from the free registers.
-# A register between the tiles goes to the region of the nearest array edge.
+
+# A register between the tiles goes to the region of the nearest array edge
 proc region {iterm} {
     lassign [location [$iterm getInst]] x y
     if {$x > $::array_right} { return east }
@@ -251,10 +250,12 @@ foreach side {north south} {
     lappend ::branch_roots [buffer_path [output_net $tap] $path clkroot_$side]
 }
 
-set east_mouth [$block findInst clktile_mouth3]
-set east_y [lindex [centre [dict get $region_sinks east]] 1]
-lappend ::branch_roots [buffer_path [output_net $east_mouth] \
-    [list [list [lindex $mouths 3] $channel_y] [list [lindex $mouths 3] $east_y]] clkroot_east]
+if {[llength [dict get $region_sinks east]]} {
+    set east_mouth [$block findInst clktile_mouth3]
+    set east_y [lindex [centre [dict get $region_sinks east]] 1]
+    lappend ::branch_roots [buffer_path [output_net $east_mouth] \
+        [list [list [lindex $mouths 3] $channel_y] [list [lindex $mouths 3] $east_y]] clkroot_east]
+}
 
 set gate_index 0
 foreach iterm $gates {
@@ -269,6 +270,7 @@ foreach iterm $gates {
 
 foreach side {west north south east} {
     set root [$block findInst clkroot_$side]
+    if {$root eq "NULL"} continue
     foreach iterm [dict get $region_sinks $side] {
         $iterm disconnect
         $iterm connect [output_net $root]

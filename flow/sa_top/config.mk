@@ -67,8 +67,7 @@ export TAPCELL_TCL = $(SA_TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(SA_TOP_DIR)/pdn.tcl
 
 # Placement
-# Global placement fences the partial-sum channel, and tie cells in one 20 um
-# square share one cell after it.
+# Tie cells in one 20 um square share one cell after global placement.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SA_TOP_DIR)/post_global_place.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

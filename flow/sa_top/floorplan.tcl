@@ -210,39 +210,6 @@ for {set gap 0} {$gap < 3} {incr gap} {
     blockage [expr {$x + 5.0}] $psum_upper_y [expr {$x + $psum_gap - 5.0}] [expr {$psum_top + 5.0}] 1
 }
 
-# Partial-sum channel fence
-# The placer counts a macro pin on the far side of the upper row as near, so
-# it put a fifth of the channel's logic north of the row, beside the tiles'
-# sums. For global placement the drain columns, the output engine, the column
-# signatures and the tie cells that serve only them are fenced into the
-# channel. post_global_place.tcl lifts the fence again, so that the tree
-# builder and repair place their buffers freely.
-set fence [odb::dbRegion_create $block partial_sum_channel]
-$fence setRegionType INCLUSIVE
-odb::dbBox_create $fence [expr {round($core_left * $units)}] [expr {round(($psum_channel_bottom + 5.0) * $units)}] \
-    [expr {round($core_right * $units)}] [expr {round(($psum_upper_y - 5.0) * $units)}]
-set channel_group [odb::dbGroup_create $fence partial_sum_channel]
-set channel_pattern {^(g_drain\[\d\]\.u_drain_column|u_out_engine|u_selftest/g_column_misr\[\d+\]\.u_misr|u_selftest/(sig_column_q|\w*signature\w*_q)\[)}
-foreach inst [$block getInsts] {
-    if {[regexp $channel_pattern [string map {\\ {}} [$inst getName]]]} {
-        $channel_group addInst $inst
-    }
-}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
-    set inside 1
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {$load ne $iterm && [[$load getInst] getGroup] ne $channel_group} { set inside 0 }
-        }
-    }
-    if {$inside} {
-        $channel_group addInst $inst
-    }
-}
-puts "floorplan: [llength [$channel_group getInsts]] cells fenced into the partial-sum channel"
-
 # Ports
 # Every port sits on the west edge, on Metal3. Stream input, register port
 # and interrupt face the host above the activation stack, clocks and scan sit
