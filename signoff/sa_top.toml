@@ -36,13 +36,14 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 reason = "asynchronous resets, released through sa_reset_sync"
 
-# Scan chains are stitched in the layout flow: the RTL's scan_out is tied low
-# and scan_in unread until then
+# The RTL wires the tiles' scan segments between scan_in and scan_out, and
+# the layout flow stitches the top's own flops in after the last segment of a
+# chain, or between the ports of a chain without tiles
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "the top's own flops join the scan chains after placement, behind the tile segments that the RTL wires"
 
 # Scan ports in the functional mode, where scan_en is held low and they carry
 # nothing: the stream ports' budget, on the clock of their chain
@@ -52,14 +53,26 @@ modes = ["func"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
 
-# Self-test outcomes of a faulty array
-# A healthy RTL array never disagrees with itself, and the bench cannot force a fault
-# from the ports. The stuck-column regression forces these cases inside the array.
+# Fault bench: a column clock gate held off and stored activation words upset, through
+# the kit cells and macros that keep their paths in the flattened netlist of the mutants.
+# It counts for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "sa_fault_tb"
+files = ["tb/sa_tb_pkg.sv", "tb/sa_fault_pkg.sv", "tb/sa_tb_env.sv", "tb/sa_gate_fault.sv", "tb/sa_sram_fault.sv",
+         "tb/sa_fault_tb.sv"]
+plusargs = ["+test=column +column=8", "+test=column +column=4", "+test=unrepairable +prior=2 +column=6",
+            "+test=vector_ecc", "+test=saturation"]
+
+# Self-test outcomes that no counted bench forces
+# No majority needs five or more columns that disagree while the activations pass intact,
+# and the retried check run needs a broken activation link, so that the rule marks the
+# column east of the fault. A held-off column clock gives neither. The stuck-column
+# regression forces the retry (its case 28) on the RTL, and no bench forces no majority.
 [[coverage.exclude]]
 module = "sa_selftest"
-text = ["if (!act_ok) begin", "end else if (!majority_q) begin", "if (no_majority_q || failed_count >= 4'd2) begin",
+text = ["end else if (!majority_q) begin",
         "end else if (run_q == 3'd3 && !check_prior_q && act_marked_q[check_col_q] && check_col_q != 4'd0) begin"]
-reason = "reached only with a faulty column: the activation path, no majority, two failed columns and the retry of the check run"
+reason = "reached only with no majority or with a broken activation link, which the counted benches do not force"
 
 # Register bridge between cfg_clk and clk
 [[crossing]]
@@ -76,3 +89,9 @@ reason = "held by the bridge from before the request toggles until the acknowled
 scheme = "qualified"
 from = ["u_host.u_regs.cross_rdata"]
 reason = "held by the register block from before the acknowledge toggles; the bridge copies it on the synchronized acknowledge edge"
+
+# The kit's extra rules take over three hours on the top's die (top-route-3: 3.6 h
+# of 3.9), and a release of over 10,000 cells leaves them out. The main rules
+# run in full.
+[decks]
+extra_rules = false
