@@ -962,18 +962,107 @@ Clock tree
 
 The compute-clock insertion delay is capped at 5.1 ns and the skew at 0.7 ns,
 over all compute-clock registers and macro clock pins of both levels, so that
-the stream ports balance with the bus fabric. We plan the tree at about 3.5 ns,
-about 2.2 ns from the ``clk`` pin to the tiles' clock pins and 1.3 ns inside
-the tile, which leaves 1.6 ns of the cap. The two registers of an activation
-hop between tiles may differ by at most 0.3 ns, because the hop fails hold at
-the fast corner beyond about 0.4 ns. Macro clock pins may be scheduled up to
-0.4 ns before the registers, which keeps the whole spread within
-0.3 + 0.4 = 0.7 ns. The early macro clock gives margin back to the read path
-and cuts the input hold that the macros need (0.85 ns on the address at the
-slow corner) to about 0.45 ns. Each capture register sits on its macro's clock
-branch, after the tap for the macro, so that most of their clock path is
-shared. The remaining hold buffers, some 1,000 macro inputs at about one delay
-cell each, are counted in the cell estimate of the top.
+the stream ports balance with the bus fabric. The two registers of an
+activation hop between tiles may differ by at most 0.3 ns, because the hop
+fails hold at the fast corner beyond about 0.4 ns. Macro clock pins may be
+scheduled up to 0.4 ns before the registers. The early macro clock gives
+margin back to the read path and cuts the input hold that the macros need
+(0.85 ns on the address at the slow corner) to about 0.45 ns. The remaining
+hold buffers are counted in the cell estimate of the top.
+
+``clk`` enters on the west edge at the channel between the tile rows. The
+gap between the activation pairs there is a placement blockage, so the first
+buffer of the trunk stands just east of the activation macros, and
+``sg13g2_buf_16`` repeaters at most 420 um apart carry the trunk east along
+the channel to the root of the tile tree. The tile tree is placed by the
+clock script, not by the tree builder, and every tile's path in it has the
+same buffers and the same wire lengths:
+
+.. list-table:: Tile tree, one path from the root to a tile
+   :header-rows: 1
+
+   * - Stage
+     - Placed at
+     - Wire to the next stage
+   * - root
+     - channel, halfway between the mouths west of column c0 and east of c2
+     - two segments of 346.8 um (half the tile pitch of 693.6 um each)
+   * - half node
+     - channel, halfway between two mouths
+     - 346.8 um
+   * - mouth
+     - channel, in the gap west of the tile column
+     - 402.9 um up the gap
+   * - column node
+     - gap, halfway between the column's two tile drivers
+     - two segments of 321.0 um, 410.1 um along the gap and 231.9 um east
+   * - tile driver
+     - 6 um north of the tile's clock pin
+     - 6 um
+
+The lower tile's pin faces the channel and the upper tile's pin faces the
+weight feeder, so the column node sits at the height where both drivers are
+equally far, and both paths run along the same gap. The H-tree has four
+mouths for three columns. The fourth, east of column c2, drives the east
+strip's branch, so that both halves of the tree carry the same load. Because
+every stage sees the same load at both corners, the pins arrive within about
+10 ps of each other at the slow and the fast corner alike. All positions come
+from the tiles' outlines and pins, so the tree follows the array when the
+floorplan moves it.
+
+The top's registers are split into four regions around the array (west,
+north, south and the east strip), each with a root buffer of its own. The west
+root is fed at the trunk's first buffer, the north and south roots up and down
+the gap nearest their registers' centre, and the east root from the fourth
+mouth. The self-test's clock gate gets a branch of its own. The tree builder
+then clusters each region from its root (``-clk_nets``), with leaves of at
+most eight sinks because of the Liberty fanout limit. Each SRAM clock pin is
+taken off the tree before the builder runs and joins the leaf net of the
+register that captures its read data, so that the macro and its capture
+register share all but the last wire.
+
+Each branch is then balanced to the tiles' first registers. A tile's
+registers see its clock pin plus 1.24 ns at the slow corner, measured in the
+flat design with the tile's own driver at the pin (50 ps of slew). The
+tile's sign-off measured 1.37 ns, but with its clock port driven by a
+``sg13g2_buf_4`` in its SDC, a much slower edge, and the Liberty view's 1.22
+ns agrees with the flat figure to 20 ps, so the view is used as it is and the
+balance uses 1.24 ns. Delay cells and buffers go in front of each branch root
+until the middle of its sinks' range meets that target, and the early
+subtrees are then padded until every sink lies within 0.3 ns of the latest.
+A leaf whose sinks span more than 150 um (half perimeter), for example a
+cluster reaching around an SRAM, is cut at its widest gap, and every part gets
+its own copy of the leaf buffer. The cfg_clk tree gets the same treatment,
+so that no leaf wire runs around an activation macro. Its register clock pins
+then see at most 47 ps of slew at the typical corner on placement parasitics,
+against the limit of 150 ps.
+
+.. list-table:: Compute clock after the tree on top-route-6's placement, placement parasitics, flat design with the signed-off tile
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Slow corner
+     - Fast corner
+   * - Insertion delay
+     - 5.1 ns
+     - 3.61 ns
+     - 1.92 ns
+   * - Skew, all sinks of both levels
+     - 0.7 ns
+     - 0.38 ns
+     - 0.42 ns
+   * - Tiles' clock pins
+     - 0.1 ns apart
+     - 2.112 to 2.121 ns
+     - 1.161 to 1.169 ns
+   * - Tiles' registers
+     - 0.3 ns apart
+     - 3.32 to 3.38 ns
+     - 1.70 to 1.74 ns
+
+These are estimates until the flat tree check has read routed parasitics at
+both corners.
 
 Power
 -----
