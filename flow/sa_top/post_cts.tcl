@@ -81,6 +81,35 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SA_TOP_SDC)
 
+# Rebuffer chains
+# Setup repair after placement, with ideal clocks, can string dozens of
+# single-fanout buffers on one net and then fail on that path (40 on the
+# self-test's state decode in run top-route-7). Buffers of such chains go
+# before the repair with the tree's arrivals.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set output [[$inst findITerm X] getNet]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]
+            && ![llength [$output getBTerms]]} {
+        lappend chained $inst
+    }
+}
+foreach inst $chained {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "rebuffer chains: [llength $chained] buffers removed"
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

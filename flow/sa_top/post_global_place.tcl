@@ -1,3 +1,4 @@
 # After global placement of the top
 
+source [file join [file dirname [file normalize [info script]]] channel_pull.tcl]
 source [file join [file dirname [file normalize [info script]]] .. lib tie_share.tcl]
