@@ -28,8 +28,11 @@ set margin [expr {round(8.0 * $units)}]
 set bottom [expr {$lower_top + $margin}]
 set height [expr {$upper_bottom - $margin - $bottom}]
 
+# The flow sources this file inside a procedure, so the procedure below
+# reads the channel's extent from globals
+set ::channel_extent [list $bottom $height]
 proc in_channel {inst} {
-    global bottom height
+    lassign $::channel_extent bottom height
     set y [lindex [$inst getLocation] 1]
     return [expr {$y >= $bottom && $y <= $bottom + $height}]
 }
