@@ -405,7 +405,6 @@ foreach clock $clocks {
 # Each clock's chains are made equally long, and the flops, sorted across the
 # port edge, are cut into one stripe for each chain, in the chains' port
 # order. A chain gets as many flops as its blocks leave short of that length.
-set report_lines {}
 dict for {clock flops} $domains {
     set count [llength $chains_of($clock)]
     set chains [lmap entry [lsort -real -index 1 [lmap chain $chains_of($clock) { list $chain $port_position($chain) }]] { lindex $entry 0 }]
@@ -431,6 +430,7 @@ dict for {clock flops} $domains {
 # Stitching
 # A 2-opt window of 200 positions takes a few seconds per thousand flops
 set window 200
+set report_lines {}
 set wire 0
 set wire_unimproved 0
 set old_nets {}
