@@ -140,7 +140,8 @@ Top ports
      - 16
      - out
      - both
-     - scan chain outputs, 0 in the RTL until the flow stitches the chains
+     - scan chain outputs; in the RTL chains 0 to 11 run through two tile
+       segments and 12 to 15 are 0, until the flow stitches the top's flops
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both are
 1 and ``clk`` and ``cfg_clk`` carry the 25 MHz shift clock.

@@ -717,7 +717,11 @@ Modes
 The signoff modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clock pins carry the 25 MHz shift clock. The top
 has 16 scan chains and each tile 4. Each chain stays within one clock domain.
-The RTL drives ``scan_out`` to 0, and the flow stitches the chains.
+The RTL wires each tile's two chain segments into one top chain, from
+``scan_in[k]`` through both segments to ``scan_out[k]`` (chains 0 to 11), and
+ties ``scan_out`` of chains 12 to 15 to 0. The layout flow then stitches the
+top's own flops in behind the last tile segment of a chain, or between the
+ports of a chain without tiles.
 
 
 Levels and ports
