@@ -2,66 +2,406 @@
 Yasawa-SA integration
 =======================
 
-Yasawa-SA is delivered as one hard block, ``sa_top``, with six hardened tiles
-and 20 SRAM macros inside it. This note lists what the chip needs to know to
-place, connect and time it. The ports and registers are in the interface
-description, and the reasons behind the numbers are in the specification.
+Yasawa-SA is delivered as one hard block, ``sa_top``. It contains six
+hardened tiles (``sa_tile``, placed as macros) and 20 SRAM macros, and the
+chip sees it through its LEF abstract, one Liberty timing model per corner,
+its netlist, parasitics and GDS. The ports and registers are described in the
+interface specification (Yasawa-SA interface), and the reasons behind the
+numbers below are in the specification (Yasawa-SA specification).
+
+``sa_top`` is not signed off. Its best routed database so far is run
+top-route-6 (commit 682c0c9), whose routing still has 2,141 router markers
+over the upper partial-sum row, and the views are built from it for now. The
+tile is signed off (run tile-route-2, commit 89b35fb). Every figure below
+names its run, and the runs are listed in the run table (Runs).
 
 Outline and pins
 ================
 
-The block is 3088.32 x 2449.44 um. Every signal port is on the west edge, on
-Metal3, at a pitch of 1.68 um: the stream input and the register port on the
-upper half, the clocks, resets and scan in the middle, and the stream output
-and ``irq`` on the lower half. Signals use Metal1 to Metal5 inside the block.
-The supply grid uses Metal5, TopMetal1 and TopMetal2, and the supply pins are
-the TopMetal2 straps (VDD and VSS). The chip's grid connects to them from
-above. TopMetal2 straps are 8 um wide and 22 um apart, so a chip strap that
-runs beside them must keep the 5 um of the kit's TM2.bR rule.
+The floorplan of the top is being revised around the partial-sum band, so
+the outline and the pin positions can still change. Every figure that
+depends on them is therefore kept in this one table, which is taken from the
+database that the current views come from.
 
-Clocks and resets
-=================
+.. list-table:: Outline of ``sa_top`` (run top-route-6)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 3088.32 x 2449.44 um (7.56 mm2)
+   * - Core
+     - 3048.0 x 2411.64 um, 20.16 um inside the west and east edges and
+       18.9 um inside the south and north edges
+   * - Signal pins
+     - 387, all on the west edge, Metal3, 0.3 x 1.0 um, 1.68 um pitch
+   * - Stream input (``s_axis_*``)
+     - y = 2189.5 to 2426.3 um
+   * - Register port (``reg_*``)
+     - y = 2063.5 to 2187.8 um
+   * - Clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - y = 1270.9 to 1333.5 um
+   * - Stream output (``m_axis_*``) and ``irq``
+     - y = 359.5 to 579.6 um
+   * - Supply pins
+     - TopMetal2 straps from x = 20.16 to 3068.16 um, 40 for VSS every 60 um
+       from y = 29.9 um and 40 for VDD each 30 um above one for VSS
+   * - Tiles
+     - six, 663.84 x 793.8 um each (tile-route-2)
+   * - SRAM macros
+     - eight activation and four weight ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+       eight partial-sum ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+
+Every signal port is on the west edge, grouped by interface so that each
+group faces the logic behind it. The stream input and the register port face
+the host logic above the activation macros, the clocks, resets and scan
+ports sit level with the channel between the tile rows, and the stream
+output and ``irq`` face the partial-sum band. The chip must bring 387 Metal3
+wires to the west edge, 650 um of it in all. The order of the bits within a
+group is in the abstract.
+
+Layers and keep-outs
+====================
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 78
+
+   * - Layer
+     - Use inside ``sa_top``
+   * - Metal1
+     - standard-cell rails, closed in the abstract
+   * - Metal2 to Metal4
+     - signals, closed in the abstract. The SRAMs' supply pins run upright
+       on Metal4.
+   * - Metal5
+     - signals, the tiles' supply straps, and straps over the SRAMs every
+       30 um. Closed in the abstract.
+   * - TopMetal1
+     - grid stripes, 5 um wide, six VDD and VSS pairs per tile pitch.
+       Closed in the abstract.
+   * - TopMetal2
+     - grid straps, which are the supply pins. Open between the straps.
+
+The abstract closes Metal1 to TopMetal1 over the whole outline, because
+signals use every layer up to Metal5 across the block and the TopMetal1
+stripes cover it. Chip routing can cross the block only on TopMetal2, between
+the straps. Inside the block, every SRAM has a keep-out of 5 um for cells and
+every tile one of 2 um.
+
+Supply grid
+===========
+
+The supply pins are the TopMetal2 straps. They run east to west across the
+core, 8 um wide with 22 um between neighbours, alternating VSS and VDD, and
+their positions are in the outline table above. The chip's grid lands on
+them. A chip strap on TopMetal2 that runs beside one of them for more than
+50 um must keep 5 um from it, because both are wider than 5 um (the TM2.bR
+rule of the kit).
+
+Static IR drop is limited to 2% per rail, shared as 1.0% inside the tile and
+1.0% at the top, since the drops of the two levels add. Both are measured
+from the block's own straps, so the drop of the chip's grid up to the
+straps comes on top of them.
+
+.. list-table:: Static IR drop and power at the workload
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - VDD drop
+     - VSS drop
+     - Power
+   * - ``sa_tile`` (tile-route-2)
+     - 0.074%
+     - 0.087%
+     - 29.3 mW
+   * - ``sa_top`` (top-route-3)
+     - 0.15% (1.86 mV)
+     - 0.18% (2.13 mV)
+     - 329.3 mW, of which 223.0 mW in the macros
+
+Power is sign-off's power check on the final netlist with extracted
+parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
+testbench's sustained workload (``+test=workload``) at 7.2 ns. The top's
+figure counts each tile with the power of its own run.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
 
    * - Clock
      - Functional
      - Scan shift
-     - Notes
+     - Ports on it
    * - ``clk``
-     - 7.2 ns
+     - 7.2 ns (139 MHz)
      - 40 ns
-     - compute clock; stream ports and ``irq`` are on it
+     - stream ports, ``irq``, and 15 of the 16 scan chains
    * - ``cfg_clk``
-     - 20 ns
+     - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
-     - register port; asynchronous to ``clk`` in functional mode
+     - register port and one scan chain
 
-The stream and interrupt budgets (3.2 ns for the stream ports, 3.6 ns for
-``irq``) and the register port's 9 ns count from the mean clock arrival at the
-block's port registers, so the chip's bus fabric must be balanced to that
-arrival, not to the clock pin. The insertion delay of ``clk`` is planned at
-about 3.5 ns and capped at 5.1 ns, with at most 0.7 ns of skew.
+Both clocks are balanced inside the block. The chip sees the clock arrival at
+the port registers, which sign-off measures as their mean and as the largest
+distance of one register from that mean.
 
-``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released inside
-the block through two-stage synchronizers. ``rst_n`` must stay low for at
-least 4 ``clk`` periods, and ``cfg_rst_n`` for at least 4 ``cfg_clk`` periods
-and 4 ``clk`` periods, whichever is longer. The register master must drop
-``reg_req`` while ``cfg_rst_n`` is asserted.
+.. list-table:: Clock arrival at the port registers (run top-route-6, partial signoff run, functional mode)
+   :header-rows: 1
+   :widths: 16 14 20 20 30
 
-Test
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Farthest from the mean
+     - Port registers
+   * - ``clk``
+     - slow
+     - 3.557 ns
+     - 0.288 ns
+     - 410
+   * - ``clk``
+     - fast
+     - 1.595 ns
+     - 0.117 ns
+     - 410
+   * - ``cfg_clk``
+     - slow
+     - 1.684 ns
+     - 0.122 ns
+     - 75
+   * - ``cfg_clk``
+     - fast
+     - 0.779 ns
+     - 0.084 ns
+     - 75
+
+The Liberty models give the same tree as a clock tree path on ``clk``: 2.85
+to 3.81 ns at the slow corner and 1.33 to 1.82 ns at the fast corner for a
+rising edge (views of top-route-6). Over both levels, counting every
+compute-clock register and macro clock pin, the flat check read an insertion
+delay of 3.92 ns and a skew of 0.860 ns at the slow corner, and 1.82 ns and
+0.420 ns at the fast corner (top-route-3). The specification caps them at
+5.1 ns and 0.7 ns, so the slow skew is still over.
+
+Port budgets
+============
+
+The port budgets count from the mean clock arrival at the port registers, not
+from the clock pin, because the chip's bus fabric is balanced to that
+arrival. An input must therefore be valid at most the outside delay after the
+clock edge as the port registers see it, which comes 3.557 ns after the edge
+at the ``clk`` pin at the slow corner (top-route-6). Counted from the pin
+instead, an output would have only 3.78 - 3.56 = 0.22 ns for its register and
+wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Clock
+     - Outside (max)
+     - Outside (min)
+     - Inside
+   * - stream in and out
+     - ``clk``
+     - 3.2 ns
+     - 0 ns
+     - 3.78 ns
+   * - ``irq``
+     - ``clk``
+     - 3.6 ns
+     - 0 ns
+     - 3.38 ns
+   * - register port
+     - ``cfg_clk``
+     - 9 ns
+     - 0 ns
+     - 10.78 ns
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - the clock of the chain
+     - 3.2 ns
+     - 0 ns
+     - 3.78 ns
+   * - all ports in scan shift
+     - shift clock, 40 ns
+     - 16 ns
+     - 0 ns
+     - 23.78 ns
+
+The inside share is the period less the outside delay and the 0.22 ns setup
+uncertainty. The SDC of each mode sets these delays with ``at_mean_arrival``,
+which the installed ``signoff`` command provides (``/opt/signoff/sdc.tcl``),
+and the chip must read the SDC with that file in place or replace the
+reference pin by the mean arrival above. The Liberty models state the same
+checks from the clock pin. For example ``s_axis_tvalid`` needs -1.16 ns of
+setup and 2.00 ns of hold against a rising ``clk`` at the slow corner
+(top-route-6), so the chip must hold it for 2 ns after the edge at the pin
+unless its launching register is clocked as late as the block's.
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and have no port budget. The
+SDC bounds only their spread across the die, to one compute period (7.2 ns).
+
+Resets
+======
+
+``rst_n`` resets the compute domain and ``cfg_rst_n`` the configuration
+domain. Each is asserted asynchronously and released through a two-stage
+synchronizer, and the two may be asserted and released in any order. Both
+clocks must run during a reset, because the lengths below count their
+periods: the compute reset must flush a read pipeline that has no reset, and
+the configuration reset must see the compute side drop its acknowledge.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 4 ``clk`` periods (28.8 ns)
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer (80 ns
+       at the nominal clocks)
+
+With both resets asserted, as at power-up, every interface behaves as for
+``rst_n``. The register master must hold ``reg_req`` low while ``cfg_rst_n`` is asserted, because a request still
+high when the reset ends is taken as a new access. After ``rst_n`` the fault
+map is cleared, so no pass issues until the host writes FAULT_MAP or runs a
+self-test, and the SRAMs keep their contents. What each interface shows
+during and after each reset is given in the interface specification
+(Yasawa-SA interface, Resets).
+
+Scan
 ====
 
-In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins carry
-the 25 MHz shift clock. ``test_mode`` bypasses the reset synchronizers. The
-block has 16 scan inputs and outputs, and each chain stays within one clock
-domain. The chains are not stitched yet: the RTL drives ``scan_out`` at 0.
+In scan shift, ``scan_en`` and ``test_mode`` are held at 1 and both clock
+pins carry the 25 MHz shift clock (40 ns). ``test_mode`` bypasses the reset
+synchronizers, so the tester controls both resets directly, and ``scan_en``
+also drives the test enable of every clock gate. In the functional mode both
+pins must be 0.
 
-Status of the hand-off views
-============================
+The block has 16 chains, each within one clock domain. A chain that passes a
+tile runs through that tile's own chain (four per tile, 402 flops each), so
+the lengths count the tiles' flops.
 
-The make flow takes both levels through placement only. The views that the
-chip needs (GDS, LEF, Liberty for the slow, typical and fast corners, the
-netlist, SPEF and the SDC of each mode) are not built yet, and none of the
-figures above comes from a routed or signed-off layout.
+.. list-table:: Scan chains (run top-route-6)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Length
+     - Ports
+   * - 14
+     - ``clk``
+     - 1,057
+     - ``scan_in[0]`` to ``scan_in[15]`` less 5 and 8
+   * - 1
+     - ``clk``
+     - 1,056
+     - ``scan_in[8]``
+   * - 1
+     - ``cfg_clk``
+     - 145
+     - ``scan_in[5]``
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 15,999 flops in all.
+The exact order of each chain is in the flow's chain report
+(``scan_chains.txt``). A load or unload therefore takes 1,057 shift cycles,
+42.3 us at 25 MHz. The top's scan flush simulation shifts a pattern through
+every chain of the final netlist with the tiles' netlists inside and checks
+that it comes out after exactly the chain's length (``make top-scan-flush``).
+
+Interfaces
+==========
+
+The stream input, stream output, register port and interrupt are described
+in the interface specification (Yasawa-SA interface), with the register map,
+the handshakes and the cases where requests meet. All stream, register and
+interrupt ports are registered at the pins.
+
+Known limits
+============
+
+These stand for the current routed top (top-route-6, partial signoff run).
+Each also has its row in signoff/pending.
+
+- Routing is not clean. 2,141 router markers remain, almost all Metal4 shorts
+  to the SRAMs' supply pins over the upper partial-sum row. The drc and lvs
+  decks have not run on this GDS, and on top-route-3's they found 75
+  markers and a short between VDD and VSS.
+- Setup misses by 1.75 ns at the slow corner (241 endpoints) and hold by
+  0.141 ns at two macro data pins, in both modes. The Liberty models carry
+  these paths inside the block as they are.
+- The register clock-pin slew reaches 382 ps at three ``cfg_clk`` pins at the
+  typical corner, against 150 ps.
+- 240 nets are over the antenna ratio, because no antenna repair ran.
+- The compute-clock skew over both levels is 0.860 ns at the slow corner
+  against 0.7 ns (top-route-3).
+- The Liberty models are of the functional mode, with ``scan_en`` and
+  ``test_mode`` at 0. Scan shift is timed with the netlist, the SPEF and the
+  shift SDC.
+- The tile's Liberty models were written with its nominal extraction at every
+  corner (tile-route-2), as the top was built with them.
+
+Hand-off views
+==============
+
+``make views`` builds the views of both levels from their final databases
+into ``build/views/sa_tile`` and ``build/views/sa_top``. ``TOP_VIEW_RESULTS``
+names the top's results folder, by default the flow's
+``build/sa_top/results/ihp-sg13g2/sa_top/base``. ``make signoff`` builds them
+too. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - View
+     - File
+     - Built by, from
+   * - Layout
+     - ``sa_top.gds``
+     - copy of the flow's ``6_final.gds``, which contains the tiles' and
+       SRAMs' layouts
+   * - Abstract
+     - ``sa_top.lef``
+     - ``flow/sa_top/views.tcl`` from ``6_final.odb``: pins, supply pins and
+       the closed layers
+   * - Timing models
+     - ``sa_top_slow.lib``, ``sa_top_typ.lib``, ``sa_top_fast.lib``
+     - ``flow/sa_top/views.tcl`` from ``6_final.odb`` with that corner's SPEF,
+       the functional SDC, and the corner's cell, SRAM and tile Liberty,
+       each corner in an OpenROAD session of its own
+   * - Netlist
+     - ``sa_top.v``
+     - copy of the flow's ``6_final.v``. The tiles are instances of
+       ``sa_tile``, whose netlist is in the tile's folder.
+   * - Parasitics
+     - ``sa_top_slow.spef``, ``sa_top_typ.spef``, ``sa_top_fast.spef``
+     - ``flow/sa_top/views.tcl`` from ``6_final.odb``, extracted with the
+       kit's rules
+   * - Constraints
+     - ``sa_top.func.sdc``, ``sa_top.shift.sdc``
+     - copies of the SDC of each mode
+   * - Tile views
+     - ``sa_tile.gds``, ``.lef``, ``.v``, ``sa_tile_*.lib``,
+       ``sa_tile_*.spef``, ``sa_tile.func.sdc``, ``sa_tile.shift.sdc``
+     - the tile's views for the top (``make tile-views``, from the tile's
+       ``6_final.odb``), and its SPEF per corner extracted again from that
+       database
+
+The kit has one set of extraction rules. The slow and fast SPEF scale its
+capacitance by 1.12 and 0.88, as sign-off's timing does, and keep its
+resistance. Each timing model loads only its own corner's Liberty, because
+with several corners loaded every model would take the slow corner's delays
+and the fast one would hide hold misses. The models carry no driving cell and no derate, so the
+chip applies its own 5% on-chip variation to their arcs.

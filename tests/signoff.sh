@@ -5,9 +5,10 @@ cd "$(dirname "$0")/.."
 STEP_LOGS=build/checks
 source tests/steps.sh
 
-# Both levels to GDS, and signoff on each
+# Both levels to GDS, signoff on each, and the hand-off views
 step signoff-tile make signoff-tile
 step signoff-top make signoff-top
+step views make views
 
 # Own checks of the results
 step flat-timing make checks-flat-timing
