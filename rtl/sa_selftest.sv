@@ -70,14 +70,22 @@ module sa_selftest (
   // with the RTL's in an equivalence check.
   (* fsm_encoding = "none" *)
   state_t      state_q;
+  state_t      state_d;
   logic [6:0]  step_q;
+  logic [6:0]  step_d;
   logic [2:0]  run_q;
+  logic [2:0]  run_d;
   logic        busy_q;
+  logic        busy_d;
   logic [15:0] seed_q;
   logic        seeding;
+  logic        seeding_q;
+  logic        misr_clear_q;
+  logic        launch_q;
 
   // Scan and decision state
   logic [3:0]  scan_q;
+  logic [3:0]  scan_d;
   logic [23:0] candidate_q;
   logic [3:0]  candidate_index_q;
   logic        candidate_valid_q;
@@ -121,10 +129,67 @@ module sa_selftest (
   endfunction
 
   // Controller
-  assign seeding = state_q == RUN && step_q <= SEED_LAST;
-  assign st_launch = state_q == RUN && step_q == LAUNCH_STEP;
   assign st_test_run = run_q < 3'd3;
   assign st_check_col = check_col_q;
+
+  always_comb begin
+    state_d = state_q;
+    step_d = step_q;
+    run_d = run_q;
+    busy_d = busy_q;
+    scan_d = scan_q;
+    case (state_q)
+      IDLE: begin
+        if (st_start) begin
+          state_d = RUN;
+          step_d = '0;
+          run_d = '0;
+          busy_d = 1'b1;
+        end
+      end
+      RUN: begin
+        step_d = step_q + 7'd1;
+        if (step_q == RUN_LAST) begin
+          state_d = SCAN;
+          scan_d = '0;
+        end
+      end
+      SCAN: begin
+        scan_d = scan_q + 4'd1;
+        if (scan_q == 4'd9) begin
+          state_d = RECORD;
+        end
+      end
+      RECORD: begin
+        step_d = '0;
+        if (run_q < 3'd2) begin
+          state_d = RUN;
+          run_d = run_q + 3'd1;
+        end else if (run_q == 3'd2) begin
+          state_d = DECIDE;
+        end else if (act_ok && check_ok_q) begin
+          state_d = FINISH;
+        end else if (run_q == 3'd3 && !check_prior_q && act_marked_q[check_col_q] && check_col_q != 4'd0) begin
+          state_d = RUN;
+          run_d = 3'd4;
+        end else begin
+          state_d = FINISH;
+        end
+      end
+      DECIDE: begin
+        if (failed_count == 4'd1 && !no_majority_q) begin
+          state_d = RUN;
+          run_d = 3'd3;
+        end else begin
+          state_d = FINISH;
+        end
+      end
+      default: begin
+        state_d = IDLE;
+        busy_d = 1'b0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,59 +199,39 @@ module sa_selftest (
       busy_q <= 1'b0;
       scan_q <= '0;
     end else begin
-      case (state_q)
-        IDLE: begin
-          if (st_start) begin
-            state_q <= RUN;
-            step_q <= '0;
-            run_q <= '0;
-            busy_q <= 1'b1;
-          end
-        end
-        RUN: begin
-          step_q <= step_q + 7'd1;
-          if (step_q == RUN_LAST) begin
-            state_q <= SCAN;
-            scan_q <= '0;
-          end
-        end
-        SCAN: begin
-          scan_q <= scan_q + 4'd1;
-          if (scan_q == 4'd9) begin
-            state_q <= RECORD;
-          end
-        end
-        RECORD: begin
-          step_q <= '0;
-          if (run_q < 3'd2) begin
-            state_q <= RUN;
-            run_q <= run_q + 3'd1;
-          end else if (run_q == 3'd2) begin
-            state_q <= DECIDE;
-          end else if (act_ok && check_ok_q) begin
-            state_q <= FINISH;
-          end else if (run_q == 3'd3 && !check_prior_q && act_marked_q[check_col_q] && check_col_q != 4'd0) begin
-            state_q <= RUN;
-            run_q <= 3'd4;
-          end else begin
-            state_q <= FINISH;
-          end
-        end
-        DECIDE: begin
-          if (failed_count == 4'd1 && !no_majority_q) begin
-            state_q <= RUN;
-            run_q <= 3'd3;
-          end else begin
-            state_q <= FINISH;
-          end
-        end
-        default: begin
-          state_q <= IDLE;
-          busy_q <= 1'b0;
-        end
-      endcase
+      state_q <= state_d;
+      step_q <= step_d;
+      run_q <= run_d;
+      busy_q <= busy_d;
+      scan_q <= scan_d;
     end
   end
+
+  // Broadcast controls
+  // The pattern generators, the column MISRs and the pass sequencer lie up to 3 mm from the
+  // controller, so their seeding, clear and launch strobes come from registers decoded from
+  // the next state, not from a decode of the state register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seeding_q <= 1'b0;
+      misr_clear_q <= 1'b0;
+      launch_q <= 1'b0;
+    end else begin
+      seeding_q <= state_d == RUN && step_d <= SEED_LAST;
+      misr_clear_q <= state_d == RUN && step_d == 7'd0;
+      launch_q <= state_d == RUN && step_d == LAUNCH_STEP;
+    end
+  end
+
+  assign seeding = seeding_q;
+  assign st_launch = launch_q;
+
+  broadcast_follows_state: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      seeding_q == (state_q == RUN && step_q <= SEED_LAST)
+      && misr_clear_q == (state_q == RUN && step_q == 7'd0)
+      && launch_q == (state_q == RUN && step_q == LAUNCH_STEP)
+  );
 
   assign st_busy = busy_q;
 
@@ -258,7 +303,7 @@ module sa_selftest (
     ) u_misr (
       .clk       (clk),
       .rst_n     (rst_n),
-      .clear     (state_q == RUN && step_q == 7'd0),
+      .clear     (misr_clear_q),
       .enable    (busy_q && drain_shift[column]),
       .data      (bottom_sums[24 * column +: 24]),
       .signature (signature[column])
@@ -318,7 +363,7 @@ module sa_selftest (
   ) u_act_in_misr (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (state_q == RUN && step_q == 7'd0),
+    .clear     (misr_clear_q),
     .enable    (in_window),
     .data      (in_fold),
     .signature (st_act_sig_in)
@@ -330,7 +375,7 @@ module sa_selftest (
   ) u_act_out_misr (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (state_q == RUN && step_q == 7'd0),
+    .clear     (misr_clear_q),
     .enable    (out_window),
     .data      (out_fold),
     .signature (st_act_sig_out)

@@ -30,7 +30,7 @@ build_bench() {
   start=$(date +%s)
   mkdir -p "$dir"
   # shellcheck disable=SC2086
-  if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  if ! verilator --assert --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
         --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
         --top-module "$top" --Mdir "$dir/obj" -o bench \
