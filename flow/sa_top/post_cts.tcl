@@ -34,36 +34,62 @@ proc capture_clock_net {inst} {
     error "[$inst getName]: no capture register found on its read data"
 }
 
-# SRAM clock pins join their capture registers' leaf nets, so that each macro
-# and its capture register share a branch. Port B of a two-port macro writes
-# on the same clock as its port A. Where a leaf net has no room for them under
-# the Liberty fanout limit of 8, the macro gets its own copy of the leaf
-# buffer, fed from the same parent net and placed at the macro's clock pin.
+# SRAM clock pins get their own copy of their capture register's leaf
+# buffer, fed from the tree two stages above that leaf, so that each macro
+# and its capture register share a branch and the macro is clocked about
+# 0.25 ns early. The plan allows 0.4 ns, which the read path gains and the
+# macros' input hold (0.85 ns on the address at the slow corner) loses:
+# top-route-8 needed 1,400 hold buffers, most of them at the macros' inputs.
+# Port B of a two-port macro writes on the same clock as its port A. A net
+# that has no room under the Liberty fanout limit of 8 is passed over for
+# the one below it.
 set max_clock_fanout 8
+set sram_levels_up 2
 set macro_pins {}
 foreach iterm $::sram_clock_pins {
     dict lappend macro_pins [$iterm getInst] $iterm
 }
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
 set sram_leaves 0
 dict for {macro pins} $macro_pins {
     set leaf [capture_clock_net $macro]
-    set loads 0
-    set driver ""
-    foreach load [$leaf getITerms] {
-        if {[$load isInputSignal]} { incr loads } elseif {[$load isOutputSignal]} { set driver $load }
-    }
-    if {$loads + [llength $pins] <= $max_clock_fanout || $driver eq ""} {
+    set driver [clock_driver $leaf]
+    if {$driver eq ""} {
         foreach iterm $pins { $iterm connect $leaf }
         continue
     }
-    set buffer [$driver getInst]
-    set parent [[$buffer findITerm A] getNet]
+    set master [[$driver getInst] getMaster]
+    set feed [[[$driver getInst] findITerm A] getNet]
+    for {set level 0} {$level < $sram_levels_up} {incr level} {
+        set upper [clock_driver $feed]
+        if {$upper eq "" || ![string match sg13g2_buf* [[[$upper getInst] getMaster] getName]]} break
+        set above [[[$upper getInst] findITerm A] getNet]
+        if {[input_loads $above] >= $max_clock_fanout} break
+        set feed $above
+    }
     set block [ord::get_db_block]
-    set name "clkbuf_sram_$sram_leaves"
-    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    while {[$block findInst "clkbuf_sram_$sram_leaves"] ne "NULL" || [$block findNet "clknet_sram_$sram_leaves"] ne "NULL"} {
+        incr sram_leaves
+    }
+    set copy [odb::dbInst_create $block $master "clkbuf_sram_$sram_leaves"]
     set net [odb::dbNet_create $block "clknet_sram_$sram_leaves"]
     $net setSigType CLOCK
-    [$copy findITerm A] connect $parent
+    [$copy findITerm A] connect $feed
     [$copy findITerm X] connect $net
     foreach iterm $pins { $iterm connect $net }
     set box [[lindex $pins 0] getBBox]
