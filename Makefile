@@ -371,3 +371,5 @@ tile-routed-picture: $(sa_tile_results)/6_final.odb
 top-routed-picture: $(sa_top_results)/6_final.odb
 	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/base/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png
 include flow/views.mk
+
+include flow/eco.mk

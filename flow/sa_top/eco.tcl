@@ -1,0 +1,164 @@
+# sa_top metal-only ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(ECO_SOURCE_ODB)
+
+set ::clock_tree_built 1
+source $::env(SA_TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Figures before and after
+# Endpoints, slack and electrical misses are counted from the tool's own
+# violator reports, which are kept beside the log.
+proc count_violators {report} {
+    set count 0
+    set worst 0.0
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+            incr count
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    close $stream
+    return [list $count $worst]
+}
+
+proc report_eco_figures {stage} {
+    foreach corner $::env(CORNERS) {
+        foreach {check delay} {setup max hold min} {
+            set report $::env(REPORTS_DIR)/eco_${stage}_${check}_${corner}.rpt
+            report_checks -path_delay $delay -scenes $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0 -format end > $report
+            lassign [count_violators $report] count worst
+            puts [format "ECO %s %s %s: worst %.3f ns, %d endpoints" $stage $check $corner $worst $count]
+        }
+        foreach kind {slew capacitance fanout} {
+            set report $::env(REPORTS_DIR)/eco_${stage}_${kind}_${corner}.rpt
+            report_check_types -scenes $corner -max_$kind -violators > $report
+            lassign [count_violators $report] count worst
+            puts [format "ECO %s %s %s: %d pins" $stage $kind $corner $count]
+        }
+    }
+    puts "ECO $stage antenna: [check_antennas -report_file $::env(REPORTS_DIR)/eco_${stage}_antenna.rpt] nets"
+}
+
+# Net snapshots
+# A net whose pins, cells or cell positions changed loses its wires, so that
+# the router connects it afresh. Every other wire stays as routed.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Before
+# The base flow's SPEF comes from the same rules. Extraction in this session
+# would reorder every wire, and the detailed router misreads the reordered
+# wires of untouched nets (DRT-1010 and half a million markers).
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner [file join [file dirname $::env(ECO_SOURCE_ODB)] 6_final.spef]
+}
+report_eco_figures before
+
+# Repair
+# Nets that the repair touches get placement parasitics, and all others keep
+# their extracted ones. The repair runs outside an incremental global route:
+# the global router skips every net that has wires, so the first repaired
+# net that still has them stops it (GRT-0703). The changed nets lose their
+# wires after legalization instead, and a plain global route then routes
+# exactly those.
+log_cmd remove_fillers
+est::set_parasitics_src placement
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set signatures [net_signatures $block]
+
+repair_design_helper
+repair_timing_helper -hold
+repair_timing_helper -setup
+log_cmd repair_antennas -diode_only -ratio_margin 10
+
+# The diodes load their nets' drivers, some over 300 fF in the trial on
+# top-route-6, so the electrical repair runs once more after them
+repair_design_helper
+
+# Legalization
+# Cells that the repair left alone are LOCKED while the placer runs, so that
+# only new and resized cells move, and are PLACED again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    lassign [dict get $cells $name] master location status
+    if {$status ne "PLACED"} continue
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "ECO cells locked: [llength $locked]"
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to route
+set changed 0
+dict for {name pins} [net_signatures $block] {
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "ECO nets to route: $changed"
+
+# Routing
+# Five iterations bound the run time. The base route's markers in the
+# partial-sum band changed little after its fifth.
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+
+# Fill and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# After
+# The platform's rules describe one nominal process corner, so the slow and
+# fast corners read the same SPEF. Sign-off scales its own extraction to
+# maximum and minimum RC, and reads slow-corner setup about 0.5 ns worse on
+# the detoured wires of the partial-sum band.
+set spef $::env(OBJECTS_DIR)/eco_after.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $spef
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+}
+report_eco_figures after
