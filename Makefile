@@ -312,10 +312,16 @@ TILE_SIGNOFF ?= $(BUILD)/signoff/sa_tile
 	checks-tm2 checks-demo
 
 signoff-tile: tile-views $(sa_tile_results)/6_final.gds
-	signoff run signoff/sa_tile.toml --out $(TILE_SIGNOFF)
+	signoff run signoff/sa_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF)
 
-signoff-top: $(sa_top_results)/6_final.gds
-	signoff run signoff/sa_top.toml --out $(TOP_SIGNOFF)
+# Sign-off runs at a pinned job count, beside the other level's flow
+SIGNOFF_JOBS ?= 4
+
+# The top is signed off on the ECO stage's results
+sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco
+
+signoff-top: $(sa_top_final)/6_final.gds
+	signoff run signoff/sa_top.toml -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
 checks: checks-flat-timing checks-clock-tree checks-floorplan checks-tm2
 
@@ -325,12 +331,12 @@ checks-flat-timing:
 checks-clock-tree:
 	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh tree $(CHECKS)/clock_tree
 
-checks-floorplan: $(sa_tile_results)/6_final.odb $(sa_top_results)/6_final.odb
+checks-floorplan: $(sa_tile_results)/6_final.odb $(sa_top_final)/6_final.odb
 	mkdir -p $(CHECKS)
-	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_results)/6_final.odb \
+	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_final)/6_final.odb \
 		CHECK_REPORT=$(CHECKS)/floorplan.rpt openroad -exit -no_init -no_splash -threads 1 flow/checks/floorplan_figures.tcl
 
-checks-tm2: $(sa_top_results)/6_final.gds
+checks-tm2: $(sa_top_final)/6_final.gds
 	mkdir -p $(CHECKS)
 	$(PYTHON_EXE) flow/checks/tm2_spacing.py $< --top sa_top --report $(CHECKS)/tm2_spacing.rpt
 
@@ -338,7 +344,7 @@ checks-tm2: $(sa_top_results)/6_final.gds
 checks-demo:
 	CHECK_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v CHECK_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	CHECK_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef CHECK_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_results)/6_final.odb \
+	FLOORPLAN_TILE_ODB=$(sa_tile_results)/6_final.odb FLOORPLAN_TOP_ODB=$(sa_top_final)/6_final.odb \
 		flow/checks/demo_fail.sh $(CHECKS)/demo
 
 signoff:
@@ -356,12 +362,12 @@ tile-scan-flush: $(sa_tile_results)/6_final.odb
 tile-scan-flush-demo: $(sa_tile_results)/6_final.odb
 	tests/scan/run_scan_flush.sh --demo sa_tile $(sa_tile_results)/6_final.v $(sa_tile_chain_report)
 
-top-scan-flush: $(sa_top_results)/6_final.odb
-	tests/scan/run_scan_flush.sh sa_top $(sa_top_results)/6_final.v $(sa_top_chain_report) \
+top-scan-flush: $(sa_top_final)/6_final.odb
+	tests/scan/run_scan_flush.sh sa_top $(sa_top_final)/6_final.v $(sa_top_chain_report) \
 		$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
 
-top-scan-flush-demo: $(sa_top_results)/6_final.odb
-	tests/scan/run_scan_flush.sh --demo sa_top $(sa_top_results)/6_final.v $(sa_top_chain_report) \
+top-scan-flush-demo: $(sa_top_final)/6_final.odb
+	tests/scan/run_scan_flush.sh --demo sa_top $(sa_top_final)/6_final.v $(sa_top_chain_report) \
 		$(BUILD)/sa_tile/views/sa_tile.v $(BUILD)/sa_tile/views/sa_tile_scan_chains.txt
 
 # Pictures of the routed levels for runs/, scaled from the flow's own images

@@ -3,7 +3,7 @@
 # ECO_WORK may name a copy of the top's build folder. The detailed router's
 # result depends on the thread count, so the count is fixed for the stage to
 # repeat exactly.
-ECO_THREADS := 4
+ECO_THREADS := 8
 ECO_WORK ?= $(BUILD)/sa_top
 eco_base = $(ECO_WORK)/results/$(PLATFORM)/sa_top/base
 eco_results = $(ECO_WORK)/results/$(PLATFORM)/sa_top/eco
@@ -11,7 +11,7 @@ eco_inputs := flow/eco.mk flow/sa_top/eco.tcl flow/sa_top/config.mk flow/sa_top/
 	flow/constraints/sa_top.flow.sdc flow/constraints/sa_top.func.sdc
 eco_orfs = $(sa_top_orfs) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS)
 
-.PHONY: top-eco signoff-top-eco
+.PHONY: top-eco
 
 # The stamp holds the hash of the routed database itself, so that a rebuild
 # of the base flow that leaves it unchanged does not rerun the ECO.
@@ -29,8 +29,7 @@ $(eco_results)/6_1_fill.odb: $(ECO_WORK)/stamps/eco.hash
 $(eco_results)/6_final.gds: $(eco_results)/6_1_fill.odb
 	$(eco_orfs) do-6_report do-gds
 
-top-eco: $(eco_results)/6_final.gds
-
 # Sign-off reads the variant's 6_final.odb, 6_final.gds and 1_2_yosys.v
-signoff-top-eco: $(eco_results)/6_final.gds
-	signoff run signoff/sa_top.toml -D results=$(eco_results) --out $(BUILD)/signoff/sa_top_eco
+$(eco_results)/6_final.odb: $(eco_results)/6_final.gds ;
+
+top-eco: $(eco_results)/6_final.gds

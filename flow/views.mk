@@ -3,7 +3,7 @@
 # Each level gets a folder of its own under VIEWS. TOP_VIEW_RESULTS may name
 # the results of another top run (6_final.odb, 6_final.gds and 6_final.v).
 VIEWS ?= $(BUILD)/views
-TOP_VIEW_RESULTS ?= $(sa_top_results)
+TOP_VIEW_RESULTS ?= $(sa_top_final)
 VIEW_THREADS ?= 2
 OPENROAD_VIEWS := openroad -exit -no_init -no_splash -threads $(VIEW_THREADS)
 view_corners := slow typ fast

@@ -31,7 +31,7 @@ The stage reruns only when a content hash changes. The stamp
 ``stamps/eco.hash`` covers the tool versions, the base ``6_final.odb`` and
 ``1_2_yosys.v``, the ECO script, ``flow/eco.mk``, the top's ``config.mk`` and
 ``fastroute.tcl``, and the flow and functional SDCs. The thread count is fixed
-at four, because the detailed router's result depends on it.
+at eight, because the detailed router's result depends on it.
 
 Steps
 =====

@@ -5,9 +5,13 @@ cd "$(dirname "$0")/.."
 STEP_LOGS=build/checks
 source tests/steps.sh
 
-# Both levels to GDS, signoff on each, and the hand-off views
-step signoff-tile make signoff-tile
+# The tile to GDS and its views first, since the top reads them. The tile's
+# sign-off (4 jobs) then runs beside the top's flow, ECO and sign-off (8
+# threads, then 4 jobs), which take most of the time.
+step tile-views make tile-views
+lane step signoff-tile make signoff-tile
 step signoff-top make signoff-top
+wait
 step views make views
 
 # Own checks of the results
@@ -19,6 +23,7 @@ step checks-fail-on-bad-input make checks-demo
 step tile-scan-flush make tile-scan-flush
 step tile-scan-flush-fails make tile-scan-flush-demo
 step top-scan-flush make top-scan-flush
+step top-scan-flush-fails make top-scan-flush-demo
 step xprop env XPROP_DIR=build/checks/xprop tests/xprop/run_xprop.sh
 
 finish signoff
