@@ -9,45 +9,45 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-``sa_top`` is not signed off. Its best routed database so far is run
-top-route-6 (commit 682c0c9), whose routing still has 2,141 router markers
-over the upper partial-sum row, and the views are built from it for now. The
+``sa_top`` is not signed off. The views are built from the routed database
+of run top-route-9 after its ECO stage (runs/top_band.rst), whose open
+items are listed under Known limits. The
 tile is signed off (run tile-route-2, commit 89b35fb). Every figure below
 names its run, and the runs are listed in the run table (Runs).
 
 Outline and pins
 ================
 
-The floorplan of the top is being revised around the partial-sum band, so
-the outline and the pin positions can still change. Every figure that
-depends on them is therefore kept in this one table, which is taken from the
-database that the current views come from.
+Every figure that depends on the outline and the pin positions is kept in
+this one table, taken from the database that the views come from.
 
-.. list-table:: Outline of ``sa_top`` (run top-route-6)
+.. list-table:: Outline of ``sa_top`` (run top-route-9)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - Die
-     - 3088.32 x 2449.44 um (7.56 mm2)
+     - 3289.92 x 2566.62 um (8.44 mm2)
    * - Core
-     - 3048.0 x 2411.64 um, 20.16 um inside the west and east edges and
+     - 3249.6 x 2528.82 um, 20.16 um inside the west and east edges and
        18.9 um inside the south and north edges
    * - Signal pins
      - 387, all on the west edge, Metal3, 0.3 x 1.0 um, 1.68 um pitch
    * - Stream input (``s_axis_*``)
-     - y = 2189.5 to 2426.3 um
-   * - Register port (``reg_*``)
-     - y = 2063.5 to 2187.8 um
+     - y = 2307.5 to 2544.4 um
+   * - Register port (``reg_*``) and ``irq``
+     - y = 2179.8 to 2305.8 um
    * - Clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-     - y = 1270.9 to 1333.5 um
-   * - Stream output (``m_axis_*``) and ``irq``
-     - y = 359.5 to 579.6 um
+     - y = 1388.1 to 1450.3 um
+   * - Stream output (``m_axis_*``)
+     - y = 220.1 to 329.3 um, at 0.84 um pitch, at the mouth of the
+       partial-sum channel
    * - Supply pins
-     - TopMetal2 straps from x = 20.16 to 3068.16 um, 40 for VSS every 60 um
-       from y = 29.9 um and 40 for VDD each 30 um above one for VSS
+     - TopMetal2 straps, 8 um wide, from x = 20.16 to 3269.76 um, one VSS
+       strap every 60 um from the core's south edge and a VDD strap 30 um
+       above each; the abstract gives each one
    * - Tiles
      - six, 663.84 x 793.8 um each (tile-route-2)
    * - SRAM macros
@@ -58,8 +58,8 @@ Every signal port is on the west edge, grouped by interface so that each
 group faces the logic behind it. The stream input and the register port face
 the host logic above the activation macros, the clocks, resets and scan
 ports sit level with the channel between the tile rows, and the stream
-output and ``irq`` face the partial-sum band. The chip must bring 387 Metal3
-wires to the west edge, 650 um of it in all. The order of the bits within a
+output faces the partial-sum channel, where the output engine sits. The
+chip must bring 387 Metal3 wires to the west edge, about 540 um of it in all. The order of the bits within a
 group is in the abstract.
 
 Layers and keep-outs

@@ -2,8 +2,15 @@
 Runs
 =====
 
-The RTL is frozen at commit 9c36913 (the self-test signature multiplexer);
-every run from top-grt-1 on uses it. Each row is one run of the flow that
+The RTL was frozen at commit 9c36913 (the self-test signature multiplexer)
+for every run from top-grt-1 to top-route-6. It changed after that for
+reasons from reports, each named in its commit: c3ac26c registers the
+selected signature (the worst setup path of top-route-6, design review B4),
+wires the tiles' scan segments between the scan ports (sign-off's equiv
+check) and packs the feeders' skew arrays (sign-off's rtl check); 8b46313
+shares one register for col_bypass[1] and take_prev[1] (the rtl check);
+3a639c0 registers the self-test's seeding, clear and launch strobes (every
+setup miss of top-route-8 after the tree). Each row is one run of the flow that
 decided something. Slack is at the slow
 corner (1.08 V, 125 C) with the functional SDC, ideal clocks and placement
 parasitics unless the stage says otherwise. Commits are those of the inputs.
@@ -221,6 +228,37 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 2,226 after 10 iterations (kept)
      - 2,141 router markers (1,874 Metal4 shorts), 2,063 of them in the partial-sum band; no antenna round
      - 50,228 standard cells, 33.9% of the core outside the macros
+   * - fpA (probe)
+     - 9140627
+     - sa_top
+     - global route of the detailed placement, before the tree, on
+       top-route-6's netlist: revised band at 143 um gaps
+     - not measured
+     - not measured
+     - not measured
+     - 2 after 10 iterations (Metal3 1, Metal5 1, beside the activation stack)
+     - not run
+     - 2,980 channel cells north of the upper row
+   * - fpB (probe)
+     - 9140627
+     - sa_top
+     - global placement with the channel fenced: diverged (GPL-0305)
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     -
+   * - top-route-7
+     - 6d42478
+     - sa_top
+     - tree (4_1), stopped in the tree's repair
+     - -1.093 in the tree's repair (self-test MISR of column 8)
+     - -12.5 (placement, ideal clocks: -216 with 40-cell rebuffer chains)
+     - not measured
+     - not run
+     - not run
+     - tie cells 9,563 to 3,805
 
 Records:
 
@@ -231,5 +269,9 @@ Records:
   first routed top (top-route-3) with its sign-off.
 * ``top_congestion.rst``: the top's global-route supply, the tile abstract and
   the scan enable's buffering.
+* ``top_census.rst``: the census of the nets across the upper partial-sum row
+  and of the cells that the back end adds.
+* ``top_band.rst``: the revised partial-sum band, its probes and the runs
+  from top-route-7 on.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.
