@@ -48,6 +48,38 @@ foreach inst [$block getInsts] {
     incr moved
 }
 
+# Loose gates of the self-test with most of their neighbours now south of
+# the row, the signature multiplexer among them, follow in a few passes, one
+# level of logic each. In top-route-9 the multiplexer stayed north, and the
+# 216 signature bits crossed the row's east end.
+set loose 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_selftest/[^/]+$} $name]} continue
+        lassign [$inst getLocation] x y
+        if {$y < $upper_bottom} continue
+        set neighbours 0
+        set south 0
+        set port 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                incr neighbours
+                if {[lindex [$other_inst getLocation] 1] < $upper_bottom} { incr south }
+            }
+            if {[llength [$net getBTerms]]} { set port 1 }
+        }
+        if {$port || 2 * $south <= $neighbours} continue
+        $inst setLocation $x [expr {$bottom + ($y - $upper_bottom) % $height}]
+        incr loose
+    }
+}
+
 set ties 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [in_channel $inst]} continue
@@ -68,4 +100,4 @@ foreach inst [$block getInsts] {
         incr ties
     }
 }
-puts "channel pull: $moved cells and $ties tie cells moved into the partial-sum channel"
+puts "channel pull: $moved cells, $loose loose self-test gates and $ties tie cells moved into the partial-sum channel"
