@@ -97,10 +97,6 @@ repair_timing_helper -hold
 repair_timing_helper -setup
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
-# The diodes load their nets' drivers, some over 300 fF in the trial on
-# top-route-6, so the electrical repair runs once more after them
-repair_design_helper
-
 # Legalization
 # Cells that the repair left alone are LOCKED while the placer runs, so that
 # only new and resized cells move, and are PLACED again after it.
