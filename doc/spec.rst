@@ -1177,7 +1177,7 @@ uncertainty.
      - from a register
      - 3.38 ns inside
    * - compute clock tree
-     - about 3.5 ns (2.2 ns top, 1.3 ns tile)
+     - 3.41 ns routed at the slow corner (2.12 ns to the tile pins, 1.24 ns in the tile; top-route-9)
      - cap 5.1 ns, margin 1.6 ns. Skew 0.3 ns between registers and up to
        0.4 ns early for macros, within 0.7 ns.
    * - static IR drop

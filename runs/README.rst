@@ -259,6 +259,46 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - not run
      - not run
      - tie cells 9,563 to 3,805
+   * - top-route-8
+     - 0edeeb9
+     - sa_top
+     - GDS (6_final), from placement
+     - -1.052 in the tree's repair; -0.74 in the flow's final report
+     - -10.8 in the tree's repair
+     - +0.080 after the tree's repair
+     - 1,597 after 10 iterations, beside the top activation pair
+     - 1,889 router markers, all beside the top activation pair
+     - 622 and 780 hold buffers after placement and the tree
+   * - top-route-9
+     - 201b9ca
+     - sa_top
+     - GDS (6_final), from synthesis; partial signoff run
+     - +0.058 after the tree's repair; -1.244 in signoff (56 endpoints)
+     - -17.4 in signoff
+     - passes in signoff at every corner
+     - 880 after 10 iterations, beside the top activation pair
+     - 1,236 router markers (881 beside the top activation pair, 355 at the east end of the upper row)
+     - 601 and 471 hold buffers after placement and the tree
+   * - top-route-9 ECO
+     - 867afe1
+     - sa_top
+     - ECO stage and GDS; whole signoff run with --record (SIGNOFF FAIL, 23 passed)
+     - -1.819 (15 endpoints)
+     - -6.7
+     - passes in both modes at every corner; shift removal -0.040
+     - not run
+     - 1,085 router markers; signoff routing 1,176 rule violations and 84 shorts; drc 38 markers; lvs 1 short
+     - 44,260 standard cells; 13 antenna nets
+   * - top-route-10
+     - 486a69d
+     - sa_top
+     - GDS (6_final), from placement
+     - -0.75 in the flow's final report
+     - -5.9 in the flow's final report
+     - not measured
+     - 637 after 10 iterations, beside the top activation pair
+     - 803 router markers, all beside the top activation pair
+     - 112 self-test gates pulled into the channel
 
 Records:
 

@@ -39,7 +39,7 @@ foreach name {CENSUS_ODB CHECK_REPORT} {
 set block [open_database $::env(CENSUS_ODB)]
 
 # Kinds, in the order they are tried. Names follow the flow's tools:
-# repair_design (place, wire, fanout, load_slew, split), repair_timing
+# repair_design (place, wire, fanout, load_slew, split, max_cap), repair_timing
 # (rebuffer, hold), clock_tree_synthesis (clkbuf, clkload, delaybuf),
 # buffer_ports (input, output) and the flow's own pin diodes.
 set kinds {
@@ -80,7 +80,7 @@ proc kind_of {inst} {
         {^(clkbuf|delaybuf|cts|clk_trunk|trunk)} {return clock}
         {^hold\d+$} {return hold}
         {^(input|output)\d+$} {return port}
-        {^(place|rebuffer|wire|fanout|load_slew|split|max_length|gate_clone|buffer)\d+$} {return repair}
+        {^(place|rebuffer|wire|fanout|load_slew|split|max_cap|max_length|gate_clone|buffer)\d+$} {return repair}
     }
     if {[$inst getSourceType] eq "NETLIST" || [$inst getSourceType] eq "NONE"} {
         return synthesized
@@ -235,7 +235,7 @@ foreach {kind label} $kinds {
 lappend lines [format "  %-40s %8d %12.0f" "total without fill, decap and taps" $cells $cell_area]
 
 if {[array size ties]} {
-    lappend lines "" "Tie cells by what they hold (one cell for every tied pin)"
+    lappend lines "" "Tie cells by what their first load is"
     foreach use [lsort [array names ties]] {
         lappend lines [format "  %-40s %8d" $use $ties($use)]
     }

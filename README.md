@@ -13,125 +13,121 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_tile: 8 x 3 elements, scan chains, clock tree and supply straps](runs/sa_tile_routed.png)
+![The routed sa_top of run top-route-9 after its ECO stage](runs/sa_top_routed.png)
 
-The picture shows the routed tile (run tile-route-2, commit 89b35fb).
+The picture shows the routed top of run top-route-9 after its ECO stage
+(commit 201b9ca, ECO stage of 867afe1): the activation macros on the west edge, the weight row
+on the north edge, the six tiles, and the two partial-sum rows around their
+channel on the south edge. The markers beside the top activation pair and at
+the east end of the upper partial-sum row are routing violations.
 
 ## Status
 
 `sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
-tile-route-2, commit 89b35fb), with scan chains, clock tree, routing, GDS and
-every deck.
+tile-route-2, commit 89b35fb).
 
-`sa_top` is not signed off. Its first routed pass, run top-route-3 (commit
-c5ac236), reached the GDS, and a whole `signoff run` (every check, both modes,
-every corner) judged it; every miss stands in `signoff/pending` with its
-figure. The run printed SIGNOFF FAIL with 20 checks passed and took 3.9
-hours, most of it in the drc decks (75 markers, all over the upper
-partial-sum row and the top activation pair). The flat
-timing, flat clock-tree, floorplan, TM2.bR and scan-flush scripts ran on the
-same results. Run top-route-5 (commit 89d32fe), with repair after global
-routing, reached the GDS too, and so did run top-route-6 (commit 682c0c9,
-with no antenna round), whose 2,141 router markers are the fewest so far;
-partial signoff runs judged their timing, electrical, clock and routing
-checks (runs/top_route.rst). The picture shows top-route-6.
+`sa_top` is not signed off. Its latest whole `signoff run` (both modes, every corner) judged
+run top-route-9 after its ECO stage (commit 201b9ca for the flow, 867afe1 for
+the ECO) and printed SIGNOFF FAIL, with 23 checks passed. Every miss
+stands in `signoff/pending` with its figure. The revised partial-sum band
+(runs/top_band.rst) removed the routing violations over the upper row, the
+self-test's registered strobes closed setup after the tree, and hold, the
+clocks check (register clock-pin slew and port skew), equiv and the rtl
+check now pass. What is left is routing beside the top activation pair and
+at the east end of the upper partial-sum row, and the setup, removal,
+electrical and flat skew misses listed below.
 
-![The routed sa_top of run top-route-6: the markers over the upper partial-sum row and the top activation pair are the routing violations](runs/sa_top_routed.png)
+`make signoff` (tests/signoff.sh) has not yet been run end to end from a
+clean checkout, so release 1.0 is not made (doc/release_notes.rst). The
+figures below come from runs of the flow's make targets on a build whose
+tile stages were taken from the signed-off tile (runs/README.rst).
 
-The RTL is frozen at commit 9c36913 (see RTL freeze below).
+Open and known limits (top-route-9 after its ECO stage unless named):
 
-Open and known limits:
-
-- Top routing: global routing keeps overflow over the upper partial-sum row
-  (2,485 after ten iterations in top-route-3, 2,301 after forty in
-  top-route-4), and detailed routing turns those wires into 4,966 markers,
-  almost all Metal4 shorts to the SRAMs' supply pins. Nets with pins on both
-  sides of the row (drain columns' address and new-sum registers, the output
-  engine's read data) do not all find the row's three gaps. Three placement
-  probes did not remove it (runs/top_congestion.rst). Sign-off's routing,
-  drc and lvs checks fail on it.
-- Top timing of top-route-3: setup -4.79 ns at the slow corner where weak
-  cells drive detoured wires with no repair after global routing (296 slew
-  and 69 capacitance misses), hold -0.227 ns at three macros' address pins.
-  With that repair (commit 89d32fe, run top-route-5) the slew misses fall to
-  72 and setup reads -2.79 ns without the scan_in paths, still through the
-  detours: global routing runs over the upper row where detailed routing
-  goes around it. Hold after routing (-0.18 to -0.23 ns at macro pins) has
-  no repair after detailed routing yet.
-- Top clock, routed (top-route-3, flat, both levels): skew 0.860 ns at the
-  slow corner against 0.7 (tiles' registers between 3.21 and 3.70 ns), 0.420
-  ns at the fast corner; the balancing was tuned on placement parasitics,
-  which read 0.485 ns. Register clock-pin slew reaches 281 ps at three
-  configuration-clock pins at the typical corner (limit 150).
-- Sign-off's equiv check counts the 24 tile scan_in pins that the top's scan
-  stitching rewires as changed macro inputs, and its [[inserted]] list takes
-  only ports, so the row in `signoff/pending` starts with 'tool:'. The top's
-  scan flush of the final netlist stands in: it shifts every chain, with the
-  tiles' segments, through those pins.
-- Antenna: 16 top nets over the ratio after one round of repair in detailed
-  routing (worst 538 against 200).
-- The top's first-pass settings (flow/sa_top/route.mk) keep global-routing
-  overflow and cap detailed routing at ten iterations, so that a dirty pass
-  reaches the GDS and sign-off.
-- The tile's setup margin with scan is +0.064 ns at the slow corner.
-- Sizes: the tile has about 23,300 placed cells against 18,000 planned and
-  the top's own logic about 50,000 against 14,000 (every IHP flip-flop has a
-  reset pin, so each flop without one gets a tie cell, and the macros' test
-  pins are tied).
+- Routing: 1,077 Metal4 shorts, 84 shorts to VDD or VSS and 99 other
+  violations in sign-off's routing check, most of them beside the top
+  activation pair (38 drc markers in the same places). The stream input's datapath (beat registers, ECC encoders, write data) sits by
+  its ports above the activation stack and reaches the pair channels over
+  the top macro, whose Metal4 supply pins leave no track. Its detours also
+  give the worst setup paths and slew misses below. Run top-route-10
+  (commit 486a69d) is down to 803 router markers, all of them there.
+- Routing at the east end of the upper partial-sum row: the self-test's
+  signature multiplexer stayed north of the row in top-route-9, which left
+  an LVS short (VDD with VSS through `u_selftest/signature[37]`) and
+  spacing violations there. The pull of commit 486a69d cleared that region
+  in top-route-10, which has not been through sign-off.
+- Setup -1.819 ns at the slow corner (15 of 15,008 endpoints; the worst are
+  the stream input's write data beside the activation stack), and shift-mode removal -0.040 ns at the fast
+  corner (`cfg_rst_n` to `u_cfg_rst_sync`, 2 endpoints). Hold passes in both
+  modes at every corner.
+- Electrical at the slow corner: 199 slew, 33 capacitance and 7 fanout
+  misses (clock leaf buffers at 9 loads after the leaf split).
+- Antenna: 13 nets over the ratio after the ECO's diodes (210 before).
+- Flat clock tree, routed: skew 0.738 ns at the slow corner against 0.7
+  (the SRAM clock pins, scheduled early, set the minimum).
+- `make signoff` has not run end to end from a clean checkout. In the
+  runs above the tile's build was carried over from the signed-off tile,
+  because the shared scan-stitch script changed for the top (with an
+  identical tile chain report); `make` rebuilds the tile from it.
+- Mutants the benches do not kill: at the top the self-test start inverted
+  for the prior check (equivalent: the DECIDE step always writes it before
+  it is read), the SRAM model's write term in one read path (proved
+  equivalent in an earlier draw, time-out in the last), and in the tiles an
+  element's control register never reset (equivalent at the ports: the
+  column clocks run in reset and the element above shifts in 0). The fault
+  bench `sa_fault_tb` is an extra bench: it counts for coverage and mutants
+  and not at a release, where `sa_top_tb` alone gives 90% and 85%.
+- Coverage excludes two self-test outcomes that no counted bench forces:
+  no majority, and the retried check run (stuck-column case 28 forces it).
 - At K = 32 with accumulating passes the output engine finds only 9 free
   port-A cycles in 32, so passes can be 54 cycles apart with descriptors
-  queued (seen with a 5.3 ns `cfg_clk`; the bench's k32 run at 20 ns passes).
-- Mutants that no port-level test reaches (survivors of the drawn set in
-  top-route-3's run): at the top, bit 2 of the activation buffer's
-  uncorrectable-error count stuck at 0 in the ECC flag, the west-difference
-  flag of column 8 stuck at 0, the self-test start inverted for the prior
-  check and the self-test's DECIDE case stuck on for the unrepairable flag;
-  inside the tiles, an element's control register never reset (two draws).
-  The stuck-column bench is where a forced fault reaches the self-test ones.
-- Coverage leaves the saturation of the ECC event counters uncovered (65,536
-  events), and excludes the self-test's faulty-column outcomes, which only the
-  stuck-column bench can force.
-- The locked size limits (36,000 cells for the tile, 28,000 for the top) are
-  twice the requirements' estimates of 18,000 and 14,000.
+  queued (seen with a 5.3 ns `cfg_clk`).
+- Sizes: the tile has about 23,300 placed cells against 18,000 planned and
+  the top's own logic 44,260 against 14,000 (runs/top_census.rst). The
+  locked size limits (36,000 and 28,000 cells) are twice the requirements'
+  estimates.
 
 ## Targets and measured results
 
 Figures name the run in `runs/README.rst` and the commit they come from.
-"Open" means not measured yet.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
-| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks passed; equiv, rtl, routing, antenna, drc, lvs, slack, clocks, electrical, sdc and record failed (3.9 hours, most of it drc) | top-route-3, c5ac236 | open |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; routing, drc, lvs, antenna, slack and electrical open, levels and record failed (the record row is now written) | top-route-9 with its ECO, 201b9ca and 867afe1 | open |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack -4.79 ns (261 endpoints), extracted; -1.42 ns after the repair at global routing of top-route-5, with global-route parasitics | top-route-3, c5ac236; top-route-5, 89d32fe | missed |
-| Hold, top | no negative slack | -0.227 ns at three macros' address pins (func, slow); shift-mode misses across the clocks removed by the SDC of 89d32fe | top-route-3, c5ac236 | missed |
-| Tile clock latency, skew (own registers) | within the top's 5.1 / 0.7 ns | 1.37 ns, 0.050 ns | tile-route-2, 89b35fb | met at the tile |
-| Insertion delay, skew over both levels (flat) | 5.1 ns, 0.7 ns | routed: slow 3.92 ns, 0.860 ns; fast 1.82 ns, 0.420 ns (placement parasitics had read 4.12 ns, 0.485 ns) | top-route-3, c5ac236 | skew missed at the slow corner |
-| Flat timing across the hierarchy | no negative slack | setup -4.792 ns (slow func), hold -0.227 ns (slow), -0.221 ns (fast), both modes | top-route-3, e0d1672 SDCs | missed |
-| Scan chains | 4 per tile, 16 at the top | tile 4 x 402 and top 16 chains (15,999 flops with the tiles' segments) flushed in the final netlists | tile-route-2; top-route-3 | met |
-| Tile outline | 1.2 taller than wide, 58% | 654.24 x 786.24 um core (1.20), 59.4% | tile-route-2 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` on the final top) | top-route-3 | met |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | top-route-3 | met |
-| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.15%, VSS 0.18% | tile-route-2; top-route-3 | met |
-| Top global route | no overflow | 2,485 overflow kept after 10 iterations (6,164 before the floorplan fix) | top-route-3, c5ac236 | missed |
-| Top detailed route | no violation | 4,966 router markers, almost all Metal4 shorts over the upper partial-sum row | top-route-3, c5ac236 | missed |
-| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, 9c36913 | met |
-| Stuck-column regression | all nine columns | 30 of 30 cases pass | `tests/run_stuck.sh`, 9c36913 | met |
-| Coverage, lines and branches | 90% | top 100% / 99.8%, tile 100% / 100% | 118fad2 | met |
-| signoff mutants | 85% / 70% | top 93% / 80% (28 of 30, 16 of 20), tile 93% / 75% | top-route-3 signoff run; 89b35fb | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, 118fad2 | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 49,996 standard cells routed | tile-route-2, top-route-3 | over the estimate |
+| Compute clock, top, slow corner | 7.2 ns | setup slack -1.819 ns, 15 endpoints (-1.244 ns, 56 endpoints, before the ECO) | top-route-9 with its ECO | missed |
+| Hold, recovery and removal, top | no negative slack | hold passes in both modes at every corner; shift removal -0.040 ns (2 endpoints) | top-route-9 with its ECO | removal missed |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | slow 3.413 ns, 0.738 ns; fast 1.497 ns, 0.309 ns | top-route-9 with its ECO | skew missed at the slow corner |
+| Register clock-pin slew, typical | 150 ps | 109 ps (signoff clocks check passes) | top-route-9 | met |
+| Flat timing across the hierarchy | no negative slack | setup -1.819 ns (slow func), hold -0.040 ns (fast shift, the removal above) | top-route-9 with its ECO | missed |
+| Top global route | no overflow | 880 overflow, all beside the top activation pair (2,226 in top-route-6, most of it over the partial-sum row); 637 in top-route-10 | top-route-9, 201b9ca; top-route-10, 486a69d | missed |
+| Top detailed route | no violation | 1,236 router markers (1,085 after the ECO); 803 in top-route-10, all beside the top activation pair | top-route-9; top-route-10 | missed |
+| Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv passes | top-route-9 | met |
+| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | tile-route-2 | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan`) | top-route-9 | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | top-route-9 with its ECO | met |
+| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.149%, VSS 0.119% | tile-route-2; top-route-9 | met |
+| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, top-route-9's sign-off run | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh`, 3a639c0 | met |
+| Coverage, lines and branches | 90% | top 100% / 100% with the fault bench (99.5% / 99.3% by `sa_top_tb` alone), tile 100% / 100% | top-route-9's sign-off run; 89b35fb | met |
+| signoff mutants | 85% / 70% | top 96.7% / 90% with the fault bench (90% / 85% by `sa_top_tb` alone), tile 93% / 75% | top-route-9's sign-off run; 89b35fb | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, 3a639c0 | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 44,260 standard cells routed (50,228 in top-route-6) | tile-route-2, top-route-9 | over the estimate |
 
-## RTL freeze
 
-The RTL is frozen at commit 9c36913, the last RTL change, which read the
-self-test signatures through a multiplexer inside the self-test logic after a
-global route of the top found the 216-bit bus across the tiles
-(runs/top_place.rst). The tile's RTL has not changed since its placement runs.
-A later RTL change needs a reason from a report, a review or a failing test,
-and is listed in runs/README.rst.
+## RTL changes after the freeze
+
+The RTL was frozen at commit 9c36913. It changed since for reasons from
+reports, each named in its commit and in runs/README.rst: the selected
+self-test signature is registered (c3ac26c, design review B4), the tiles'
+scan segments are wired in the RTL and the feeders' skew lines are packed
+arrays (c3ac26c, sign-off's equiv and rtl checks), the column map shares one
+register (8b46313, the rtl check), and the self-test's broadcast strobes are
+registered (3a639c0, the setup misses of top-route-8). The tile's RTL has not
+changed since its placement runs.
 
 ## Layout of the repository
 
@@ -159,18 +155,22 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 |---|---|
 | `make ci` | the test command of every landing (see below) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`tests/signoff.sh`) |
-| `make tile-gds`, `make top-gds` | each level to its GDS; `tile-views` writes the tile's hand-off views |
+| `make tile-gds`, `make top-gds` | each level to its GDS |
+| `make top-eco` | the scripted ECO stage on the routed top (`flow/sa_top/eco.tcl`), whose results sign-off judges |
+| `make views` | the hand-off views of both levels in `build/views` (doc/integration.rst) |
 | `make tile-check`, `make top-check` | hold the placed design to its floorplan and scan targets |
 | `make checks` | flat timing, flat clock insertion and skew, floorplan figures and TM2.bR on the results |
+| `flow/checks/band_census.tcl`, `cell_census.tcl` | the census of the nets across the upper partial-sum row and of the cells that the back end adds |
 | `make tile-scan-flush`, `make top-scan-flush` | the scan shift simulation of each final netlist |
 | `tests/xprop/run_xprop.sh` | the four-state reset simulation of the top in Icarus |
 | `python3 model/schedule.py` | check the workload schedule |
-| `tests/run_bench.sh` | build and run every run of the top-level testbench |
+| `tests/run_bench.sh` | build and run every run of the top-level testbench and of the fault bench, with assertions |
 | `tests/run_stuck.sh` | the stuck-column regression, writing `runs/stuck_column.txt` |
 
 Each own check has a demonstration that must fail: `make tile-check-demo`,
-`tile-scan-demo`, `checks-demo`, `tile-scan-flush-demo` and
-`tests/xprop/run_xprop.sh --demo`.
+`tile-scan-demo`, `checks-demo`, `tile-scan-flush-demo`,
+`top-scan-flush-demo` and `tests/xprop/run_xprop.sh --demo`; the census
+scripts' failing inputs are in flow/checks/README.rst.
 
 `make ci` runs the model's tests and schedule check, compares regenerated
 vectors with the committed ones, `signoff run --only lock,design,bench` at both
@@ -178,7 +178,15 @@ levels, mutants and coverage at both levels, the four-state simulation and its
 failing demonstration, the stuck-column regression, the tile through detailed
 placement with its floorplan and chain check (and both checks failing on bad
 inputs), the top's synthesis, and `signoff run --early` at both levels. It
-prints `ci: N passed, M failed`. From a clean checkout it took about 30
-minutes on this machine (mutants 8.8, the stuck-column regression 6.1, the
-tile's flow 5, the top's synthesis and the rest), over the 20 minutes aimed
-at.
+prints `ci: N passed, M failed`. Its groups run side by side in lanes
+within the 15 cores: from clean clones it took 9.8 and 11.4 minutes while
+other jobs shared the machine, against 23.0 minutes run one step after the
+other.
+
+`make signoff` builds the tile and its views, then runs the tile's
+sign-off beside the top's flow, ECO and sign-off, then the views and the
+own checks. Its time from a clean checkout is not measured yet: the top's
+flow took about 1 hour 15 minutes to the GDS in top-route-9, its ECO 20
+minutes and its whole sign-off run 35 minutes (without the kit's extra drc
+rules, which a release of this size leaves out and which took 3.6 hours in
+top-route-3).
