@@ -224,7 +224,8 @@ clocks (register clock-pin slew 109 ps at typical), ir (VDD 0.149%, VSS
 ``record``, because its pending row was still listed when the run wrote the
 top's first row of runs/signoff.csv, and ``levels``, because the tile's
 sign-off report of tile-route-2 predates RTL files that the tile's design
-description also lists. drc found 38 markers (15 M4.b, 5 M4.e, 16 M5.b,
+description also lists; a tile run at 867afe1 printed SIGNOFF PASS (29
+checks), and the top's levels check then passed. drc found 38 markers (15 M4.b, 5 M4.e, 16 M5.b,
 2 M5.e) and lvs one short, VDD with VSS through ``u_selftest/signature[37]``,
 both where the routing violations are.
 

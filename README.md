@@ -23,8 +23,10 @@ the east end of the upper partial-sum row are routing violations.
 
 ## Status
 
-`sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS (run
-tile-route-2, commit 89b35fb).
+`sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS on the
+database of run tile-route-2 (commit 89b35fb), and again at commit 867afe1
+with 29 checks passed, after the RTL files that its design description
+shares with the top had changed.
 
 `sa_top` is not signed off. Its latest whole `signoff run` (both modes, every corner) judged
 run top-route-9 after its ECO stage (commit 201b9ca for the flow, 867afe1 for
@@ -93,8 +95,8 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-route-2, 89b35fb | met |
-| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; routing, drc, lvs, antenna, slack and electrical open, levels and record failed (the record row is now written) | top-route-9 with its ECO, 201b9ca and 867afe1 | open |
+| Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks | tile-route-2's database, 867afe1 | met |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; routing, drc, lvs, antenna, slack and electrical open, levels and record failed (the record row is now written, and levels passes against the tile's run at 867afe1) | top-route-9 with its ECO, 201b9ca and 867afe1 | open |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack -1.819 ns, 15 endpoints (-1.244 ns, 56 endpoints, before the ECO) | top-route-9 with its ECO | missed |
