@@ -181,9 +181,10 @@ failing demonstration, the stuck-column regression, the tile through detailed
 placement with its floorplan and chain check (and both checks failing on bad
 inputs), the top's synthesis, and `signoff run --early` at both levels. It
 prints `ci: N passed, M failed`. Its groups run side by side in lanes
-within the 15 cores: from clean clones it took 9.8 and 11.4 minutes while
-other jobs shared the machine, against 23.0 minutes run one step after the
-other.
+within the 15 cores: from a clean clone of commit 91c48c5 with an empty
+HOME it passed 18 of 18 steps in 7.9 minutes (9.8 and 11.4 minutes in
+earlier clones while other jobs shared the machine), against 23.0 minutes
+run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
 sign-off beside the top's flow, ECO and sign-off, then the views and the
