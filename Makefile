@@ -312,16 +312,19 @@ TILE_SIGNOFF ?= $(BUILD)/signoff/sa_tile
 	checks-tm2 checks-demo
 
 signoff-tile: tile-views $(sa_tile_results)/6_final.gds
-	signoff run signoff/sa_tile.toml -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF)
+	signoff run signoff/sa_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF)
 
-# Sign-off runs at a pinned job count, beside the other level's flow
+# Sign-off runs at a pinned job count, beside the other level's flow.
+# SIGNOFF_FLAGS="--release --record" applies the release bars and writes
+# runs/signoff.csv (the release run).
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 # The top is signed off on the ECO stage's results
 sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco
 
 signoff-top: $(sa_top_final)/6_final.gds
-	signoff run signoff/sa_top.toml -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+	signoff run signoff/sa_top.toml $(SIGNOFF_FLAGS) -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
 checks: checks-flat-timing checks-clock-tree checks-floorplan checks-tm2
 
