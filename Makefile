@@ -20,17 +20,19 @@ ci-flow: tile-check
 # ORFS decides by file dates. Each stage here is gated instead by a hash of the
 # contents of its inputs, tools included: the stamp is rewritten only when the
 # hash changes, and the stage then runs ORFS's unconditional do- targets.
+# Two makes may check one stamp at once (tests/signoff.sh runs the levels'
+# sign-off side by side), so each writes its own temporary file, named by
+# its shell's process id, and the stamp is replaced by a rename.
 # $(1) stamp, $(2) input files
 content_hash = mkdir -p $(dir $(1)) \
-	&& sha256sum $(2) > $(1).new \
-	&& { cmp -s $(1).new $(1) || mv $(1).new $(1); } \
-	&& rm -f $(1).new
+	&& sha256sum $(2) > $(1).new.$$$$ \
+	&& { cmp -s $(1).new.$$$$ $(1) || mv $(1).new.$$$$ $(1); } \
+	&& rm -f $(1).new.$$$$
 
 $(BUILD)/tools.version: FORCE
 	@mkdir -p $(@D)
-	@{ openroad -version; yosys -V; } > $@.new 2>&1
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@new=$@.new.$$$$; { openroad -version; yosys -V; } > $$new 2>&1; \
+		{ cmp -s $$new $@ || mv $$new $@; } && rm -f $$new
 
 # Stage inputs of each block
 # config.mk belongs to every stage, so any change of a setting reruns the block
