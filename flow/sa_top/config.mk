@@ -79,7 +79,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SCAN_CHAINS = 16
 export SCAN_EXCLUDE = u_rst_sync/* u_cfg_rst_sync/* u_host/u_reg_bridge/u_ack_sync/* u_host/u_regs/u_req_sync/*
 export POST_FLOORPLAN_TCL = $(YASAWA_ROOT)/flow/lib/scan_replace.tcl
-export POST_DETAIL_PLACE_TCL = $(YASAWA_ROOT)/flow/lib/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SA_TOP_DIR)/post_detail_place.tcl
 
 # Clock tree
 # Leaves stay within the Liberty fanout limit of 8, which binds clocks too.
