@@ -904,7 +904,13 @@ activation signature, and the east margin.
        (R0, pins down) and the macro of ACT1 (MX, pins up) face a 60 um channel
        that holds their write data and read registers. Pair m holds rows 4m
        to 4m + 3 and is centred on them. The gaps between pairs have no pins
-       and are kept free of cells.
+       and are kept free of cells. The area above the stack, up to the
+       north edge, is a soft placement blockage: the stream input's datapath
+       writes all eight macros through the pair channels, which open east
+       onto the activation feeder, so it sits east of the macros and its
+       write data come down beside the stack. Placed over the stack, by its
+       ports, it reached the pair channels across the top macro, whose
+       Metal4 supply pins leave no track (runs/top_stack.rst).
    * - Activation feeder
      - Between the activation macros and tile column c0, with its outputs at
        the west pins of the tiles.

@@ -196,6 +196,16 @@ for {set pair 1} {$pair < 4} {incr pair} {
     lassign [lindex $act_boxes [expr {2 * $pair}]] above_bottom
     blockage $core_left [expr {$below_top + 5.0}] [expr {$right + 5.0}] [expr {$above_bottom - 5.0}]
 }
+# Above the stack the stream input's ports face the host, but its datapath
+# writes all eight macros through their pair channels, which open east onto
+# the activation feeder. Placed by its ports, over the stack, that datapath
+# reached the pair channels across the top macro, whose Metal4 supply pins
+# leave no track for it (all 803 router markers of top-route-10, beside the
+# top pair). A soft blockage above the stack keeps that logic east of the
+# macros' edge, so that its wires come down beside the stack and enter each
+# pair channel from the east; only the port buffers stay by the pins.
+lassign [lindex $act_boxes end] - stack_top stack_right
+blockage $core_left [expr {$stack_top + 5.0}] [expr {$stack_right + 5.0}] $core_top 1
 for {set column 1} {$column < 3} {incr column} {
     set x [expr {$array_left + $column * $tile_pitch_x - $channel_x}]
     blockage $x $array_bottom [expr {$x + $channel_x}] $array_top 1
