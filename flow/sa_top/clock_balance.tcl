@@ -207,8 +207,43 @@ foreach net [$block getNets] {
     }
     if {$leaf && [llength $sinks] > 1} { lappend leaves [list $net $sinks] }
 }
+# A copy hangs on the leaf buffer's own parent while that net has room under
+# the Liberty fanout limit of 8, and otherwise on the nearest net with room
+# among the parent's siblings, which lie at the same depth of the tree
+# (top-route-9: seven parents were left driving 9 loads).
+# input_loads comes from post_cts.tcl, which sources this file.
+set ::max_clock_fanout 8
+
+proc parent_with_room {parent centre} {
+    if {[input_loads $parent] < $::max_clock_fanout} { return $parent }
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set grandparent [[clock_input [$driver getInst]] getNet]
+    if {$grandparent eq "NULL"} { return "" }
+    lassign $centre x y
+    set best ""
+    set nearest 0
+    foreach iterm [$grandparent getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![tree_cell $inst] || $iterm ne [clock_input $inst]} continue
+        set output [clock_output $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set sibling [$output getNet]
+        if {[input_loads $sibling] >= $::max_clock_fanout} continue
+        lassign [$inst getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+            set best $sibling
+            set nearest $distance
+        }
+    }
+    return $best
+}
+
 set split_leaves 0
 set leaf_copies 0
+set unsplit_groups 0
 foreach item $leaves {
     lassign $item net sinks
     set groups [leaf_groups $sinks]
@@ -217,9 +252,14 @@ foreach item $leaves {
     set parent [[clock_input $buffer] getNet]
     $buffer setLocation {*}[group_centre [lindex $groups 0]]
     foreach group [lrange $groups 1 end] {
+        set feed [parent_with_room $parent [group_centre $group]]
+        if {$feed eq ""} {
+            incr unsplit_groups
+            continue
+        }
         set name [$block makeNewInstName NULL clkleaf]
         set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-        [$copy findITerm A] connect $parent
+        [$copy findITerm A] connect $feed
         set copy_net [odb::dbNet_create $block [$block makeNewNetName]]
         $copy_net setSigType CLOCK
         [$copy findITerm X] connect $copy_net
@@ -233,7 +273,7 @@ foreach item $leaves {
     }
     incr split_leaves
 }
-puts "wide clock leaves: $split_leaves split, $leaf_copies leaf buffer copies"
+puts "wide clock leaves: $split_leaves split, $leaf_copies leaf buffer copies, $unsplit_groups groups left on their leaf for want of a parent with room"
 estimate_parasitics -placement
 
 # Local drivers for slow register clock pins

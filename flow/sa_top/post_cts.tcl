@@ -35,16 +35,17 @@ proc capture_clock_net {inst} {
 }
 
 # SRAM clock pins get their own copy of their capture register's leaf
-# buffer, fed from the tree two stages above that leaf, so that each macro
-# and its capture register share a branch and the macro is clocked about
-# 0.25 ns early. The plan allows 0.4 ns, which the read path gains and the
-# macros' input hold (0.85 ns on the address at the slow corner) loses:
-# top-route-8 needed 1,400 hold buffers, most of them at the macros' inputs.
-# Port B of a two-port macro writes on the same clock as its port A. A net
-# that has no room under the Liberty fanout limit of 8 is passed over for
-# the one below it.
+# buffer, fed from the tree one stage above that leaf, so that each macro
+# and its capture register share a branch and the macro is clocked a little
+# early, which the read path gains and the macros' input hold (0.85 ns on the
+# address at the slow corner) loses: top-route-8, with no early clock, needed
+# 1,400 hold buffers, most of them at the macros' inputs. Two stages (about
+# 0.25 ns early, top-route-9) set the flat tree's earliest arrival and its
+# routed skew to 0.738 ns against 0.7. Port B of a two-port macro writes on
+# the same clock as its port A. A net that has no room under the Liberty
+# fanout limit of 8 is passed over for the one below it.
 set max_clock_fanout 8
-set sram_levels_up 2
+set sram_levels_up 1
 set macro_pins {}
 foreach iterm $::sram_clock_pins {
     dict lappend macro_pins [$iterm getInst] $iterm
@@ -74,13 +75,31 @@ dict for {macro pins} $macro_pins {
         continue
     }
     set master [[$driver getInst] getMaster]
+    # The leaf buffer's input net, then the nets above it, up to
+    # sram_levels_up stages. The highest one with room takes the copy. With
+    # none, the pins join the leaf itself if it has room (top-route-9 put
+    # seven copies on full nets, which then drove 9 loads).
     set feed [[[$driver getInst] findITerm A] getNet]
+    set candidates [list $feed]
     for {set level 0} {$level < $sram_levels_up} {incr level} {
         set upper [clock_driver $feed]
         if {$upper eq "" || ![string match sg13g2_buf* [[[$upper getInst] getMaster] getName]]} break
-        set above [[[$upper getInst] findITerm A] getNet]
-        if {[input_loads $above] >= $max_clock_fanout} break
-        set feed $above
+        set feed [[[$upper getInst] findITerm A] getNet]
+        lappend candidates $feed
+    }
+    set feed ""
+    foreach net [lreverse $candidates] {
+        if {[input_loads $net] < $max_clock_fanout} {
+            set feed $net
+            break
+        }
+    }
+    if {$feed eq ""} {
+        if {[input_loads $leaf] + [llength $pins] > $max_clock_fanout} {
+            error "[$macro getName]: no clock net with room for its pins near [$leaf getName]"
+        }
+        foreach iterm $pins { $iterm connect $leaf }
+        continue
     }
     set block [ord::get_db_block]
     while {[$block findInst "clkbuf_sram_$sram_leaves"] ne "NULL" || [$block findNet "clknet_sram_$sram_leaves"] ne "NULL"} {
