@@ -92,10 +92,44 @@ foreach inst [$block getInsts] {
 }
 set signatures [net_signatures $block]
 
+# Electrical margins
+# Sign-off extracts the slow corner at maximum RC and reads slews and loads
+# above the flow's nominal figures: after top-route-9's ECO it found 33
+# capacitance misses that the ECO's own figures did not show. The repair
+# here keeps 20% from both limits.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 repair_design_helper
 repair_timing_helper -hold
 repair_timing_helper -setup
 log_cmd repair_antennas -diode_only -ratio_margin 10
+
+# Reset synchronizers' removal
+# In shift mode the reset ports are timed as data, at a minimum delay of 0
+# from the mean clock arrival, and each synchronizer's flops take their reset
+# pin straight from the port. Clocked about 0.2 ns after the mean on a leaf of
+# their own, the configuration synchronizer missed removal by 0.040 ns at the
+# fast corner in top-route-9. The flow's constraints leave reset hold
+# unchecked, so no repair sees it: a delay cell between the port's net and
+# each synchronizer's reset pins gives the margin (recovery has the 40 ns
+# shift period and the 7.2 ns reset bound of the functional mode).
+foreach sync {u_rst_sync u_cfg_rst_sync} {
+    set pins {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match "$sync/*" [$inst getName]]} continue
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend pins [get_pins "[$inst getName]/RESET_B"]
+        lappend nets [[$iterm getNet] getName]
+    }
+    if {[llength $pins] == 0 || [llength [lsort -unique $nets]] != 1} {
+        error "$sync: expected reset pins on one net, found [llength $pins] on [lsort -unique $nets]"
+    }
+    log_cmd insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+        -buffer_name removal_delay -net_name removal_net
+}
 
 # Legalization
 # Cells that the repair left alone are LOCKED while the placer runs, so that
@@ -135,6 +169,19 @@ puts "ECO nets to route: $changed"
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+
+# Antennas of the new wires
+# The diode repair above reads the wires from before the ECO, so that the
+# nets that the ECO routes afresh went unchecked: top-route-9's ECO left 13
+# nets over the ratio, the three that sign-off named at the ECO's own
+# repeaters (worst 234 on Metal3, at most 200). One round on the
+# routed wires, as the flow's detailed-route stage does, and a route of the
+# nets that gained a diode.
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna.rpt] > 0} {
+    if {[log_cmd repair_antennas -ratio_margin 10]} {
+        log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+    }
+}
 
 # Fill and supplies
 log_cmd filler_placement $::env(FILL_CELLS)
