@@ -176,9 +176,11 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute
 # nets over the ratio, the three that sign-off named at the ECO's own
 # repeaters (worst 234 on Metal3, at most 200). One round on the
 # routed wires, as the flow's detailed-route stage does, and a route of the
-# nets that gained a diode.
+# nets that gained a diode. The repair's own global route must allow the
+# congestion that the ECO's global route was allowed, or the second detailed
+# route refuses its guides (DRT-0352, seen on top-route-9's database).
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna.rpt] > 0} {
-    if {[log_cmd repair_antennas -ratio_margin 10]} {
+    if {[log_cmd repair_antennas -ratio_margin 10 -allow_congestion]} {
         log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
     }
 }
