@@ -317,8 +317,9 @@ signoff-tile: tile-views $(sa_tile_results)/6_final.gds
 	signoff run signoff/sa_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(TILE_SIGNOFF)
 
 # Sign-off runs at a pinned job count, beside the other level's flow.
-# SIGNOFF_FLAGS="--release --record" applies the release bars and writes
-# runs/signoff.csv (the release run).
+# SIGNOFF_FLAGS=--release applies the release bars (the release run). The
+# command refuses --record with --release: runs/signoff.csv is written by a
+# run of its own, on the same build, before the release commit.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
