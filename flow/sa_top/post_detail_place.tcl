@@ -22,16 +22,22 @@ foreach bterm [$block getBTerms] {
     set iterms [$net getITerms]
     if {[llength $iterms] == 1 &&
         [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    # The port keeps its net, which carries the port's name, and the cells
+    # move to a new net behind the buffer: a port on a new net left the old
+    # one named after the port, and the written netlist then joined the
+    # buffer's output to the port (top-route-11's structure check).
     set buffer [odb::dbInst_create $block $buffer_master [$block makeNewInstName NULL scanport]]
-    set port_net [odb::dbNet_create $block [$block makeNewNetName]]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block [$block makeNewNetName]]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm X] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $net
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
