@@ -604,9 +604,9 @@ any other pass. S is the run's first cycle.
    * - column MISRs absorb ``sum_out`` while ``drain_shift`` is high
      - ending at I + 108
    * - decision scan, then the record cycle
-     - 10 cycles, then 1
+     - 11 cycles, then 1
    * - one run
-     - 133 cycles
+     - 134 cycles
 
 ``st_busy`` rises in the cycle after ``st_start``. ``st_done`` and ``st_map_wr``
 come in one cycle, and ``st_busy`` drops in the next. The column MISRs are

@@ -89,7 +89,9 @@ module sa_selftest (
   logic [23:0] candidate_q;
   logic [3:0]  candidate_index_q;
   logic        candidate_valid_q;
-  logic [8:0]  equal;
+  logic [8:0]  equal_q;
+  logic [3:0]  compare_index_q;
+  logic        compare_valid_q;
   logic [3:0]  equal_count;
   logic        majority_q;
   logic [8:0]  majority_mark_q;
@@ -156,7 +158,7 @@ module sa_selftest (
       end
       SCAN: begin
         scan_d = scan_q + 4'd1;
-        if (scan_q == 4'd9) begin
+        if (scan_q == 4'd10) begin
           state_d = RECORD;
         end
       end
@@ -383,25 +385,33 @@ module sa_selftest (
 
   assign act_ok = st_act_sig_in == st_act_sig_out;
 
-  // Scan: signature j against all nine in scan cycle j + 1
+  // Scan: signature j is the candidate in scan cycle j + 1, and its nine
+  // compares are registered beside the column MISRs in scan cycle j + 2, so
+  // that the vote reads nine flags rather than nine signatures spread along
+  // the partial-sum channel
   always_ff @(posedge clk) begin
     candidate_q <= signature[scan_q];
     candidate_index_q <= scan_q;
+    for (int column = 0; column < 9; column++) begin
+      equal_q[column] <= signature[column] == candidate_q;
+    end
+    compare_index_q <= candidate_index_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
+      compare_valid_q <= 1'b0;
     end else begin
       candidate_valid_q <= state_q == SCAN && scan_q <= 4'd8;
+      compare_valid_q <= candidate_valid_q;
     end
   end
 
   always_comb begin
     equal_count = '0;
     for (int column = 0; column < 9; column++) begin
-      equal[column] = signature[column] == candidate_q;
-      equal_count = equal_count + 4'(equal[column]);
+      equal_count = equal_count + 4'(equal_q[column]);
     end
   end
 
@@ -418,17 +428,17 @@ module sa_selftest (
       majority_mark_q <= '0;
       west_differs_q <= '0;
       check_ok_q <= 1'b0;
-    end else if (candidate_valid_q) begin
+    end else if (compare_valid_q) begin
       if (equal_count >= 4'd5 && !majority_q) begin
         majority_q <= 1'b1;
-        majority_mark_q <= ~equal;
+        majority_mark_q <= ~equal_q;
       end
       for (int column = 1; column < 9; column++) begin
-        if (candidate_index_q == 4'(column - 1)) begin
-          west_differs_q[column] <= !equal[column];
+        if (compare_index_q == 4'(column - 1)) begin
+          west_differs_q[column] <= !equal_q[column];
         end
       end
-      if (candidate_index_q != check_col_q && (equal | check_mask) == 9'h1FF) begin
+      if (compare_index_q != check_col_q && (equal_q | check_mask) == 9'h1FF) begin
         check_ok_q <= 1'b1;
       end
     end
