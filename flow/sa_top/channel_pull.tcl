@@ -5,10 +5,14 @@
 # beside the tiles' sums (2,980 cells in probe fpA), and their nets then cross
 # the row twice. Those cells move straight south into the channel, at their
 # own x, before legalization. A tie cell whose loads all end up in the
-# channel follows them.
+# channel follows them. The self-test's candidate signature and the nine
+# registered compares against it read the column signatures and go with
+# them, so that only the nine compare flags cross the row to the vote (in
+# top-route-13 they sat north of the row: setup -0.245 ns after placement on
+# u_selftest/equal_q).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set channel_pattern {^(g_drain\[\d\]\.u_drain_column|u_out_engine|u_selftest/g_column_misr\[\d+\]\.u_misr|u_selftest/(sig_column_q|\w*signature\w*_q)\[)}
+set channel_pattern {^(g_drain\[\d\]\.u_drain_column|u_out_engine|u_selftest/g_column_misr\[\d+\]\.u_misr|u_selftest/(sig_column_q|\w*signature\w*_q)\[|u_selftest/(candidate|equal)\w*_q(\[|\$))}
 
 set upper_bottom {}
 set lower_top {}
