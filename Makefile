@@ -380,8 +380,9 @@ top-scan-flush-demo: $(sa_top_final)/6_final.odb
 tile-routed-picture: $(sa_tile_results)/6_final.odb
 	convert $(BUILD)/sa_tile/reports/$(PLATFORM)/sa_tile/base/final_all.webp.png -resize 460x -colors 64 runs/sa_tile_routed.png
 
-top-routed-picture: $(sa_top_results)/6_final.odb
-	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/base/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png
+# The picture of the database that sign-off judges, the ECO stage's
+top-routed-picture: $(sa_top_final)/6_final.odb
+	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/eco/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png
 include flow/views.mk
 
 include flow/eco.mk

@@ -9,11 +9,15 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-``sa_top`` is not signed off. The views are built from the routed database
-of run top-route-9 after its ECO stage (runs/top_band.rst), whose open
-items are listed under Known limits. The
-tile is signed off (run tile-route-2, commit 89b35fb). Every figure below
-names its run, and the runs are listed in the run table (Runs).
+``sa_top`` is not signed off. Release 1.0 (commit b0568d2, Yasawa-SA
+release notes) builds the views from its release run: the tile's routed
+database, which is signed off and identical to run tile-route-2, and the
+top's database after its ECO stage, which repeats run top-route-11
+(runs/top_stack.rst). The release's open items are listed in its release
+notes. Its top netlist view has a known fault at the scan ports of chains
+12 to 15 (see Known limits). Every figure below names its run, and the runs
+are listed in the run table (Runs); figures from earlier runs stand where
+the release run did not measure them.
 
 Outline and pins
 ================
@@ -118,10 +122,10 @@ straps comes on top of them.
      - 0.074%
      - 0.087%
      - 29.3 mW
-   * - ``sa_top`` (top-route-3)
-     - 0.15% (1.86 mV)
-     - 0.18% (2.13 mV)
-     - 329.3 mW, of which 223.0 mW in the macros
+   * - ``sa_top`` (release 1.0)
+     - 0.153% (1.84 mV)
+     - 0.131% (1.58 mV)
+     - 322.0 mW, of which 223.0 mW in the macros
 
 Power is sign-off's power check on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
@@ -152,7 +156,7 @@ Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
 
-.. list-table:: Clock arrival at the port registers (run top-route-6, partial signoff run, functional mode)
+.. list-table:: Clock arrival at the port registers (release 1.0's run, functional mode)
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -163,28 +167,33 @@ distance of one register from that mean.
      - Port registers
    * - ``clk``
      - slow
-     - 3.557 ns
-     - 0.288 ns
-     - 410
+     - 4.190 ns
+     - 0.244 ns
+     - 403
    * - ``clk``
      - fast
-     - 1.595 ns
-     - 0.117 ns
-     - 410
+     - 1.806 ns
+     - 0.085 ns
+     - 403
    * - ``cfg_clk``
      - slow
-     - 1.684 ns
-     - 0.122 ns
-     - 75
+     - 1.182 ns
+     - 0.078 ns
+     - 77
    * - ``cfg_clk``
      - fast
-     - 0.779 ns
-     - 0.084 ns
-     - 75
+     - 0.504 ns
+     - 0.017 ns
+     - 77
 
-The Liberty models give the same tree as a clock tree path on ``clk``: 2.85
-to 3.81 ns at the slow corner and 1.33 to 1.82 ns at the fast corner for a
-rising edge (views of top-route-6). Over both levels, counting every
+In shift mode one ``clk`` port register, ``u_col_map/col_bypass[5]``, sits
+1.238 ns from the mean at the slow corner (sign-off allows 1.2 ns), because
+the tree builder hung it on a level-5 buffer in the tiles' channel.
+
+The Liberty models of top-route-6 gave the tree as a clock tree path on
+``clk`` of 2.85 to 3.81 ns at the slow corner and 1.33 to 1.82 ns at the fast
+corner for a rising edge; the release's models were not read for it. Over
+both levels, counting every
 compute-clock register and macro clock pin, the flat check read an insertion
 delay of 3.92 ns and a skew of 0.860 ns at the slow corner, and 1.82 ns and
 0.420 ns at the fast corner (top-route-3). The specification caps them at
@@ -331,21 +340,27 @@ interrupt ports are registered at the pins.
 Known limits
 ============
 
-These stand for the current routed top (top-route-6, partial signoff run).
-Each also has its row in signoff/pending.
+These stand for release 1.0's top (its release run, runs/release.rst). Each
+also has its row in signoff/pending.
 
-- Routing is not clean. 2,141 router markers remain, almost all Metal4 shorts
-  to the SRAMs' supply pins over the upper partial-sum row. The drc and lvs
-  decks have not run on this GDS, and on top-route-3's they found 75
-  markers and a short between VDD and VSS.
-- Setup misses by 1.75 ns at the slow corner (241 endpoints) and hold by
-  0.141 ns at two macro data pins, in both modes. The Liberty models carry
-  these paths inside the block as they are.
-- The register clock-pin slew reaches 382 ps at three ``cfg_clk`` pins at the
-  typical corner, against 150 ps.
-- 240 nets are over the antenna ratio, because no antenna repair ran.
-- The compute-clock skew over both levels is 0.860 ns at the slow corner
-  against 0.7 ns (top-route-3).
+- Setup misses by 0.914 ns at the slow corner (12 endpoints, all inside the
+  self-test's vote) and recovery by 0.024 ns (8 endpoints, the synchronized
+  reset to the drain columns). Hold and removal pass in both modes at every
+  corner. The Liberty models carry these paths inside the block as they
+  are; none of them reaches a port.
+- Electrical: 72 slew and 3 capacitance misses at the slow corner inside the
+  block, and 12 activation-macro pins over their slew limit at the typical
+  corner.
+- 2 nets are over the antenna ratio (241 and 220, at most 200).
+- One scan-port register is 1.238 ns from the mean clock arrival in shift
+  mode, against sign-off's 1.2 ns.
+- The netlist view ``sa_top.v`` joins ``scan_in[12]`` to ``[15]`` to the
+  outputs of their port buffers (the layout is right: lvs passes). Do not
+  simulate or time those four chains from this netlist; the flow is fixed
+  after the release (commit aaf6e68).
+- The compute-clock skew over both levels was not measured on the release
+  (the flat script stopped on the netlist fault above); top-route-9 read
+  0.738 ns at the slow corner against 0.7 ns.
 - The Liberty models are of the functional mode, with ``scan_en`` and
   ``test_mode`` at 0. Scan shift is timed with the netlist, the SPEF and the
   shift SDC.
@@ -357,8 +372,9 @@ Hand-off views
 
 ``make views`` builds the views of both levels from their final databases
 into ``build/views/sa_tile`` and ``build/views/sa_top``. ``TOP_VIEW_RESULTS``
-names the top's results folder, by default the flow's
-``build/sa_top/results/ihp-sg13g2/sa_top/base``. ``make signoff`` builds them
+names the top's results folder, by default the ECO stage's
+``build/sa_top/results/ihp-sg13g2/sa_top/eco``, whose database sign-off
+judges. ``make signoff`` builds them
 too. None of them is committed.
 
 .. list-table::

@@ -11,9 +11,9 @@ are built by ``make views`` from the release run's final databases, and the
 integration notes (Yasawa-SA integration) describe them. The stuck-column
 regression's table (runs/stuck_column.txt) is handed over with them.
 
-The entries below are taken from the release run, a ``make signoff`` from a
-clean checkout of the release commit. Until that run is made, they stay
-open.
+The entries below are taken from the release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of the release commit
+(runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +22,61 @@ open.
    * - Item
      - Release run
    * - Commit
-     - open
-   * - ``sa_tile`` sign-off (``signoff run``)
-     - open
-   * - ``sa_top`` sign-off (``signoff run``)
-     - open
+     - b0568d2
+   * - Time
+     - 2 hours 34 minutes of building and checking (9,239 s: the tile and its
+       views in a first invocation, which then stopped because the command
+       refuses ``--record`` with ``--release``, and the rest in a second
+       one in the same checkout)
+   * - ``sa_tile`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 29 checks. The tile is signed off.
+   * - ``sa_top`` sign-off (``signoff run --release``)
+     - SIGNOFF FAIL, 22 checks passed. The top is not signed off.
    * - Project's own checks (``tests/signoff.sh``)
-     - open
+     - 8 of 14 steps pass: views, floorplan figures, TM2 spacing, the
+       tile's scan flush and its failing demonstration, and the four-state
+       reset simulation. The top's flat timing, flat clock tree, scan flush
+       and the flat demonstrations fail, all on the scan-port netlist fault
+       below.
    * - Stuck-column regression
-     - open
+     - runs/stuck_column.txt at the release commit: 30 of 30 cases pass,
+       with the nine one-per-physical-column cases marked (run on the RTL of
+       commit 3a639c0, which the release carries unchanged)
    * - Databases of the views
-     - open
+     - ``sa_tile``: build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final;
+       ``sa_top``: build/sa_top/results/ihp-sg13g2/sa_top/eco/6_final, the
+       ECO stage's result, its best routed database
 
 Open items
 ----------
 
-Every check that the release run does not pass is listed here with its
-figure, as in signoff/pending at the release commit. A level that is not
-signed off is named as such, and its views then come from its best routed
-database.
+``sa_top`` is not signed off. Each item that its release run does not pass
+is listed here with its figure, as in signoff/pending after the run.
+
+* Setup -0.914 ns at the slow corner (12 endpoints, the self-test's vote,
+  ``u_selftest/candidate_q`` to ``majority_mark_q``), and recovery
+  -0.024 ns (8 endpoints, the synchronized reset to the drain columns).
+* Electrical: at the slow corner 72 slew misses (worst 3.15 ns, at most
+  2.51) and 3 capacitance misses (worst 371 fF, at most 300); at the typical
+  corner 12 activation-macro pins over 0.476 ns; at the fast corner 2 over
+  0.38 ns.
+* Antenna: 2 nets over the ratio (240.7 and 219.9, at most 200).
+* Clocks: one shift-mode port register 1.238 ns from the mean clock
+  arrival (at most 1.2).
+* Structure: the buffers at the scan ports of chains 12 to 15 are joined
+  wrong in the written netlist (the layout is right: drc, lvs and routing
+  pass). The hand-off netlist ``sa_top.v`` of this release therefore has
+  ``scan_in[12]`` to ``[15]`` driven from inside; do not use it for those
+  four chains. The same fault stopped the top's flat timing, flat clock
+  tree and scan flush.
+* Record: the top's figures moved from the recorded ones; the record was
+  rewritten from the release build after the run.
+* The routing, drc and lvs checks failed only on rows that signoff/pending
+  still held for them at the release commit; their figures are clean.
+
+What changed after the release
+------------------------------
+
+Commit aaf6e68 fixes the scan-port buffers in the flow, and efacbf2
+registers the vote's compares in the RTL (one more scan cycle). Neither has
+been through a release run.

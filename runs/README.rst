@@ -10,7 +10,9 @@ wires the tiles' scan segments between the scan ports (sign-off's equiv
 check) and packs the feeders' skew arrays (sign-off's rtl check); 8b46313
 shares one register for col_bypass[1] and take_prev[1] (the rtl check);
 3a639c0 registers the self-test's seeding, clear and launch strobes (every
-setup miss of top-route-8 after the tree). Each row is one run of the flow that
+setup miss of top-route-8 after the tree); efacbf2 registers the self-test
+vote's column compares (every setup miss of top-route-11 and the release
+run). Each row is one run of the flow that
 decided something. Slack is at the slow
 corner (1.08 V, 125 C) with the functional SDC, ideal clocks and placement
 parasitics unless the stage says otherwise. Commits are those of the inputs.
@@ -299,6 +301,66 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 637 after 10 iterations, beside the top activation pair
      - 803 router markers, all beside the top activation pair
      - 112 self-test gates pulled into the channel
+   * - top-route-11
+     - 937f9d2 to a4df2ad
+     - sa_top
+     - GDS (6_final), from synthesis; the soft blockage above the activation stack
+     - -1.40 in the flow's final report (the self-test's vote)
+     - -15.6 in the flow's final report
+     - not measured
+     - 2 after 10 iterations
+     - 0 router markers
+     - 0 stream-input cells over the stack (2,516 in top-route-9)
+   * - top-route-11 ECO
+     - b0568d2
+     - sa_top
+     - ECO stage and GDS; whole signoff run, then drc and lvs on their own
+     - -0.914 (12 endpoints, all the vote)
+     - -8.8
+     - passes in both modes at every corner; recovery -0.024
+     - not run
+     - signoff routing, drc and lvs pass
+     - 2 antenna nets; 72 slew misses at the slow corner
+   * - top-route-12
+     - aaf6e68 with the vote's registers pulled into the channel
+     - sa_top
+     - global route (5_1), stopped
+     - not measured
+     - not measured
+     - not measured
+     - 594 over the upper row's west half
+     - not run
+     - change not kept
+   * - release 1.0
+     - b0568d2
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; the top repeated top-route-11 and its ECO
+     - tile +0.064; top -0.914 (12 endpoints, the vote)
+     - top -8.8
+     - tile +0.053; top passes in both modes at every corner, recovery -0.024
+     - 2
+     - 0 router markers; signoff routing, drc and lvs clean
+     - tile SIGNOFF PASS (29); top SIGNOFF FAIL (22 passed); 2 h 34 min
+   * - top-route-13
+     - efacbf2
+     - sa_top
+     - placement repair (3_6), stopped
+     - -0.245 after placement repair (u_selftest/equal_q, the new compares north of the row)
+     - -0.3
+     - not run
+     - not run
+     - not run
+     - compare registers all north of the upper row
+   * - top-route-14
+     - 277c6ac
+     - sa_top
+     - detailed routing (5_2), running when this table was written
+     - -0.159 after placement repair; +0.068 after the tree's repair
+     - -0.2 after placement repair
+     - not measured
+     - 258, over the upper row west of x = 1,400 um
+     - 16,528 markers after the first iteration (15,243 in top-route-11)
+     - 1,345 cells and 139 loose self-test gates pulled
 
 Records:
 
@@ -312,6 +374,9 @@ Records:
 * ``top_census.rst``: the census of the nets across the upper partial-sum row
   and of the cells that the back end adds.
 * ``top_band.rst``: the revised partial-sum band, its probes and the runs
-  from top-route-7 on.
+  from top-route-7 to top-route-10.
+* ``top_stack.rst``: the activation stack's census, the soft blockage above
+  it (top-route-11), and the self-test vote's runs top-route-12 to -14.
+* ``release.rst``: release 1.0's run, its steps, times and verdicts.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

@@ -26,11 +26,11 @@ sa_top,core_area_um2,8.21765e+06
 sa_top,die_area_um2,8.44397e+06
 sa_top,excepted_endpoints,260
 sa_top,exceptions,12
-sa_top,hold_slack_ns,-0.039552
+sa_top,hold_slack_ns,0.038677
 sa_top,max_delays_ns,7.2
 sa_top,period_ns,7.2
 sa_top,power_mw,323.948
-sa_top,setup_slack_ns,-1.81899
+sa_top,setup_slack_ns,-0.913833
 sa_top,synth_cells,32687
 sa_top,timed_endpoints,32597
-sa_top,wire_length_um,4.35319e+06
+sa_top,wire_length_um,4.2148e+06

@@ -1,0 +1,124 @@
+====================
+Release 1.0's run
+====================
+
+Release 1.0 is commit b0568d2. Its release run is ``make signoff`` from a
+clean checkout of that commit with an empty build folder, with
+``SIGNOFF_FLAGS=--release`` so that both levels' ``signoff run`` apply the
+release bars, at the pinned thread counts (tile flow 6, top flow and ECO 8,
+sign-off 4 jobs a level).
+
+How it ran
+==========
+
+The first invocation asked for ``--release --record``. It built the tile and
+its views (``tile-views``, 1,958 s) and then stopped at both sign-off steps:
+the command refuses ``--record`` with ``--release`` ("CI and releases
+compare figures with the record; write it in a run of your own"). The top's
+synthesis had started beside it and was stopped with the run. The second
+invocation, ``make signoff SIGNOFF_FLAGS=--release`` in the same checkout,
+found the tile's stages up to date by their content stamps and ran
+everything else (7,281 s). Together: 9,239 s, 2 hours 34 minutes, of which
+the top's flow, ECO and sign-off took 6,772 s while the tile's sign-off
+(589 s) ran beside them.
+
+An earlier start at commit 62ba3f0 was stopped after its tile views,
+because its ECO stage had a fault that a test on top-route-9's database
+then showed (the antenna round's second detailed route, DRT-0352, fixed in
+b0568d2), and one at 356481e lost its tile sign-off to two makes writing
+one stamp at once (fixed in d55d364).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-views (first invocation)
+     - pass
+     - 1,958
+   * - signoff-tile
+     - SIGNOFF PASS, 29 checks, release bars
+     - 589
+   * - signoff-top (flow, ECO, sign-off)
+     - SIGNOFF FAIL, 22 checks passed
+     - 6,772
+   * - views
+     - pass
+     - 191
+   * - flat-timing, clock-tree
+     - fail: the top's parasitics could not be read cleanly (below)
+     - 50, 45
+   * - floorplan, tm2-spacing
+     - pass
+     - 7, 6
+   * - checks-fail-on-bad-input
+     - fail: the three flat demonstrations stopped on the same warnings; floorplan and TM2 ones behave
+     - 51
+   * - tile-scan-flush and its failing demonstration
+     - pass
+     - 60, 64
+   * - top-scan-flush and its failing demonstration
+     - fail: the top's netlist does not build (below)
+     - 16, 17
+   * - xprop
+     - pass
+     - 2
+
+The tile
+========
+
+The clean rebuild reproduced tile-route-2's tile exactly: setup +0.064 ns,
+hold +0.053 ns, 23,315 placed cells, die 526,956 um2, and the tile's
+figures lie within 2% of its recorded row, so its record check passes. Its
+``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The top
+=======
+
+With the same tile views and thread counts, the top's flow repeated
+top-route-11 step for step (runs/top_stack.rst): the same repair figures,
+global-route overflow 2, no detailed-route marker, and the same ECO
+figures. Its ``signoff run --release`` printed::
+
+    SIGNOFF FAIL sa_top (not signed off): 22 passed; failed: structure, routing,
+    antenna, drc, lvs, slack, clocks, electrical, record; not applicable:
+    frozen, rebuilt, faults
+
+* routing, drc and lvs: no violation, no marker, no short. Each failed only
+  on its stale row in signoff/pending ("nothing fails under the pending
+  row"); the rows are removed after the run.
+* slack: setup -0.914 ns at the slow corner, 12 of 15,008 endpoints, all of
+  them the self-test's vote; recovery -0.024 ns, 8 endpoints. Hold and
+  removal pass in both modes at every corner.
+* electrical: 72 slew and 3 capacitance misses at the slow corner, 12 slew
+  misses on activation-macro pins at the typical corner, 2 at the fast one.
+* antenna: 2 nets (ratios 240.7 and 219.9, at most 200).
+* clocks: one shift-mode port register 1.238 ns from the mean (at most 1.2).
+* structure: the scan-port buffers of chains 12 to 15 (below).
+* record: setup slack and wire length moved from top-route-9's row. A run
+  of its own on the release build (``--only slack,routing --record``)
+  rewrote the row after the release run.
+* passed: lock, design, bench, coverage (99.5% / 99.3% by ``sa_top_tb``
+  alone), mutants (90% / 85% by ``sa_top_tb`` alone), gatesim, size, equiv,
+  rtl, crossings, placement, macros, grid, power (322 mW), ir (VDD 0.153%,
+  VSS 0.131%), corners, parasitics, sdc, constrained, exceptions, levels,
+  goals.
+
+The scan ports
+==============
+
+The flow puts a buffer at each scan port of chains 12 to 15, which pass no
+tile (commit 937f9d2). It moved each port onto a new net and left the old
+net, which carries the port's name, on the buffer's output. The database
+is connected right (drc, lvs and routing pass), but the written netlist
+joins a net of the port's name to the buffer's output: the structure check
+finds 4 undriven buffer inputs and 4 ports with two drivers, the top's
+parasitics name ``scan_in[12]`` to ``[15]`` on nets that the netlist does
+not join to the ports (8 reader warnings, on which the flat timing and
+clock-tree scripts stop), and Verilator refuses the netlist for the scan
+flush (assignment to an input). Commit aaf6e68 keeps each port on its own
+net and moves the cells behind the buffer; it has not been through a
+release run.

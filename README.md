@@ -13,80 +13,71 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of run top-route-9 after its ECO stage](runs/sa_top_routed.png)
+![The routed sa_top of the release run](runs/sa_top_routed.png)
 
-The picture shows the routed top of run top-route-9 after its ECO stage
-(commit 201b9ca, ECO stage of 867afe1): the activation macros on the west edge, the weight row
-on the north edge, the six tiles, and the two partial-sum rows around their
-channel on the south edge. The markers beside the top activation pair and at
-the east end of the upper partial-sum row are routing violations.
+The picture shows the routed top of release 1.0's run after its ECO stage
+(commit b0568d2): the activation macros on the west edge, the weight row on
+the north edge, the six tiles, and the two partial-sum rows around their
+channel on the south edge. It has no routing violation.
 
 ## Status
 
-`sa_tile` is signed off: its whole `signoff run` prints SIGNOFF PASS on the
-database of run tile-route-2 (commit 89b35fb), and again at commit 867afe1
-with 29 checks passed, after the RTL files that its design description
-shares with the top had changed.
+Release 1.0 is commit b0568d2 (doc/release_notes.rst, runs/release.rst).
+Its release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, which rebuilt both levels from the committed files
+and ran `signoff run --release` on each:
 
-`sa_top` is not signed off. Its latest whole `signoff run` (both modes, every corner) judged
-run top-route-9 after its ECO stage (commit 201b9ca for the flow, 867afe1 for
-the ECO) and printed SIGNOFF FAIL, with 23 checks passed. Every miss
-stands in `signoff/pending` with its figure. The revised partial-sum band
-(runs/top_band.rst) removed the routing violations over the upper row, the
-self-test's registered strobes closed setup after the tree, and hold, the
-clocks check (register clock-pin slew and port skew), equiv and the rtl
-check now pass. What is left is routing beside the top activation pair and
-at the east end of the upper partial-sum row, and the setup, removal,
-electrical and flat skew misses listed below.
+- `sa_tile` is signed off: SIGNOFF PASS with the release bars, 29 checks
+  passed. The clean rebuild reproduced the tile of tile-route-2 exactly
+  (setup +0.064 ns, hold +0.053 ns, 23,315 cells).
+- `sa_top` is not signed off: SIGNOFF FAIL, 22 checks passed. Routing, drc
+  and lvs are clean (they fail only because `signoff/pending` at the
+  release commit still held their rows). What fails is listed below and in
+  `signoff/pending`, each with its figure.
 
-`make signoff` (tests/signoff.sh) has not yet been run end to end from a
-clean checkout, so release 1.0 is not made (doc/release_notes.rst). The
-figures below come from runs of the flow's make targets on a build whose
-tile stages were taken from the signed-off tile (runs/README.rst).
+Open and known limits (the release run unless named):
 
-Open and known limits (top-route-9 after its ECO stage unless named):
-
-- Routing: 1,077 Metal4 shorts, 84 shorts to VDD or VSS and 99 other
-  violations in sign-off's routing check, most of them beside the top
-  activation pair (38 drc markers in the same places). The stream input's datapath (beat registers, ECC encoders, write data) sits by
-  its ports above the activation stack and reaches the pair channels over
-  the top macro, whose Metal4 supply pins leave no track. Its detours also
-  give the worst setup paths and slew misses below. Run top-route-10
-  (commit 486a69d) is down to 803 router markers, all of them there.
-- Routing at the east end of the upper partial-sum row: the self-test's
-  signature multiplexer stayed north of the row in top-route-9, which left
-  an LVS short (VDD with VSS through `u_selftest/signature[37]`) and
-  spacing violations there. The pull of commit 486a69d cleared that region
-  in top-route-10, which has not been through sign-off.
-- Setup -1.819 ns at the slow corner (15 of 15,008 endpoints; the worst are
-  the stream input's write data beside the activation stack), and shift-mode removal -0.040 ns at the fast
-  corner (`cfg_rst_n` to `u_cfg_rst_sync`, 2 endpoints). Hold passes in both
-  modes at every corner.
-- Electrical at the slow corner: 199 slew, 33 capacitance and 7 fanout
-  misses (clock leaf buffers at 9 loads after the leaf split).
-- Antenna: 13 nets over the ratio after the ECO's diodes (210 before).
-- Flat clock tree, routed: skew 0.738 ns at the slow corner against 0.7
-  (the SRAM clock pins, scheduled early, set the minimum).
-- `make signoff` has not run end to end from a clean checkout. In the
-  runs above the tile's build was carried over from the signed-off tile,
-  because the shared scan-stitch script changed for the top (with an
-  identical tile chain report); `make` rebuilds the tile from it.
+- Setup -0.914 ns at the slow corner, 12 of 15,008 endpoints, all of them the
+  self-test's vote (`u_selftest/candidate_q` to `majority_mark_q`): nine
+  24-bit compares along the 3 mm partial-sum channel fed the vote north of
+  the upper row in one cycle. Commit efacbf2 registers the compares in the
+  RTL (one more scan cycle), and commit 277c6ac places them in the
+  channel; neither is laid out through sign-off yet (runs/top_stack.rst).
+- Recovery -0.024 ns at the slow corner (8 endpoints, the synchronized
+  reset to the drain columns).
+- Electrical: 72 slew misses at the slow corner (pin diodes and the tiles'
+  sum nets into the channel, activation-macro address pins), 3 capacitance
+  misses, and 12 activation-macro pins over their slew limit at the typical
+  corner.
+- Antenna: 2 nets over the ratio (241 and 220, at most 200).
+- Clocks: one scan-port register 1.238 ns from the mean arrival in shift
+  mode (at most 1.2).
+- Structure: the buffers at the scan ports of chains 12 to 15 are wired
+  wrong in the written netlist (the port's net name stayed on the buffer's
+  output); fixed in the flow at aaf6e68, after the release.
+- Record: the top's row of runs/signoff.csv held top-route-9's figures; it
+  was rewritten from the release build after the run.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read), the SRAM model's write term in one read path (proved
   equivalent in an earlier draw, time-out in the last), and in the tiles an
   element's control register never reset (equivalent at the ports: the
-  column clocks run in reset and the element above shifts in 0). The fault
-  bench `sa_fault_tb` is an extra bench: it counts for coverage and mutants
-  and not at a release, where `sa_top_tb` alone gives 90% and 85%.
+  column clocks run in reset and the element above shifts in 0). The
+  release run's draw also left the uncorrectable count's bit 2, the column-8
+  west difference and the DECIDE case of the unrepairable flag, which the
+  fault bench `sa_fault_tb` kills; it is an extra bench, counted for
+  coverage and mutants but not at a release, where `sa_top_tb` alone still
+  clears the bars. After efacbf2 the draw adds `candidate_valid_q` never
+  reset, equivalent: a pulse after reset can only set vote registers that
+  the next RUN state clears before they are read.
 - Coverage excludes two self-test outcomes that no counted bench forces:
   no majority, and the retried check run (stuck-column case 28 forces it).
 - At K = 32 with accumulating passes the output engine finds only 9 free
   port-A cycles in 32, so passes can be 54 cycles apart with descriptors
   queued (seen with a 5.3 ns `cfg_clk`).
-- Sizes: the tile has about 23,300 placed cells against 18,000 planned and
-  the top's own logic 44,260 against 14,000 (runs/top_census.rst). The
-  locked size limits (36,000 and 28,000 cells) are twice the requirements'
+- Sizes: the tile has 23,315 placed cells against 18,000 planned and the
+  top's own logic 44,279 against 14,000 (runs/top_census.rst). The locked
+  size limits (36,000 and 28,000 cells) are twice the requirements'
   estimates.
 
 ## Targets and measured results
@@ -95,30 +86,36 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks | tile-route-2's database, 867afe1 | met |
-| Whole signoff run, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; routing, drc, lvs, antenna, slack and electrical open, levels and record failed (the record row is now written, and levels passes against the tile's run at 867afe1) | top-route-9 with its ECO, 201b9ca and 867afe1 | open |
-| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | tile-route-2, 89b35fb | met |
-| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | tile-route-2, 89b35fb | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack -1.819 ns, 15 endpoints (-1.244 ns, 56 endpoints, before the ECO) | top-route-9 with its ECO | missed |
-| Hold, recovery and removal, top | no negative slack | hold passes in both modes at every corner; shift removal -0.040 ns (2 endpoints) | top-route-9 with its ECO | removal missed |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | slow 3.413 ns, 0.738 ns; fast 1.497 ns, 0.309 ns | top-route-9 with its ECO | skew missed at the slow corner |
-| Register clock-pin slew, typical | 150 ps | 109 ps (signoff clocks check passes) | top-route-9 | met |
-| Flat timing across the hierarchy | no negative slack | setup -1.819 ns (slow func), hold -0.040 ns (fast shift, the removal above) | top-route-9 with its ECO | missed |
-| Top global route | no overflow | 880 overflow, all beside the top activation pair (2,226 in top-route-6, most of it over the partial-sum row); 637 in top-route-10 | top-route-9, 201b9ca; top-route-10, 486a69d | missed |
-| Top detailed route | no violation | 1,236 router markers (1,085 after the ECO); 803 in top-route-10, all beside the top activation pair | top-route-9; top-route-10 | missed |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (release bars, 29 checks); top SIGNOFF FAIL (22 passed) | release run, b0568d2 | open |
+| Release run's time | one session | 2 hours 34 minutes (9,239 s, the tile's 33 minutes in a first invocation; runs/release.rst) | release run, b0568d2 | met |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run, b0568d2 (tile-route-2 reproduced) | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run, b0568d2 | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack -0.914 ns, 12 endpoints, the self-test's vote (-1.819 ns in top-route-9) | release run, b0568d2 | missed |
+| Hold, recovery and removal, top | no negative slack | hold and removal pass in both modes at every corner (worst hold +0.039 ns, fast); recovery -0.024 ns (8 endpoints) | release run, b0568d2 | recovery missed |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | not measured: the script stopped on 8 reader warnings in the top's parasitics (the scan-port fault below); top-route-9 read 3.413 ns and 0.738 ns at the slow corner | release run, b0568d2, `make checks-clock-tree` | open |
+| Register clock-pin slew, typical | 150 ps | passes (signoff clocks check) | release run, b0568d2 | met |
+| Port skew | signoff's bars | one shift-mode register 1.238 ns from the mean (at most 1.2) | release run, b0568d2 | missed |
+| Flat timing across the hierarchy | no negative slack | not measured, for the same reader warnings; sign-off's per-level timing stands above | release run, b0568d2, `make checks-flat-timing` | open |
+| Top global route | no overflow | 2 (637 in top-route-10, 2,226 in top-route-6); detailed routing then ends with no marker | release run, b0568d2 (identical to top-route-11) | 2 overflow |
+| Top detailed route and signoff routing | no violation | 0 router markers; signoff routing finds no violation and no short | release run, b0568d2 | met |
+| DRC, main rules | no marker | none (the kit's extra rules are left out at a release of this size) | release run, b0568d2 | met |
+| LVS | match | matches, no short | release run, b0568d2 | met |
+| Antenna | no violation | 2 nets over the ratio (241, 220; at most 200) | release run, b0568d2 | missed |
+| Electrical | Liberty and SDC limits | slow: 72 slew, 3 capacitance misses, no fanout miss; typical: 12 slew, 1 capacitance | release run, b0568d2 | missed |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv passes | top-route-9 | met |
-| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | tile-route-2 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan`) | top-route-9 | met |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | top-route-9 with its ECO | met |
-| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.149%, VSS 0.119% | tile-route-2; top-route-9 | met |
-| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, top-route-9's sign-off run | met |
-| Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh`, 3a639c0 | met |
-| Coverage, lines and branches | 90% | top 100% / 100% with the fault bench (99.5% / 99.3% by `sa_top_tb` alone), tile 100% / 100% | top-route-9's sign-off run; 89b35fb | met |
-| signoff mutants | 85% / 70% | top 96.7% / 90% with the fault bench (90% / 85% by `sa_top_tb` alone), tile 93% / 75% | top-route-9's sign-off run; 89b35fb | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, 3a639c0 | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 44,260 standard cells routed (50,228 in top-route-6) | tile-route-2, top-route-9 | over the estimate |
-
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv passes | release run, b0568d2 | met |
+| Scan shift simulation | every chain flushes | tile: every chain flushes, and the failing demonstration fails; top: the netlist does not build (the scan-port fault) | release run, b0568d2, `make tile-scan-flush`, `make top-scan-flush` | open at the top |
+| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run, b0568d2 | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run, b0568d2 | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run, b0568d2, `make checks-tm2` | met |
+| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.153%, VSS 0.131% | release run, b0568d2 | met |
+| Power at the workload | reported | top 322 mW at the typical corner (each tile 29.3 mW of it) | release run, b0568d2 | reported |
+| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, release run, b0568d2 | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of the release) and again at efacbf2 | met |
+| Coverage, lines and branches | 90% | top 100% / 100% with the fault bench (99.5% / 99.3% by `sa_top_tb` alone, which binds at a release), tile 100% / 100% | release run, b0568d2 | met |
+| signoff mutants | 85% / 70% | top 90% / 85% by `sa_top_tb` alone at the release bars (96.7% / 90% with the fault bench in top-route-9); tile 93.3% / 75% | release run, b0568d2 | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run, b0568d2 | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 44,279 standard cells routed | release run, b0568d2 | over the estimate |
 
 ## RTL changes after the freeze
 
@@ -128,8 +125,10 @@ self-test signature is registered (c3ac26c, design review B4), the tiles'
 scan segments are wired in the RTL and the feeders' skew lines are packed
 arrays (c3ac26c, sign-off's equiv and rtl checks), the column map shares one
 register (8b46313, the rtl check), and the self-test's broadcast strobes are
-registered (3a639c0, the setup misses of top-route-8). The tile's RTL has not
-changed since its placement runs.
+registered (3a639c0, the setup misses of top-route-8). After release 1.0 the
+self-test's vote reads registered column compares (efacbf2, the setup misses
+of the release run, all on the vote). The tile's RTL has not changed since
+its placement runs.
 
 ## Layout of the repository
 
@@ -156,13 +155,13 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of every landing (see below) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`tests/signoff.sh`) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`tests/signoff.sh`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make tile-gds`, `make top-gds` | each level to its GDS |
 | `make top-eco` | the scripted ECO stage on the routed top (`flow/sa_top/eco.tcl`), whose results sign-off judges |
 | `make views` | the hand-off views of both levels in `build/views` (doc/integration.rst) |
 | `make tile-check`, `make top-check` | hold the placed design to its floorplan and scan targets |
 | `make checks` | flat timing, flat clock insertion and skew, floorplan figures and TM2.bR on the results |
-| `flow/checks/band_census.tcl`, `cell_census.tcl` | the census of the nets across the upper partial-sum row and of the cells that the back end adds |
+| `flow/checks/band_census.tcl`, `cell_census.tcl`, `stack_census.tcl` | the census of the nets across the upper partial-sum row, of the cells that the back end adds, and of the cells around the activation stack |
 | `make tile-scan-flush`, `make top-scan-flush` | the scan shift simulation of each final netlist |
 | `tests/xprop/run_xprop.sh` | the four-state reset simulation of the top in Icarus |
 | `python3 model/schedule.py` | check the workload schedule |
@@ -188,8 +187,11 @@ run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
 sign-off beside the top's flow, ECO and sign-off, then the views and the
-own checks. Its time from a clean checkout is not measured yet: the top's
-flow took about 1 hour 15 minutes to the GDS in top-route-9, its ECO 20
-minutes and its whole sign-off run 35 minutes (without the kit's extra drc
-rules, which a release of this size leaves out and which took 3.6 hours in
-top-route-3).
+own checks. From a clean checkout of release 1.0 it took 2 hours 34
+minutes (runs/release.rst): 33 minutes for the tile and its views, then
+1 hour 53 minutes for the top's flow, ECO and sign-off with the tile's
+sign-off (10 minutes) beside them, and 9 minutes for the views and own
+checks. The drc decks run without the kit's extra rules, which a release of
+this size leaves out and which took 3.6 hours in top-route-3.
+`runs/signoff.csv` is written by a run of its own with `--record`, since
+the command refuses it at a release.
