@@ -22,7 +22,8 @@ channel on the south edge. It has no routing violation.
 
 ## Status
 
-Release 1.0 is commit b0568d2 (doc/release_notes.rst, runs/release.rst).
+Release 1.0 is commit b0568d2, tagged `release-1.0` (doc/release_notes.rst,
+runs/release.rst).
 Its release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit, which rebuilt both levels from the committed files
 and ran `signoff run --release` on each:
@@ -180,9 +181,9 @@ failing demonstration, the stuck-column regression, the tile through detailed
 placement with its floorplan and chain check (and both checks failing on bad
 inputs), the top's synthesis, and `signoff run --early` at both levels. It
 prints `ci: N passed, M failed`. Its groups run side by side in lanes
-within the 15 cores: from a clean clone of commit 91c48c5 with an empty
-HOME it passed 18 of 18 steps in 7.9 minutes (9.8 and 11.4 minutes in
-earlier clones while other jobs shared the machine), against 23.0 minutes
+within the 15 cores: from a clean clone of commit efacbf2 with an empty
+HOME it passed 18 of 18 steps in 8.2 minutes while a 6-thread flow run
+shared the machine (7.9 minutes alone at 91c48c5), against 23.0 minutes
 run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
