@@ -354,12 +354,12 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
    * - top-route-14
      - 277c6ac
      - sa_top
-     - detailed routing (5_2), running when this table was written
-     - -0.159 after placement repair; +0.068 after the tree's repair
-     - -0.2 after placement repair
+     - final report (6_report), from placement
+     - -0.159 after placement repair; +0.068 after the tree's repair; -2.34 in the flow's final report (a column signature to u_selftest/equal_q[6])
+     - -6.1 in the flow's final report
      - not measured
      - 258, over the upper row west of x = 1,400 um
-     - 16,528 markers after the first iteration (15,243 in top-route-11)
+     - 350 router markers, over the upper row between x = 1,000 and 1,400 um
      - 1,345 cells and 139 loose self-test gates pulled
 
 Records:

@@ -177,3 +177,16 @@ placement's repair and +0.068 ns after the tree's (top-route-11: +0.053 ns),
 but global routing kept 258 overflow over the upper row between x = 800 and
 1,400 um, on about ten self-test nets (the vote's inputs and a column
 signature) that now cross the macro there rather than the west gap.
+
+Detailed routing ended with 350 markers (Metal4 shorts to the macro's
+supply pins over the upper row between x = 1,000 and 1,400 um, on the same
+self-test nets), and the flow's final report read setup -2.34 ns (TNS
+-6.1 ns) from a column MISR's signature to ``u_selftest/equal_q[6]``. The
+pull moves cells straight south at their own x, and the placer had put the
+compare registers near the vote, west of x = 1,400 um: column 6's compare
+then sits some 1.2 mm from column 6's MISR, and its wires detour over the
+macro. The next step is to place each column's compare register beside
+its own column's MISR (at its signature registers' x), so that the
+compares lie along the channel and only their nine flags travel west. The
+change of commit 277c6ac is kept as the start of that step; neither it nor
+efacbf2 is through sign-off.

@@ -42,8 +42,11 @@ Open and known limits (the release run unless named):
   self-test's vote (`u_selftest/candidate_q` to `majority_mark_q`): nine
   24-bit compares along the 3 mm partial-sum channel fed the vote north of
   the upper row in one cycle. Commit efacbf2 registers the compares in the
-  RTL (one more scan cycle), and commit 277c6ac places them in the
-  channel; neither is laid out through sign-off yet (runs/top_stack.rst).
+  RTL (one more scan cycle), and commit 277c6ac pulls them into the
+  channel. In top-route-14 they stayed at the vote's x, west of each
+  column's MISR, and routing detoured over a macro (350 markers, -2.34 ns):
+  each compare must sit at its own column, which is the next step. Neither
+  change is through sign-off (runs/top_stack.rst).
 - Recovery -0.024 ns at the slow corner (8 endpoints, the synchronized
   reset to the drain columns).
 - Electrical: 72 slew misses at the slow corner (pin diodes and the tiles'
