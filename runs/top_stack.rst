@@ -190,3 +190,19 @@ its own column's MISR (at its signature registers' x), so that the
 compares lie along the channel and only their nine flags travel west. The
 change of commit 277c6ac is kept as the start of that step; neither it nor
 efacbf2 is through sign-off.
+
+top-route-15: each compare beside its column (stopped)
+======================================================
+
+Run top-route-15 (8 threads, from placement) put each column's compare
+register at the centre of its column's signature registers (18 registers
+with their copies), and every loose self-test gate that the pull moves at
+the centre of its neighbours in the channel instead of at its own x.
+After placement's repair setup read -1.390 ns (TNS -8.6 ns) on
+``u_selftest/equal_q[7]``: the candidate register stayed at the west end
+of the channel, and the compare logic of the east columns, now halfway
+between the candidate and the column, has long wires on both sides. The
+run was stopped after placement and the change was not kept. A compare at
+its column needs the candidate there too: a copy of the candidate register
+for each group of columns, or the candidate broadcast registered once on
+its way east, is the next thing to try.
