@@ -361,6 +361,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 258, over the upper row west of x = 1,400 um
      - 350 router markers, over the upper row between x = 1,000 and 1,400 um
      - 1,345 cells and 139 loose self-test gates pulled
+   * - top-route-15
+     - 277c6ac with each compare at its column's MISR
+     - sa_top
+     - placement repair (3_6), stopped
+     - -1.390 after placement repair (u_selftest/equal_q[7])
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - change not kept
 
 Records:
 
@@ -376,7 +386,7 @@ Records:
 * ``top_band.rst``: the revised partial-sum band, its probes and the runs
   from top-route-7 to top-route-10.
 * ``top_stack.rst``: the activation stack's census, the soft blockage above
-  it (top-route-11), and the self-test vote's runs top-route-12 to -14.
+  it (top-route-11), and the self-test vote's runs top-route-12 to -15.
 * ``release.rst``: release 1.0's run, its steps, times and verdicts.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.
