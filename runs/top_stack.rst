@@ -1,6 +1,6 @@
-======================================
+=======================================
 Top: the activation stack and its ports
-======================================
+=======================================
 
 After the revised partial-sum band (runs/top_band.rst), every detailed-route
 marker of top-route-10 (803, commit 486a69d) lay beside the top activation
