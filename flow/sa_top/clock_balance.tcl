@@ -241,6 +241,22 @@ proc parent_with_room {parent centre} {
     return $best
 }
 
+# A clock buffer fed from feed, placed among the sinks that it takes
+proc local_clock_buffer {master prefix feed sinks} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block $master [$block makeNewInstName NULL $prefix]]
+    [$copy findITerm A] connect $feed
+    set copy_net [odb::dbNet_create $block [$block makeNewNetName]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation {*}[group_centre $sinks]
+    $copy setPlacementStatus PLACED
+}
+
 set split_leaves 0
 set leaf_copies 0
 set unsplit_groups 0
@@ -257,18 +273,7 @@ foreach item $leaves {
             incr unsplit_groups
             continue
         }
-        set name [$block makeNewInstName NULL clkleaf]
-        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-        [$copy findITerm A] connect $feed
-        set copy_net [odb::dbNet_create $block [$block makeNewNetName]]
-        $copy_net setSigType CLOCK
-        [$copy findITerm X] connect $copy_net
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation {*}[group_centre $group]
-        $copy setPlacementStatus PLACED
+        local_clock_buffer [$buffer getMaster] clkleaf $feed $group
         incr leaf_copies
     }
     incr split_leaves
@@ -289,17 +294,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set master [$db findMaster sg13g2_buf_8]
 dict for {net iterms} $slow_pins {
-    set buffer [odb::dbInst_create $block $master [$block makeNewInstName NULL clkslew]]
-    $buffer setLocation {*}[group_centre $iterms]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set local_net [odb::dbNet_create $block [$block makeNewNetName]]
-    $local_net setSigType CLOCK
-    [$buffer findITerm X] connect $local_net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $local_net
-    }
+    local_clock_buffer $master clkslew $net $iterms
 }
 puts "slow clock pins: [dict size $slow_pins] local clock buffers"
 estimate_parasitics -placement
@@ -355,6 +350,136 @@ foreach tile $tiles {
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     insert_chain [clock_input $driver] [$driver getLocation] $stages $master clktile
 }
+estimate_parasitics -placement
+
+# Registers on inner clock nets
+# The tree builder hangs a few registers on nets that also drive buffers of
+# the next level, where the clock arrives one or more stages early. In the
+# release run's shift mode one such port register, u_col_map/col_bypass[5],
+# on a level-5 net in the tiles' channel, was 1.238 ns before the mean (at
+# most 1.2). Once the branches are balanced, each register on an inner net
+# whose clock arrives more than the window (0.3 ns) before its clock's
+# median leaf register moves to the nearest leaf of its own clock with room
+# under the fanout limit, if one lies within a leaf's span (150 um), or else
+# onto a copy of the nearest leaf's buffer placed among the moved registers.
+# A leaf here drives only registers: leaves with SRAM or tile clock pins are
+# early on purpose.
+proc clock_root {net} {
+    for {set stage 0} {$stage < 64} {incr stage} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set input [clock_input [$driver getInst]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+array unset ::clock_roots
+set register_leaves {}
+set inner_registers {}
+set leaf_arrivals [dict create]
+proc register_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} continue
+    set registers {}
+    set buffers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[tree_cell $inst] && $iterm eq [clock_input $inst]} {
+            incr buffers
+        } elseif {![$master isBlock] && [$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        } else {
+            incr others
+        }
+    }
+    set ::clock_roots($net) [clock_root $net]
+    if {$buffers == 0 && $others == 0 && [llength $registers]} {
+        lappend register_leaves $net
+        foreach iterm $registers { dict lappend leaf_arrivals $::clock_roots($net) [register_arrival $iterm] }
+    } elseif {$buffers > 0} {
+        foreach iterm $registers { lappend inner_registers [list $iterm [register_arrival $iterm]] }
+    }
+}
+# Registers more than the window (0.3 ns) before their clock's median leaf
+# register move
+set typical_arrival [dict create]
+dict for {root arrivals} $leaf_arrivals {
+    set arrivals [lsort -real [lsearch -all -inline -not $arrivals {}]]
+    if {[llength $arrivals]} {
+        dict set typical_arrival $root [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    }
+}
+set moved_registers 0
+set copied_registers 0
+set kept_registers 0
+set units [$block getDbUnitsPerMicron]
+set span [expr {$::leaf_span * $units}]
+set copy_groups [dict create]
+set shallow_registers 0
+foreach item $inner_registers {
+    lassign $item iterm arrival
+    set root $::clock_roots([$iterm getNet])
+    if {$arrival eq "" || ![dict exists $typical_arrival $root]
+            || $arrival >= [dict get $typical_arrival $root] - $::window} continue
+    incr shallow_registers
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set nearest 0
+    set any ""
+    set any_nearest 0
+    foreach leaf $register_leaves {
+        if {$::clock_roots($leaf) ne $root} continue
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$any eq "" || $distance < $any_nearest} {
+            set any $leaf
+            set any_nearest $distance
+        }
+        if {[input_loads $leaf] >= $::max_clock_fanout} continue
+        if {$best eq "" || $distance < $nearest} {
+            set best $leaf
+            set nearest $distance
+        }
+    }
+    if {$best ne "" && $nearest <= $span} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_registers
+    } elseif {$any ne ""} {
+        dict lappend copy_groups $any $iterm
+    } else {
+        incr kept_registers
+    }
+}
+# Registers with no leaf with room nearby get a copy of the nearest leaf's
+# buffer among them, fed from that leaf's parent or a sibling with room, so
+# that they stand at the leaves' depth; eight at most on each copy.
+dict for {leaf iterms} $copy_groups {
+    set buffer [[$leaf getFirstOutput] getInst]
+    set parent [[clock_input $buffer] getNet]
+    for {set first 0} {$first < [llength $iterms]} {incr first $::max_clock_fanout} {
+        set group [lrange $iterms $first [expr {$first + $::max_clock_fanout - 1}]]
+        set feed [parent_with_room $parent [group_centre $group]]
+        if {$feed eq ""} {
+            incr kept_registers [llength $group]
+            continue
+        }
+        local_clock_buffer [$buffer getMaster] clkleaf $feed $group
+        incr copied_registers [llength $group]
+    }
+}
+puts "registers on inner clock nets: [llength $inner_registers], $shallow_registers more than\
+    $::window ns before their clock's median leaf register: $moved_registers moved to leaves with room,\
+    $copied_registers onto copies of a nearby leaf buffer, $kept_registers kept for want of either"
 estimate_parasitics -placement
 
 # Early subtrees

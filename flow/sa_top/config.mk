@@ -94,6 +94,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Electrical margins
+# The flow repairs on placement estimates and nominal extraction, and
+# sign-off reads the slow corner at maximum RC on the routed wires. The
+# release run's sign-off found 72 slew misses at the slow corner on nets that
+# the flow's figures passed: the tiles' sum nets into the drain columns and
+# MISRs (3.15 ns, at most 2.51, estimated under the limit) and activation-macro
+# address pins whose routes detour round the macro stack (1.19 ns, at most
+# 0.595). Every repair keeps 30% from the slew limits and 20% from the
+# capacitance limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # Routing
 # A net that crosses a tile's edge can break the antenna rule in the GDS while
 # the check on the tile's abstract passes. Every gate that a tile output drives

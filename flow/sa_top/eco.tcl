@@ -96,12 +96,15 @@ set signatures [net_signatures $block]
 # Sign-off extracts the slow corner at maximum RC and reads slews and loads
 # above the flow's nominal figures: after top-route-9's ECO it found 33
 # capacitance misses that the ECO's own figures did not show. The repair
-# here keeps 20% from both limits.
-set ::env(SLEW_MARGIN) 20
-set ::env(CAP_MARGIN) 20
+# here keeps the base flow's margins (config.mk): the release run's ECO
+# kept 20% from the slew limit and sign-off still found 72 slew misses.
 
 repair_design_helper
 repair_timing_helper -hold
+# Setup and recovery keep 0.15 ns: the release run's ECO read -0.450 ns on
+# the vote and met recovery, where sign-off, at maximum RC, read -0.914 ns
+# and -0.024 ns
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
@@ -179,10 +182,13 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute
 # nets that gained a diode. The repair's own global route must allow the
 # congestion that the ECO's global route was allowed, or the second detailed
 # route refuses its guides (DRT-0352, seen on top-route-9's database).
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna.rpt] > 0} {
-    if {[log_cmd repair_antennas -ratio_margin 10 -allow_congestion]} {
-        log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
-    }
+# The release run's ECO ran one such round and left 2 nets over the ratio
+# (240.7 and 219.9 on Metal3): up to three rounds run while any net is over.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna_$round.rpt]
+    puts "ECO antenna round $round: $violations nets over the ratio"
+    if {$violations == 0 || ![log_cmd repair_antennas -ratio_margin 10 -allow_congestion]} break
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
 }
 
 # Fill and supplies
