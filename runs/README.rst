@@ -371,6 +371,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - not run
      - not run
      - change not kept
+   * - top-route-16
+     - 52e2c95 without the signature read's cluster
+     - sa_top
+     - detailed route (5_2), stopped in its first iteration
+     - +0.007 after placement repair; +0.053 after the tree's; +0.038 after global route's
+     - 0.0 after each repair
+     - recovery +0.250 at global route
+     - 220: 161 over a macro and the tiles (the signature read north of the row), 72 round the candidate
+     - 16,364 markers after the first iteration
+     - west gap 514 nets on 339 tracks (band census after the tree)
+   * - top-route-17
+     - 52e2c95 without the shared gates' step
+     - sa_top
+     - see runs/top_vote.rst
+     - +0.045 after placement repair; +0.054 after the tree's
+     - 0.0 after each repair
+     - not measured
+     - 21, round the clusters
+     - see runs/top_vote.rst
+     - west gap 348 nets (103%) after placement
 
 Records:
 
@@ -387,6 +407,8 @@ Records:
   from top-route-7 to top-route-10.
 * ``top_stack.rst``: the activation stack's census, the soft blockage above
   it (top-route-11), and the self-test vote's runs top-route-12 to -15.
+* ``top_vote.rst``: the self-test's vote and signature clusters in the
+  channel, top-route-16 onwards.
 * ``release.rst``: release 1.0's run, its steps, times and verdicts.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.
