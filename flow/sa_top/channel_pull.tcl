@@ -115,8 +115,8 @@ puts "channel pull: $moved cells, $loose loose self-test gates and $ties tie cel
 # equal_q[7]). Here each column's compare register goes with its whole
 # fanout-free fan-in cone (the XNORs and the AND tree) to the centre of that
 # column's signature registers, and the candidate register with its
-# multiplexer into the channel between the scan counter and the columns
-# (below).
+# multiplexer to the middle of the columns' span, so that no path of either
+# cycle runs more than half the span.
 proc vote_gate_free {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && ![$master isSequential] && [$inst isPlaced]
@@ -248,29 +248,12 @@ foreach column [lsort -integer [dict keys $compare_registers]] {
     vote_place [concat $registers $cone] $x $y $units
     incr compare_cells [expr {[llength $registers] + [llength $cone]}]
 }
-# The candidate's multiplexer takes its data from the columns and its
-# selects from the scan counter (scan_q) beside the self-test's state
-# machine, north of the row at its west end. At the middle of the columns'
-# span the selects were the worst path of top-route-18 (-0.61 ns in the
-# flow's final report: scan_q[1], its decode and a chain of buf_1 over
-# 1.5 mm to candidate_q[1]), while the data had slack. The candidate goes
-# halfway between the scan counter's x and the middle of the span.
 set column_x [lsort -integer $column_x]
 set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
 set middle_y [expr {$bottom + $height / 2}]
-set counter_x {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [regexp {^u_selftest/scan_q\[} [string map {\\ {}} [$inst getName]]]} {
-        lappend counter_x [lindex [$inst getLocation] 0]
-    }
-}
-if {![llength $counter_x]} {
-    error "channel pull: no u_selftest/scan_q registers"
-}
-set candidate_x [expr {([tcl::mathop::+ {*}$counter_x] / [llength $counter_x] + $middle_x) / 2}]
 set ::vote_pitch 6.0
 set candidate_cells [concat $candidates [vote_cone $candidates]]
-vote_place $candidate_cells $candidate_x $middle_y $units
+vote_place $candidate_cells $middle_x $middle_y $units
 
 # The signature read
 # The register block reads one column's signature through a second 9:1
@@ -292,7 +275,7 @@ if {[llength $readouts] < 24} {
     error "channel pull: expected 24 selected_signature_q registers, found [llength $readouts]"
 }
 set readout_cells [concat $readouts [vote_cone $readouts]]
-set readout_x [expr {$candidate_x - ([vote_width [llength $candidate_cells] $units] \
+set readout_x [expr {$middle_x - ([vote_width [llength $candidate_cells] $units] \
     + [vote_width [llength $readout_cells] $units]) / 2 - round(10.0 * $units)}]
 vote_place $readout_cells $readout_x $middle_y $units
 
@@ -346,5 +329,5 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts [format "channel pull: vote compares %d cells at their columns, candidate %d cells at x = %.1f um,\
     signature read %d cells at x = %.1f um, %d shared gates at their loads" $compare_cells \
-    [llength $candidate_cells] [expr {double($candidate_x) / $units}] [llength $readout_cells] \
+    [llength $candidate_cells] [expr {double($middle_x) / $units}] [llength $readout_cells] \
     [expr {double($readout_x) / $units}] $shared_cells]
