@@ -68,13 +68,32 @@ proc net_signatures {block} {
     return $signatures
 }
 
+# Corner parasitics
+# The platform's extraction rules describe one nominal corner. Sign-off reads
+# the slow corner at 1.12 times their capacitance and the fast corner at
+# 0.88 times. Read at nominal, top-route-18's ECO met setup from
+# u_selftest/st_busy to u_col_map/col_enable[8] at +0.077 ns, where
+# sign-off read -0.423 ns: weak gates drive 0.1 pF wires there, and the
+# delay follows the capacitance. Each corner reads a copy scaled as sign-off
+# scales it.
+set ::capacitance_scale [dict create slow 1.12 fast 0.88]
+set ::spef_scale [file join [file dirname [file normalize [info script]]] .. lib spef_scale.py]
+proc read_corner_spef {spef} {
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $::capacitance_scale $corner]} {
+            error "ECO: no capacitance scale for corner $corner"
+        }
+        set scaled [file join $::env(OBJECTS_DIR) [file rootname [file tail $spef]]_$corner.spef]
+        exec python3 $::spef_scale [dict get $::capacitance_scale $corner] $spef $scaled >@ stdout
+        log_cmd read_spef -corner $corner $scaled
+    }
+}
+
 # Before
 # The base flow's SPEF comes from the same rules. Extraction in this session
 # would reorder every wire, and the detailed router misreads the reordered
 # wires of untouched nets (DRT-1010 and half a million markers).
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner [file join [file dirname $::env(ECO_SOURCE_ODB)] 6_final.spef]
-}
+read_corner_spef [file join [file dirname $::env(ECO_SOURCE_ODB)] 6_final.spef]
 report_eco_figures before
 
 # Repair
@@ -96,8 +115,12 @@ set signatures [net_signatures $block]
 # Sign-off extracts the slow corner at maximum RC and reads slews and loads
 # above the flow's nominal figures: after top-route-9's ECO it found 33
 # capacitance misses that the ECO's own figures did not show. The repair
-# here keeps the base flow's margins (config.mk): the release run's ECO
-# kept 20% from the slew limit and sign-off still found 72 slew misses.
+# here repairs on placement estimates, which miss the routed detours: with
+# the base flow's margins (30% slew, 20% capacitance) top-route-18's ECO left
+# two MISR signature outputs over 300 fF by its own extraction, and
+# sign-off read 335.8 fF. The ECO keeps 40% from both limits.
+set ::env(SLEW_MARGIN) 40
+set ::env(CAP_MARGIN) 40
 
 repair_design_helper
 repair_timing_helper -hold
@@ -201,15 +224,10 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
 
 # After
-# The platform's rules describe one nominal process corner, so the slow and
-# fast corners read the same SPEF. Sign-off scales its own extraction to
-# maximum and minimum RC, and reads slow-corner setup about 0.5 ns worse on
-# the detoured wires of the partial-sum band.
+# Extracted afresh and scaled to each corner as above
 set spef $::env(OBJECTS_DIR)/eco_after.spef
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 log_cmd write_spef $spef
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
-}
+read_corner_spef $spef
 report_eco_figures after
