@@ -391,6 +391,36 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 21, round the clusters
      - see runs/top_vote.rst
      - west gap 348 nets (103%) after placement
+   * - top-route-18
+     - 52e2c95
+     - sa_top
+     - ECO stage and GDS from placement; sign-off (not at the release bars) and the own checks
+     - +0.010 after placement repair; +0.071 after the tree's; -0.61 in the flow's final report; -0.423 at sign-off after the ECO (8 endpoints, u_selftest/st_busy to u_col_map)
+     - -1.87 at sign-off
+     - +0.047 at sign-off; recovery and removal pass
+     - 23, one column of cells at x = 2,016 um
+     - 0 router markers; signoff routing, drc and lvs pass
+     - SIGNOFF FAIL, 24 passed; open: slack, electrical (1 slew, 2 capacitance), antenna (1 net)
+   * - top-route-18 ECO at corner capacitance
+     - a919cba on top-route-18's routed database
+     - sa_top
+     - ECO stage only
+     - ECO's own figures at 1.12 times nominal capacitance: -1.160 before, -0.760 after (6 endpoints, all u_col_map)
+     - not measured
+     - met at both corners (ECO's figures)
+     - not run
+     - 0 antenna nets after three rounds; 0 slew and 0 capacitance pins
+     - not through sign-off
+   * - top-route-19
+     - fb2b0e6
+     - sa_top
+     - detailed route (5_2), stopped
+     - +0.030 after placement repair
+     - 0.0
+     - not measured
+     - 583, horizontal, in the channel between x = 1,300 and 1,600 um
+     - not run
+     - change reverted at 3b3b083
 
 Records:
 

@@ -115,3 +115,92 @@ most of them inverters of signature bits that both multiplexers share.
    * - global-route overflow
      - 21, one each, around the clusters at x 1,840 to 2,030 um and three
        single nets over the tiles
+
+top-route-18: with the shared gates (commit 52e2c95)
+=====================================================
+
+From placement at 8 threads, in the main build. The band census after
+placement: west gap 239 nets on 339 usable tracks (71%; 514 in top-route-16,
+348 in top-route-17), 67 of them self-test nets. Setup after placement
+repair +0.010 ns, after the tree's repair +0.071 ns (26 registers moved off
+inner clock nets, 22 of them onto leaf copies); global route kept 23
+overflow, one each in a single column of global-route cells at
+x = 2,016 um across the channel, beside the candidate cluster. Detailed
+routing ended with no marker after its third iteration. The flow's final
+report read setup -0.61 ns (TNS -2.61 ns), the candidate multiplexer's
+select: ``u_selftest/scan_q[1]`` north of the row, its decode and a chain
+of buf_1 over about 1.5 mm to ``candidate_q[1]``.
+
+The ECO stage (its own figures at the slow corner, nominal extraction)::
+
+    before: setup -0.610 ns (14 endpoints), hold -0.130 ns (2), 8 slew pins, 338 antenna nets
+    antenna rounds on the routed wires: 12, 2, 1 nets over the ratio
+    after:  setup met, hold met, 0 slew, 2 capacitance, 28 fanout pins (the diodes), 1 antenna net
+
+Sign-off of the ECO's result (``make signoff-top SIGNOFF_JOBS=10``, not at
+the release bars), SIGNOFF FAIL with 24 checks passed:
+
+- routing, drc (2,160 s) and lvs (1,704 s) pass; structure and clocks pass
+  too, and fail only on their stale pending rows (removed at a919cba).
+  Port skew, worst case: 0.195 ns (func, slow; at most 0.5) and 0.510 ns
+  (shift, slow; at most 1.2), where the release had 1.238 ns.
+- slack: recovery, hold, removal and shift mode pass at every corner, the
+  vote too. Setup -0.423 ns (func, slow), 8 endpoints, from
+  ``u_selftest/st_busy`` to ``u_col_map/col_enable`` and ``col_bypass``
+  between the tile rows: the column map's gates (nand2_1, nor2_1) drive
+  0.09 to 0.2 pF wires with slews up to 1.2 ns. The ECO had read the same
+  path at +0.077 ns: read at nominal capacitance, the data arrive 0.57 ns
+  earlier than at sign-off's 1.12 times.
+- electrical: 1 slew miss (2.519 ns, at most 2.507) and 2 capacitance
+  misses (MISR 0's signature outputs, 335.8 and 311 fF, at most 300).
+- antenna: 1 net (``u_selftest/scan_q[0]``, Metal2, ratio 377.9).
+- levels fails in this preview only: the tile's report in the build came
+  from an earlier commit. record fails until the figures are recorded.
+
+Figures: setup -0.423 ns, hold +0.047 ns, 30,552 cells (buffers and ties
+aside), wire 4.38 m, power 321.6 mW, IR drop VDD 0.115% and VSS 0.128%.
+
+Own checks on top-route-18 (its sign-off's netlists and parasitics):
+
+- ``make checks-flat-timing`` runs again (the scan-port fault of the release
+  is gone) and fails on the same setup miss: -0.423 ns, 7 endpoints (func,
+  slow); hold +0.151 ns (slow) and +0.047 ns (fast); shift mode and the fast
+  corner pass.
+- ``make checks-clock-tree``: skew over both levels 1.307 ns at the slow
+  corner (at most 0.7), 0.618 ns at the fast corner; insertion 4.156 ns
+  (at most 5.1). The 28 SRAM clock pins, fed one stage early on purpose,
+  span 2.849 to 3.949 ns; the top's registers 3.081 to 4.156 ns (the weight
+  buffer's read registers earliest, drain column 6's port registers
+  latest); the tiles' registers 3.473 to 3.757 ns. The tree is balanced on
+  placement estimates, and the routed arrivals spread wider.
+
+top-route-19: the candidate towards the scan counter (reverted)
+===============================================================
+
+Commit fb2b0e6 moved the candidate and the signature read halfway towards
+the scan counter (x 1,534 and 1,353 um). Setup after placement repair
++0.030 ns, but global route kept 583 overflow, horizontal, in the channel
+between x = 1,300 and 1,600 um, where drain columns 2 and 3, MISR 4 and
+both clusters meet. The run was stopped in detailed routing and 3b3b083
+restored the middle position: top-route-18's ECO had mended the select
+path that motivated the move.
+
+top-route-18's ECO at corner capacitance
+=========================================
+
+Commit a919cba makes the ECO read its routed parasitics scaled as sign-off
+scales them (flow/lib/spef_scale.py: 1.12 times the nominal capacitance at
+the slow corner, 0.88 at the fast), before the repair and after the new
+extraction, and raises its electrical margins to 40%. Run on top-route-18's
+routed database (the same base as above), its own figures::
+
+    before: setup -1.160 ns (41 endpoints), hold -0.110 ns (2), 39 slew, 42 capacitance pins (slow)
+    antenna rounds on the routed wires: 22, 1, 0 nets over the ratio
+    after:  setup -0.760 ns (6 endpoints, all u_col_map), hold met, 0 slew, 0 capacitance pins, 0 antenna nets
+
+The candidate's select path and the drain columns' scan-enable paths were
+mended; the column map's were not. Its worst path after the ECO
+(``st_busy`` to ``u_col_map/col_bypass[7]``): an a21oi_2 drives 0.294 pF
+with 1.9 ns of slew, a nand2_1 0.078 pF, a nor2_2 0.229 pF. The placer had
+spread the column map's 25 registers along the 2.6 mm between the tile rows,
+beside the tile pins that they drive, and its 74 gates in between.
