@@ -122,3 +122,50 @@ clock-tree scripts stop), and Verilator refuses the netlist for the scan
 flush (assignment to an input). Commit aaf6e68 keeps each port on its own
 net and moves the cells behind the buffer; it has not been through a
 release run.
+
+Release run 2 (a919cba)
+=======================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of a919cba with
+an empty build folder, started at 00:41 UTC beside two other flow runs of
+the top (top-route-20 and its ECO, 8 threads each), so its times are longer
+than the machine alone would give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - tile-views (tile flow at 6 threads, views)
+     - 1,964 s
+   * - signoff-tile (4 jobs), beside the top's flow
+     - 509 s
+   * - signoff-top: top flow, ECO (8 threads) and sign-off (4 jobs)
+     - 6,720 s
+   * - views
+     - 199 s
+   * - own checks
+     - see below
+
+The tile rebuilt tile-route-2 exactly and the top rebuilt top-route-18 and
+its ECO at corner capacitance exactly (the ECO's figures matched the run on
+top-route-18's database figure for figure).
+
+Verdicts:
+
+* ``sa_tile``: SIGNOFF PASS with the release bars, 29 checks.
+* ``sa_top``: SIGNOFF FAIL, 27 passed; failed: slack (setup -0.756 ns at
+  the slow corner, 6 endpoints, ``u_selftest/st_busy`` to ``u_col_map``;
+  the ECO's own figure at corner capacitance was -0.760 ns), antenna and
+  electrical (no violation: they fail only on their pending rows, which the
+  commit still held) and record (setup slack, wire length and excepted
+  endpoints moved from release 1.0's row). Routing, drc, lvs, structure,
+  clocks (port skew 0.184 ns in function mode, 0.508 ns in shift mode),
+  recovery (+0.213 ns), removal, hold (+0.034 ns), ir (VDD 0.114%, VSS
+  0.127%), power (321.8 mW), coverage (99.5% / 99.3% by ``sa_top_tb``
+  alone) and mutants (93.3% / 80% by ``sa_top_tb`` alone) pass.
+* Own checks: flat timing fails on the same setup miss (-0.756 ns, hold
+  +0.034 ns); the flat clock tree fails on skew (1.280 ns at the slow
+  corner, at most 0.7; insertion 4.121 ns); floorplan, TM2 spacing, the
+  failing demonstrations of the checks (all three flat demonstrations run
+  again) and the tile's scan flush pass.

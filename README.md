@@ -23,66 +23,69 @@ channel on the south edge. It has no routing violation.
 ## Status
 
 Release 1.0 is commit b0568d2, tagged `release-1.0` (doc/release_notes.rst,
-runs/release.rst).
-Its release run is `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of that commit, which rebuilt both levels from the committed files
-and ran `signoff run --release` on each:
+runs/release.rst): `sa_tile` SIGNOFF PASS with the release bars, `sa_top`
+SIGNOFF FAIL. The top is not signed off at any commit yet.
 
-- `sa_tile` is signed off: SIGNOFF PASS with the release bars, 29 checks
-  passed. The clean rebuild reproduced the tile of tile-route-2 exactly
-  (setup +0.064 ns, hold +0.053 ns, 23,315 cells).
-- `sa_top` is not signed off: SIGNOFF FAIL, 22 checks passed. Routing, drc
-  and lvs are clean (they fail only because `signoff/pending` at the
-  release commit still held their rows). What fails is listed below and in
-  `signoff/pending`, each with its figure.
+Since the release, the top's runs top-route-16 to -20 (runs/top_vote.rst)
+placed the self-test's vote and signature read as clusters in the
+partial-sum channel, added electrical margins, moved early clock registers
+and made the ECO repair against sign-off's corner parasitics. A second
+release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+a919cba ("release run 2" below; runs/release.rst), rebuilt top-route-18 and
+its ECO exactly:
 
-Open and known limits (the release run unless named):
+- `sa_tile`: SIGNOFF PASS with the release bars, as before.
+- `sa_top`: SIGNOFF FAIL on one measured miss, setup -0.756 ns at the slow
+  corner (6 of 15,037 endpoints, `u_selftest/st_busy` to `u_col_map`);
+  routing, drc, lvs, structure, clocks, recovery, hold, removal, the vote,
+  antenna and electrical pass (antenna and electrical fail only on their
+  pending rows, which a919cba still held). The ECO's own figures at corner
+  capacitance predicted -0.760 ns.
 
-- Setup -0.914 ns at the slow corner, 12 of 15,008 endpoints, all of them the
-  self-test's vote (`u_selftest/candidate_q` to `majority_mark_q`): nine
-  24-bit compares along the 3 mm partial-sum channel fed the vote north of
-  the upper row in one cycle. Commit efacbf2 registers the compares in the
-  RTL (one more scan cycle), and commit 277c6ac pulls them into the
-  channel. In top-route-14 they stayed at the vote's x, west of each
-  column's MISR, and routing detoured over a macro (350 markers, -2.34 ns):
-  each compare must sit at its own column, which is the next step. Neither
-  change is through sign-off (runs/top_stack.rst).
-- Recovery -0.024 ns at the slow corner (8 endpoints, the synchronized
-  reset to the drain columns).
-- Electrical: 72 slew misses at the slow corner (pin diodes and the tiles'
-  sum nets into the channel, activation-macro address pins), 3 capacitance
-  misses, and 12 activation-macro pins over their slew limit at the typical
-  corner.
-- Antenna: 2 nets over the ratio (241 and 220, at most 200).
-- Clocks: one scan-port register 1.238 ns from the mean arrival in shift
-  mode (at most 1.2).
-- Structure: the buffers at the scan ports of chains 12 to 15 are wired
-  wrong in the written netlist (the port's net name stayed on the buffer's
-  output); fixed in the flow at aaf6e68, after the release.
-- Record: the top's row of runs/signoff.csv held top-route-9's figures; it
-  was rewritten from the release build after the run.
+Open and known limits:
+
+- Setup on the column map (release run 2). Commit aa2ac6b places the whole
+  `u_col_map` beside the cells that drive it (top-route-20); its ECO's
+  figures before repair show no column-map miss. Its sign-off is in
+  runs/top_vote.rst if it finished, and it has had no release run.
+- Flat clock skew over both levels 1.280 ns at the slow corner (at most
+  0.7; `make checks-clock-tree`, release run 2): the SRAM clock pins are
+  early on purpose (2.841 to 3.909 ns), and the top's registers spread from
+  3.072 to 4.121 ns because the tree is balanced on placement estimates.
+  Insertion 4.121 ns (at most 5.1). Flat timing fails on the same setup
+  miss as sign-off.
+- Record: runs/signoff.csv's top row still holds release 1.0's figures; it
+  is rewritten by a `--record` run once the top's figures are final.
+- A detailed-route crash (`vector<bool>::_M_fill_insert`) stopped
+  top-route-20's ECO in its first antenna round at 8 threads; it was run
+  again at 6 threads (runs/top_vote.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
-  it is read), the SRAM model's write term in one read path (proved
-  equivalent in an earlier draw, time-out in the last), and in the tiles an
-  element's control register never reset (equivalent at the ports: the
-  column clocks run in reset and the element above shifts in 0). The
-  release run's draw also left the uncorrectable count's bit 2, the column-8
-  west difference and the DECIDE case of the unrepairable flag, which the
-  fault bench `sa_fault_tb` kills; it is an extra bench, counted for
+  it is read), `candidate_valid_q` never reset (equivalent: a pulse after
+  reset can only set vote registers that the next RUN state clears before
+  they are read), and in the tiles an element's control register never
+  reset (equivalent at the ports: the column clocks run in reset and the
+  element above shifts in 0). The uncorrectable count's bit 2, the column-8
+  west difference and the DECIDE case of the unrepairable flag are killed
+  only by the fault bench `sa_fault_tb`, an extra bench that counts for
   coverage and mutants but not at a release, where `sa_top_tb` alone still
-  clears the bars. After efacbf2 the draw adds `candidate_valid_q` never
-  reset, equivalent: a pulse after reset can only set vote registers that
-  the next RUN state clears before they are read.
+  clears the bars. The top's release draw also leaves the SRAM model's
+  write term in one read path (proved equivalent in an earlier draw, time-out
+  in this one). The tile's release draw leaves, besides the control
+  register never reset: a clock gate's test enable inverted at another
+  gate's SCE pin, an element's `ctl_q[0]` stuck at 1, and `ctl_out[0]`
+  stuck at 1 as the accumulate condition. These three are not argued
+  equivalent; each needs a better test (release run 2, as in release 1.0's
+  draw).
 - Coverage excludes two self-test outcomes that no counted bench forces:
   no majority, and the retried check run (stuck-column case 28 forces it).
 - At K = 32 with accumulating passes the output engine finds only 9 free
   port-A cycles in 32, so passes can be 54 cycles apart with descriptors
   queued (seen with a 5.3 ns `cfg_clk`).
 - Sizes: the tile has 23,315 placed cells against 18,000 planned and the
-  top's own logic 44,279 against 14,000 (runs/top_census.rst). The locked
-  size limits (36,000 and 28,000 cells) are twice the requirements'
-  estimates.
+  top 30,552 cells (buffers and ties aside) against 14,000
+  (runs/top_census.rst). The locked size limits (36,000 and 28,000 cells)
+  are twice the requirements' estimates.
 
 ## Targets and measured results
 
@@ -90,36 +93,36 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (release bars, 29 checks); top SIGNOFF FAIL (22 passed) | release run, b0568d2 | open |
-| Release run's time | one session | 2 hours 34 minutes (9,239 s, the tile's 33 minutes in a first invocation; runs/release.rst) | release run, b0568d2 | met |
-| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run, b0568d2 (tile-route-2 reproduced) | met |
-| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run, b0568d2 | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack -0.914 ns, 12 endpoints, the self-test's vote (-1.819 ns in top-route-9) | release run, b0568d2 | missed |
-| Hold, recovery and removal, top | no negative slack | hold and removal pass in both modes at every corner (worst hold +0.039 ns, fast); recovery -0.024 ns (8 endpoints) | release run, b0568d2 | recovery missed |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | not measured: the script stopped on 8 reader warnings in the top's parasitics (the scan-port fault below); top-route-9 read 3.413 ns and 0.738 ns at the slow corner | release run, b0568d2, `make checks-clock-tree` | open |
-| Register clock-pin slew, typical | 150 ps | passes (signoff clocks check) | release run, b0568d2 | met |
-| Port skew | signoff's bars | one shift-mode register 1.238 ns from the mean (at most 1.2) | release run, b0568d2 | missed |
-| Flat timing across the hierarchy | no negative slack | not measured, for the same reader warnings; sign-off's per-level timing stands above | release run, b0568d2, `make checks-flat-timing` | open |
-| Top global route | no overflow | 2 (637 in top-route-10, 2,226 in top-route-6); detailed routing then ends with no marker | release run, b0568d2 (identical to top-route-11) | 2 overflow |
-| Top detailed route and signoff routing | no violation | 0 router markers; signoff routing finds no violation and no short | release run, b0568d2 | met |
-| DRC, main rules | no marker | none (the kit's extra rules are left out at a release of this size) | release run, b0568d2 | met |
-| LVS | match | matches, no short | release run, b0568d2 | met |
-| Antenna | no violation | 2 nets over the ratio (241, 220; at most 200) | release run, b0568d2 | missed |
-| Electrical | Liberty and SDC limits | slow: 72 slew, 3 capacitance misses, no fanout miss; typical: 12 slew, 1 capacitance | release run, b0568d2 | missed |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (release bars, 29 checks); top SIGNOFF FAIL (27 passed; setup, the two stale pending rows and record fail) | release run 2, a919cba | open |
+| Release run's time | one session | see runs/release.rst (release run 2 ran beside two other flow runs) | release run 2, a919cba | see the record |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 2, a919cba (tile-route-2 reproduced) | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 2, a919cba | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack -0.756 ns, 6 endpoints, `u_selftest/st_busy` to `u_col_map` (release 1.0: -0.914 ns on the vote, which now passes) | release run 2, a919cba | missed |
+| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.213 ns (slow), removal +0.299 ns (fast) | release run 2, a919cba | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 4.121 ns; skew 1.280 ns at the slow corner (SRAM clock pins 2.841 to 3.909 ns, the top's registers 3.072 to 4.121 ns, the tiles' 3.444 to 3.714 ns), 0.601 ns at the fast corner | release run 2, a919cba, `make checks-clock-tree` | skew missed |
+| Register clock-pin slew, typical | 150 ps | passes (signoff clocks check) | release run 2, a919cba | met |
+| Port skew | signoff's bars | worst 0.184 ns in function mode (at most 0.5), 0.508 ns in shift mode (at most 1.2) | release run 2, a919cba | met |
+| Flat timing across the hierarchy | no negative slack | fails on the same setup path as sign-off (-0.756 ns, 6 endpoints, func, slow); hold +0.034 ns (fast); shift mode and the fast corner pass | release run 2, a919cba, `make checks-flat-timing` | missed |
+| Top global route | no overflow | 23, one column of cells beside the candidate cluster (top-route-11: 2); detailed routing then ends with no marker | top-route-18, 52e2c95 (release run 2 repeats it) | 23 overflow |
+| Top detailed route and signoff routing | no violation | 0 router markers; signoff routing finds no violation and no short | release run 2, a919cba | met |
+| DRC, main rules | no marker | none (the kit's extra rules are left out at a release of this size) | release run 2, a919cba | met |
+| LVS | match | matches, no short | release run 2, a919cba | met |
+| Antenna | no violation | none | release run 2, a919cba | met |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.523 ns at an activation macro's address pin, at most 0.595) | release run 2, a919cba | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv passes | release run, b0568d2 | met |
-| Scan shift simulation | every chain flushes | tile: every chain flushes, and the failing demonstration fails; top: the netlist does not build (the scan-port fault) | release run, b0568d2, `make tile-scan-flush`, `make top-scan-flush` | open at the top |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 2, a919cba | met |
+| Scan shift simulation | every chain flushes | tile: every chain flushes, and the failing demonstration fails; top: every chain flushes | release run, b0568d2 (tile); top-route-18, 52e2c95, `make top-scan-flush` (top) | met |
 | Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run, b0568d2 | met |
 | Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run, b0568d2 | met |
 | TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run, b0568d2, `make checks-tm2` | met |
-| Static IR drop | 1.0% per level | tile 0.087%; top VDD 0.153%, VSS 0.131% | release run, b0568d2 | met |
-| Power at the workload | reported | top 322 mW at the typical corner (each tile 29.3 mW of it) | release run, b0568d2 | reported |
+| Static IR drop | 1.0% per level | tile 0.087% (release 1.0); top VDD 0.114%, VSS 0.127% | release run 2, a919cba | met |
+| Power at the workload | reported | top 321.8 mW at the typical corner (each tile 29.3 mW of it) | release run 2, a919cba | reported |
 | Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, release run, b0568d2 | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of the release) and again at efacbf2 | met |
-| Coverage, lines and branches | 90% | top 100% / 100% with the fault bench (99.5% / 99.3% by `sa_top_tb` alone, which binds at a release), tile 100% / 100% | release run, b0568d2 | met |
-| signoff mutants | 85% / 70% | top 90% / 85% by `sa_top_tb` alone at the release bars (96.7% / 90% with the fault bench in top-route-9); tile 93.3% / 75% | release run, b0568d2 | met |
+| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release (100% / 100% with the fault bench in release 1.0's preview runs), tile 100% / 100% | release run 2, a919cba | met |
+| signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 2, a919cba | met |
 | Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run, b0568d2 | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed, top 44,279 standard cells routed | release run, b0568d2 | over the estimate |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed; top 30,552, buffers and ties aside (sign-off's count) | release run 2, a919cba | over the estimate |
 
 ## RTL changes after the freeze
 
