@@ -421,6 +421,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 583, horizontal, in the channel between x = 1,300 and 1,600 um
      - not run
      - change reverted at 3b3b083
+   * - release run 2
+     - a919cba
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; the top repeated top-route-18 and its ECO at corner capacitance
+     - tile +0.064; top -0.756 (6 endpoints, u_col_map)
+     - top -2.1
+     - tile +0.053; top +0.034, recovery +0.213, removal pass
+     - 23
+     - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean
+     - tile SIGNOFF PASS (29); top SIGNOFF FAIL (27 passed)
+   * - top-route-20
+     - aa2ac6b
+     - sa_top
+     - GDS from synthesis; ECO stopped by a router crash at 8 threads and run again at 6
+     - +0.014 after placement repair; +0.058 after the tree's; -0.89 in the flow's final report (the candidate's select); ECO's figures before repair at corner capacitance -1.460 (69 endpoints, none in u_col_map)
+     - -4.79 in the flow's final report
+     - not measured
+     - 67: 25 beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um
+     - 0 router markers
+     - column map at (1,020, 1,448) um
 
 Records:
 

@@ -204,3 +204,27 @@ mended; the column map's were not. Its worst path after the ECO
 with 1.9 ns of slew, a nand2_1 0.078 pF, a nor2_2 0.229 pF. The placer had
 spread the column map's 25 registers along the 2.6 mm between the tile rows,
 beside the tile pins that they drive, and its 74 gates in between.
+
+top-route-20: the column map beside its sources (commit aa2ac6b)
+================================================================
+
+From synthesis at 8 threads (in a clone, beside release run 2).
+``column_map_place.tcl`` put the 99 cells of ``u_col_map`` at
+(1,020, 1,448) um, the centre of the 13 cells that drive its inputs, west of
+the tiles at the height of the channel between the tile rows. Setup after
+placement repair +0.014 ns; into the column map +0.756 ns and out of it to
+the tiles +1.94 ns (ideal clocks, placement parasitics). After the tree's
+repair +0.058 ns. Global route kept 67 overflow: 25 in the column of cells
+at x = 2,016 um beside the candidate cluster, as in top-route-18, and the
+rest single nets over the tiles west of x = 1,500 um, where the column
+map's outputs run east between the tile rows. Detailed routing ended with
+no marker. The flow's final report read -0.89 ns (TNS -4.79 ns) on the
+candidate's select, a path that the ECO mends.
+
+The ECO's figures before repair, at corner capacitance: setup -1.460 ns
+(69 endpoints: candidate_q, the output engine's beat registers, scan-enable
+paths of the drain columns; none in the column map), 34 slew and 57
+capacitance pins. At 8 threads the detailed router of its first antenna
+round stopped with ``vector<bool>::_M_fill_insert`` at the start of its
+third iteration (86 markers left), and the ECO was run again at 6 threads;
+that run is not recorded here yet.
