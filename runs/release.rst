@@ -139,13 +139,17 @@ than the machine alone would give:
    * - tile-views (tile flow at 6 threads, views)
      - 1,964 s
    * - signoff-tile (4 jobs), beside the top's flow
-     - 509 s
+     - 519 s
    * - signoff-top: top flow, ECO (8 threads) and sign-off (4 jobs)
      - 6,720 s
    * - views
      - 199 s
-   * - own checks
-     - see below
+   * - own checks (flat timing 488 s, clock tree 504 s, floorplan 8 s,
+       TM2 7 s, failing demonstrations 361 s, scan flushes and their
+       demonstrations 61, 64, 391 and 412 s, four-state reset 2 s)
+     - 2,298 s
+   * - total (``time make signoff``)
+     - 11,181 s, 3 hours 6 minutes
 
 The tile rebuilt tile-route-2 exactly and the top rebuilt top-route-18 and
 its ECO at corner capacitance exactly (the ECO's figures matched the run on
@@ -168,4 +172,5 @@ Verdicts:
   +0.034 ns); the flat clock tree fails on skew (1.280 ns at the slow
   corner, at most 0.7; insertion 4.121 ns); floorplan, TM2 spacing, the
   failing demonstrations of the checks (all three flat demonstrations run
-  again) and the tile's scan flush pass.
+  again), both scan flushes with their failing demonstrations, and the
+  four-state reset simulation pass: 11 of 14 steps.

@@ -94,7 +94,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (release bars, 29 checks); top SIGNOFF FAIL (27 passed; setup, the two stale pending rows and record fail) | release run 2, a919cba | open |
-| Release run's time | one session | see runs/release.rst (release run 2 ran beside two other flow runs) | release run 2, a919cba | see the record |
+| Release run's time | one session | 3 hours 6 minutes (11,181 s), beside two other flow runs of the top (runs/release.rst); release 1.0's took 2 hours 34 minutes | release run 2, a919cba | met |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 2, a919cba (tile-route-2 reproduced) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 2, a919cba | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack -0.756 ns, 6 endpoints, `u_selftest/st_busy` to `u_col_map` (release 1.0: -0.914 ns on the vote, which now passes) | release run 2, a919cba | missed |
@@ -111,7 +111,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.523 ns at an activation macro's address pin, at most 0.595) | release run 2, a919cba | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
 | Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 2, a919cba | met |
-| Scan shift simulation | every chain flushes | tile: every chain flushes, and the failing demonstration fails; top: every chain flushes | release run, b0568d2 (tile); top-route-18, 52e2c95, `make top-scan-flush` (top) | met |
+| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 2, a919cba, `make tile-scan-flush`, `make top-scan-flush` | met |
 | Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run, b0568d2 | met |
 | Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run, b0568d2 | met |
 | TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run, b0568d2, `make checks-tm2` | met |
@@ -121,7 +121,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of the release) and again at efacbf2 | met |
 | Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release (100% / 100% with the fault bench in release 1.0's preview runs), tile 100% / 100% | release run 2, a919cba | met |
 | signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 2, a919cba | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run, b0568d2 | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 2, a919cba | met |
 | Cells | tile 18,000, top 14,000 | tile 23,315 placed; top 30,552, buffers and ties aside (sign-off's count) | release run 2, a919cba | over the estimate |
 
 ## RTL changes after the freeze
