@@ -13,12 +13,14 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of the release run](runs/sa_top_routed.png)
+![The routed sa_top of release run 2](runs/sa_top_routed.png)
 
-The picture shows the routed top of release 1.0's run after its ECO stage
-(commit b0568d2): the activation macros on the west edge, the weight row on
-the north edge, the six tiles, and the two partial-sum rows around their
-channel on the south edge. It has no routing violation.
+The picture shows the routed top of release run 2 after its ECO stage
+(commit a919cba, the same layout as top-route-18): the activation macros on
+the west edge, the weight row on the north edge, the six tiles, and the two
+partial-sum rows around their channel on the south edge. It has no routing
+violation. The picture is made by `make top-routed-picture` from the flow's
+own image.
 
 ## Status
 
