@@ -226,5 +226,9 @@ The ECO's figures before repair, at corner capacitance: setup -1.460 ns
 paths of the drain columns; none in the column map), 34 slew and 57
 capacitance pins. At 8 threads the detailed router of its first antenna
 round stopped with ``vector<bool>::_M_fill_insert`` at the start of its
-third iteration (86 markers left), and the ECO was run again at 6 threads;
-that run is not recorded here yet.
+third iteration (86 markers left, 15 GB of memory just before). Run again
+at 6 threads it stopped at the same point with the same marker counts, so
+the fault does not depend on the thread count. A third run ends each of
+that round's routes after three iterations and routes once more for the
+markers left; it is not recorded here yet and that change is not
+committed.

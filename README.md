@@ -48,8 +48,8 @@ Open and known limits:
 
 - Setup on the column map (release run 2). Commit aa2ac6b places the whole
   `u_col_map` beside the cells that drive it (top-route-20); its ECO's
-  figures before repair show no column-map miss. Its sign-off is in
-  runs/top_vote.rst if it finished, and it has had no release run.
+  figures before repair show no column-map miss, but the ECO stops on a
+  router crash (below), so it has no sign-off and no release run.
 - Flat clock skew over both levels 1.280 ns at the slow corner (at most
   0.7; `make checks-clock-tree`, release run 2): the SRAM clock pins are
   early on purpose (2.841 to 3.909 ns), and the top's registers spread from
@@ -58,9 +58,9 @@ Open and known limits:
   miss as sign-off.
 - Record: runs/signoff.csv's top row still holds release 1.0's figures; it
   is rewritten by a `--record` run once the top's figures are final.
-- A detailed-route crash (`vector<bool>::_M_fill_insert`) stopped
-  top-route-20's ECO in its first antenna round at 8 threads; it was run
-  again at 6 threads (runs/top_vote.rst).
+- A detailed-route crash (`vector<bool>::_M_fill_insert`) stops
+  top-route-20's ECO in the route of its first antenna round, at 8 and at 6
+  threads alike (runs/top_vote.rst); top-route-20 has no sign-off yet.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read), `candidate_valid_q` never reset (equivalent: a pulse after
