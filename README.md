@@ -39,10 +39,12 @@ its ECO exactly:
 - `sa_tile`: SIGNOFF PASS with the release bars, as before.
 - `sa_top`: SIGNOFF FAIL on one measured miss, setup -0.756 ns at the slow
   corner (6 of 15,037 endpoints, `u_selftest/st_busy` to `u_col_map`);
-  routing, drc, lvs, structure, clocks, recovery, hold, removal, the vote,
-  antenna and electrical pass (antenna and electrical fail only on their
-  pending rows, which a919cba still held). The ECO's own figures at corner
-  capacitance predicted -0.760 ns.
+  routing, drc, lvs, structure, clocks, recovery, hold, removal and the
+  vote pass; antenna and electrical find no violation, and their checks
+  fail only on the pending rows that a919cba still held (removed since).
+  The ECO's own figures at corner capacitance predicted -0.760 ns. The
+  current commit's flow (the column map's placement, aa2ac6b) has not been
+  through sign-off.
 
 Open and known limits:
 
