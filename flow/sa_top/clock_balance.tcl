@@ -15,22 +15,7 @@ set ::leaf_span 150.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc clock_input {inst} {
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
-    return $iterm
-}
-
-proc clock_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-proc tree_cell {inst} {
-    return [regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]
-}
+source [file join [file dirname [file normalize [info script]]] .. lib clock_cells.tcl]
 
 # A chain of buffers in front of one clock input
 proc insert_chain {input location stages master prefix} {

@@ -111,6 +111,9 @@ foreach inst [$block getInsts] {
 }
 set signatures [net_signatures $block]
 
+source [file join [file dirname [file normalize [info script]]] clock_eco.tcl]
+source $::env(SA_TOP_SDC)
+
 # Electrical margins
 # Sign-off extracts the slow corner at maximum RC and reads slews and loads
 # above the flow's nominal figures: after top-route-9's ECO it found 33
@@ -122,12 +125,24 @@ set signatures [net_signatures $block]
 set ::env(SLEW_MARGIN) 40
 set ::env(CAP_MARGIN) 40
 
+# Footprints and margins
+# The platform restricts repair to cells of the same footprint. In
+# top-route-20's ECO that left buf_1 repeaters driving eight loads on the
+# vote's paths after only 8 gates were resized (-0.218 ns at the repair's
+# own margin). Legalization below moves resized cells, so any size may be
+# taken here.
+set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_design_helper
+
+# Hold keeps 0.12 ns and setup 0.3 ns. The nets that the repair touches are
+# timed on placement estimates: in top-route-20's ECO the routed wires took
+# 0.36 ns more on the candidate's path (-0.43 ns after routing) and left
+# 0.02 ns of hold at two activation macros' data pins, against 0.15 ns and
+# 0.08 ns of margin. The release run's ECO read -0.450 ns on the vote where
+# sign-off read -0.914 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.12
 repair_timing_helper -hold
-# Setup and recovery keep 0.15 ns: the release run's ECO read -0.450 ns on
-# the vote and met recovery, where sign-off, at maximum RC, read -0.914 ns
-# and -0.024 ns
-set ::env(SETUP_SLACK_MARGIN) 0.15
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper -setup
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
@@ -178,40 +193,128 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets to route
-set changed 0
-dict for {name pins} [net_signatures $block] {
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc destroy_wires {block names} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: no net $name"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    incr changed
 }
-puts "ECO nets to route: $changed"
+
+proc changed_nets {block signatures} {
+    set names {}
+    dict for {name pins} [net_signatures $block] {
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} continue
+        lappend names $name
+    }
+    return $names
+}
+
+set changed [changed_nets $block $signatures]
+destroy_wires $block $changed
+puts "ECO nets to route: [llength $changed]"
 
 # Routing
 # Five iterations bound the run time. The base route's markers in the
 # partial-sum band changed little after its fifth.
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+file delete -force $drc_report
+log_cmd detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
 
-# Antennas of the new wires
+# Antennas and markers of the new wires
 # The diode repair above reads the wires from before the ECO, so that the
 # nets that the ECO routes afresh went unchecked: top-route-9's ECO left 13
-# nets over the ratio, the three that sign-off named at the ECO's own
-# repeaters (worst 234 on Metal3, at most 200). One round on the
-# routed wires, as the flow's detailed-route stage does, and a route of the
-# nets that gained a diode. The repair's own global route must allow the
-# congestion that the ECO's global route was allowed, or the second detailed
-# route refuses its guides (DRT-0352, seen on top-route-9's database).
-# The release run's ECO ran one such round and left 2 nets over the ratio
-# (240.7 and 219.9 on Metal3): up to three rounds run while any net is over.
-for {set round 1} {$round <= 3} {incr round} {
+# nets over the ratio, and the release run's ECO, after one round, 2 (240.7
+# and 219.9 on Metal3, at most 200). Up to five rounds run while any net is
+# over the ratio or any routing marker is left (top-route-20: 29, 13, 5 and
+# 1 nets over the ratio after rounds 0 to 3). Each round adds diodes, then
+# routes the nets whose pins or cells changed, as the repair above does. The
+# repair's own reroute is not used: on top-route-20's database the detailed
+# route after it stopped in its third iteration (vector<bool>::_M_fill_insert,
+# at 8 and at 6 threads alike). The repair also moves a few placed cells to
+# make room for its diodes, whose nets the signatures catch.
+#
+# A marker is routed again with every net on the cells around it. In
+# top-route-20's ECO two nets that cross a rail under a TopMetal1 stripe,
+# where the rail's via stack blocks Metal2 to Metal5 over 5 um, kept their
+# shorts through three rounds of routing those nets alone; with the 87 nets
+# within 4 um routed again, the route ended with no marker.
+proc marker_boxes {report} {
+    set boxes {}
+    set signal 0
+    if {![file exists $report]} { return $boxes }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {srcs:} $line]} {
+            set signal 0
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                if {$name ni {VDD VSS}} { set signal 1 }
+            }
+        } elseif {$signal && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line \
+                -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $stream
+    return $boxes
+}
+
+# Every signal net with a pin on a cell within 4 um of a marker
+proc marker_nets {block boxes} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {4 * $units}]
+    set areas [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {round($x0 * $units) - $reach}] [expr {round($y0 * $units) - $reach}] \
+            [expr {round($x1 * $units) + $reach}] [expr {round($y1 * $units) + $reach}]
+    }]
+    set names {}
+    foreach inst [$block getInsts] {
+        set bounds [$inst getBBox]
+        foreach area $areas {
+            lassign $area x0 y0 x1 y1
+            if {[$bounds xMin] > $x1 || [$bounds xMax] < $x0 || [$bounds yMin] > $y1 || [$bounds yMax] < $y0} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                lappend names [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna_$round.rpt]
-    puts "ECO antenna round $round: $violations nets over the ratio"
-    if {$violations == 0 || ![log_cmd repair_antennas -ratio_margin 10 -allow_congestion]} break
-    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 5 -verbose 1
+    set markers [marker_boxes $drc_report]
+    puts "ECO round $round: $violations nets over the antenna ratio, [llength $markers] markers"
+    if {$violations == 0 && [llength $markers] == 0} break
+
+    set signatures [net_signatures $block]
+    if {$violations > 0} {
+        log_cmd repair_antennas -diode_only -ratio_margin 10
+    }
+    set changed [lsort -unique [concat [changed_nets $block $signatures] [marker_nets $block $markers]]]
+    destroy_wires $block $changed
+    puts "ECO round $round nets to route: [llength $changed]"
+
+    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+    file delete -force $drc_report
+    log_cmd detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
+}
+if {$round > $rounds} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna_final.rpt]
+    puts "ECO after $rounds rounds: $violations nets over the antenna ratio,\
+        [llength [marker_boxes $drc_report]] markers"
 }
 
 # Fill and supplies

@@ -65,22 +65,39 @@ Open and known limits:
   threads alike (runs/top_vote.rst); top-route-20 has no sign-off yet.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
-  it is read), `candidate_valid_q` never reset (equivalent: a pulse after
+  it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
   reset can only set vote registers that the next RUN state clears before
-  they are read), and in the tiles an element's control register never
-  reset (equivalent at the ports: the column clocks run in reset and the
-  element above shifts in 0). The uncorrectable count's bit 2, the column-8
-  west difference and the DECIDE case of the unrepairable flag are killed
-  only by the fault bench `sa_fault_tb`, an extra bench that counts for
-  coverage and mutants but not at a release, where `sa_top_tb` alone still
-  clears the bars. The top's release draw also leaves the SRAM model's
-  write term in one read path (proved equivalent in an earlier draw, time-out
-  in this one). The tile's release draw leaves, besides the control
-  register never reset: a clock gate's test enable inverted at another
-  gate's SCE pin, an element's `ctl_q[0]` stuck at 1, and `ctl_out[0]`
-  stuck at 1 as the accumulate condition. These three are not argued
-  equivalent; each needs a better test (release run 2, as in release 1.0's
-  draw).
+  they are read). The uncorrectable count's bit 2, the column-8 west
+  difference and the DECIDE case of the unrepairable flag are killed only
+  by the fault bench `sa_fault_tb`, an extra bench that counts for coverage
+  and mutants but not at a release, where `sa_top_tb` alone still clears the
+  bars. The top's release draw also leaves the SRAM model's write term in
+  one read path (proved equivalent in an earlier draw, time-out in this
+  one).
+- The tile's survivors are reachable at the tile's own ports but, by the
+  arguments below, not from the top's ports, which are the only ones that
+  its bench (`sa_top_tb`) drives. No test was added for them. A directed
+  bench run (column maps 1, 4 and 7 with passes between them, self-test
+  after those maps, and resets at 40 points of a pass) and 15 runs from
+  random start states did not kill them either. That bench was not
+  committed.
+  - A clock gate's test enable inverted at another gate's SCE (columns 1, 4
+    and 7 clocked while retired). A column is switched off only when it is
+    retired (`sa_col_map.sv`), and then the bypass selects of the next two
+    columns keep every element from reading its activations, its drain
+    shift is low and the weight feeder sends it zero flags. Maps change only
+    with the array idle, and the first column clock after re-enabling
+    overwrites the stale operands while valid is still 0.
+  - An element's `ctl_q[0]` (valid) stuck at 1, and `ctl_out[0]` stuck at 1
+    as the accumulate condition. The pass sequencer keeps valid high for
+    exactly K (at least 32) cycles in a row, so every accumulating step
+    follows a valid step, and the extra updates of idle cycles are discarded
+    by the next first step. The one case of last without valid, after a
+    reset, captures a shadow value that is rewritten at the last step of the
+    next pass before its column drains.
+  - `ctl_q` never reset (tile and top draws). The earlier reason, that the
+    column clocks run in reset, does not hold for the spare column 8, whose
+    gate is closed in reset; the shadow rewrite above covers it.
 - Coverage excludes two self-test outcomes that no counted bench forces:
   no majority, and the retried check run (stuck-column case 28 forces it).
 - At K = 32 with accumulating passes the output engine finds only 9 free
