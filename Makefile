@@ -324,7 +324,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
 # The top is signed off on the ECO stage's results
-sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco
+sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco2
 
 signoff-top: $(sa_top_final)/6_final.gds
 	signoff run signoff/sa_top.toml $(SIGNOFF_FLAGS) -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
@@ -382,7 +382,7 @@ tile-routed-picture: $(sa_tile_results)/6_final.odb
 
 # The picture of the database that sign-off judges, the ECO stage's
 top-routed-picture: $(sa_top_final)/6_final.odb
-	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/eco/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png
+	convert $(BUILD)/sa_top/reports/$(PLATFORM)/sa_top/eco2/final_all.webp.png -resize 900x -colors 64 runs/sa_top_routed.png
 include flow/views.mk
 
 include flow/eco.mk

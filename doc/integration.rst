@@ -373,7 +373,7 @@ Hand-off views
 ``make views`` builds the views of both levels from their final databases
 into ``build/views/sa_tile`` and ``build/views/sa_top``. ``TOP_VIEW_RESULTS``
 names the top's results folder, by default the ECO stage's
-``build/sa_top/results/ihp-sg13g2/sa_top/eco``, whose database sign-off
+``build/sa_top/results/ihp-sg13g2/sa_top/eco2`` (its second pass), whose database sign-off
 judges. ``make signoff`` builds them
 too. None of them is committed.
 

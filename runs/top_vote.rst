@@ -228,7 +228,46 @@ capacitance pins. At 8 threads the detailed router of its first antenna
 round stopped with ``vector<bool>::_M_fill_insert`` at the start of its
 third iteration (86 markers left, 15 GB of memory just before). Run again
 at 6 threads it stopped at the same point with the same marker counts, so
-the fault does not depend on the thread count. A third run ends each of
-that round's routes after three iterations and routes once more for the
-markers left; it is not recorded here yet and that change is not
-committed.
+the fault does not depend on the thread count.
+
+The crash came in the route that follows ``repair_antennas -allow_congestion``,
+whose own global reroute of the 29 repaired nets began with "Minimum degree
+2147483647, Maximum degree 1" and moved 11 placed cells. Commit eb1874f
+takes diodes only in each round and routes the changed nets through the
+ECO's own global route, as the main ECO route does. With that (and no other
+change), the ECO ran to the end at 8 threads::
+
+    main route:   13,395 -> 5 markers in 6 iterations (544 s)
+    round 1:      29 nets over the antenna ratio, 2 nets with markers, 31 nets routed (428 s)
+    round 2:      13 nets, 2 nets with markers
+    round 3:       5 nets, 2 nets with markers
+    after:         1 net over the ratio, 6 markers (shorts to VSS and VDD)
+    after (slow): setup -0.430 ns (16 endpoints), hold met, 0 slew, 0 capacitance
+    after (fast): hold -0.020 ns (2 endpoints, act_b0_m3 and act_b1_m3 A_DIN[31])
+
+The six markers sat on two nets that cross a rail directly under a
+TopMetal1 stripe, where the rail's via stack blocks Metal2 to Metal5 over
+its 5 um width (``g_drain[4].u_drain_column/_373_`` at (2,021.7, 283.4) um
+and ``u_out_engine/_0435_`` at (875.4, 181.3) um). Routing the marked nets
+again did not move them in three rounds. On the ECO's database, routing
+again the 87 nets with a pin within 4 um of the markers ended with no
+marker (909, 43, 26, 1, 1, 0 violations over six iterations), so each round
+now routes a marker's neighbourhood with it.
+
+The setup miss was the candidate's path from the self-test's scan counter
+(``scan_q[1]`` to ``candidate_q[19]``): three buf_1 repeaters drive eight
+loads each at 0.54 to 0.60 ns a stage. The repair resized only 8 gates,
+since the platform restricts repair to cells of the same footprint, and
+stopped at -0.218 ns against its margin of 0.15 ns, that is +0.07 ns
+without it, on placement estimates for the nets that it touched. Routed,
+the path read -0.43 ns. Commit eb1874f lets the ECO's repair change
+footprints and keeps 0.3 ns of setup and 0.12 ns of hold margin.
+
+The ECO's new clock step (``clock_eco.tcl``) read top-route-20's sinks from
+2.837 to 3.366 ns at the slow corner (skew 0.529 ns, limit 0.7) and added no
+chain. Its arrivals were compared with the flat tree check of release run
+2 on that run's routed top: at the macro clock pins and the top's registers
+they agree with the check's figures (2.841 to 4.121 ns) to the picosecond.
+The tiles' latency behind their clock pins (1.205 to 1.255 ns) is taken
+from the same comparison. On that top the step adds 4 chains of 11 buffers
+and predicts 0.616 ns.

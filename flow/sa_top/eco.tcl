@@ -90,10 +90,11 @@ proc read_corner_spef {spef} {
 }
 
 # Before
-# The base flow's SPEF comes from the same rules. Extraction in this session
+# The source's SPEF (the base flow's, or the first pass's extraction) comes
+# from the same rules. Extraction in this session
 # would reorder every wire, and the detailed router misreads the reordered
 # wires of untouched nets (DRT-1010 and half a million markers).
-read_corner_spef [file join [file dirname $::env(ECO_SOURCE_ODB)] 6_final.spef]
+read_corner_spef $::env(ECO_SOURCE_SPEF)
 report_eco_figures before
 
 # Repair
@@ -134,15 +135,32 @@ set ::env(CAP_MARGIN) 40
 set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_design_helper
 
-# Hold keeps 0.12 ns and setup 0.3 ns. The nets that the repair touches are
-# timed on placement estimates: in top-route-20's ECO the routed wires took
-# 0.36 ns more on the candidate's path (-0.43 ns after routing) and left
-# 0.02 ns of hold at two activation macros' data pins, against 0.15 ns and
-# 0.08 ns of margin. The release run's ECO read -0.450 ns on the vote where
-# sign-off read -0.914 ns.
+# Estimates of the repaired nets
+# The nets that the repair touches lose their extracted parasitics and are
+# timed on placement estimates. On top-route-20's ECO database (eb1874f) the
+# candidate's worst path (scan_q[1] to candidate_q[19]) read -0.37 ns on the
+# routed wires at corner capacitance, +0.93 ns with every net estimated at
+# the platform's signal wire RC and -0.76 ns at 1.5 times that RC: the
+# ECO's repair had stopped at +0.086 ns. The slow corner's estimates here
+# take 1.4 times the platform's figures (interpolated to the routed slack
+# of that path, which lies beside the congested column at x = 2,016 um),
+# so that a path that the repair touches is not judged better than it
+# routes. The fast corner keeps the nominal figures, under the routed ones,
+# which is the safe side for hold.
+set setrc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set signal_rc [regexp -inline -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} [read $setrc]]
+close $setrc
+if {[llength $signal_rc] != 3} {
+    error "ECO: no signal wire RC in the platform's setRC.tcl"
+}
+lassign $signal_rc line resistance capacitance
+set_wire_rc -corner slow -signal -resistance [expr {1.4 * $resistance}] -capacitance [expr {1.4 * $capacitance}]
+
+# Hold keeps 0.12 ns and setup 0.2 ns: top-route-20's ECO at 0.08 ns of
+# hold margin left 0.02 ns of hold at two activation macros' data pins.
 set ::env(HOLD_SLACK_MARGIN) 0.12
 repair_timing_helper -hold
-set ::env(SETUP_SLACK_MARGIN) 0.3
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper -setup
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
@@ -167,6 +185,11 @@ foreach sync {u_rst_sync u_cfg_rst_sync} {
     }
     if {[llength $pins] == 0 || [llength [lsort -unique $nets]] != 1} {
         error "$sync: expected reset pins on one net, found [llength $pins] on [lsort -unique $nets]"
+    }
+    set driver [[$block findNet [lindex $nets 0]] getFirstOutput]
+    if {$driver ne "NULL" && [string match removal_delay* [[$driver getInst] getName]]} {
+        puts "$sync: removal delay in place from the first pass"
+        continue
     }
     log_cmd insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
         -buffer_name removal_delay -net_name removal_net
@@ -221,12 +244,18 @@ puts "ECO nets to route: [llength $changed]"
 
 # Routing
 # Five iterations bound the run time. The base route's markers in the
-# partial-sum band changed little after its fifth.
-log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# partial-sum band changed little after its fifth. A pass that changed no
+# net leaves the wires as they are, and takes the markers that the first
+# pass left (ECO_SOURCE_DRC) into the rounds below.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 file delete -force $drc_report
-log_cmd detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
+if {[llength $changed]} {
+    log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+        -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    log_cmd detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
+} elseif {[info exists ::env(ECO_SOURCE_DRC)] && [file exists $::env(ECO_SOURCE_DRC)]} {
+    file copy $::env(ECO_SOURCE_DRC) $drc_report
+}
 
 # Antennas and markers of the new wires
 # The diode repair above reads the wires from before the ECO, so that the
@@ -291,6 +320,102 @@ proc marker_nets {block boxes} {
     return [lsort -unique $names]
 }
 
+# Cells under a rail's via stack
+# Each rail has a via stack under every TopMetal1 stripe, which blocks
+# Metal2 to Metal5 over the stripe's 5 um. A net between cells on the two
+# sides of such a rail kept its short to the rail through four rounds of
+# top-route-20's ECO at eb1874f, its neighbours routed again each time.
+# The net's cells that lie under the stripe move just clear of it, and only
+# they are legalized, with the stripe's two rows at that rail blocked
+# meanwhile (without the blockage the legalizer put one back).
+proc rail_markers {report} {
+    set markers {}
+    if {![file exists $report]} { return $markers }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {srcs:} $line]} {
+            set names [lmap {match name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            set rails [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]
+            set signals [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+            if {[llength $rails] == 1 && [llength $signals]} {
+                lappend markers [list [lindex $rails 0] $signals [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            }
+        }
+    }
+    close $stream
+    return $markers
+}
+
+proc stripe_span {block rail x} {
+    set units [$block getDbUnitsPerMicron]
+    set point [expr {round($x * $units)}]
+    foreach swire [[$block findNet $rail] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            if {[$box xMin] <= $point && [$box xMax] >= $point} {
+                return [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    return {}
+}
+
+proc clear_rail_stacks {block report} {
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set units [$block getDbUnitsPerMicron]
+    set moved {}
+    set blockages {}
+    foreach marker [rail_markers $report] {
+        lassign $marker rail signals x y
+        set span [stripe_span $block $rail $x]
+        if {![llength $span]} continue
+        lassign $span left right
+        set rail_y [expr {round($y * $units)}]
+        set row [[lindex [$block getRows] 0] getBBox]
+        set height [expr {[$row yMax] - [$row yMin]}]
+        lappend blockages [odb::dbBlockage_create $block $left [expr {$rail_y - $height}] \
+            $right [expr {$rail_y + $height}]]
+        foreach name $signals {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+                set bounds [$inst getBBox]
+                if {[$bounds xMax] <= $left || [$bounds xMin] >= $right} continue
+                set width [expr {[$bounds xMax] - [$bounds xMin]}]
+                if {[$bounds xMin] + $width / 2 - $left < $right - [$bounds xMin] - $width / 2} {
+                    set target [expr {$left - $width - $step}]
+                } else {
+                    set target [expr {$right + $step}]
+                }
+                $inst setLocation [expr {$target / $step * $step}] [$bounds yMin]
+                lappend moved $inst
+            }
+        }
+    }
+    set moved [lsort -unique $moved]
+    if {[llength $moved]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        log_cmd detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    return [llength $moved]
+}
+
 set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
     set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna_$round.rpt]
@@ -299,6 +424,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$violations == 0 && [llength $markers] == 0} break
 
     set signatures [net_signatures $block]
+    puts "ECO round $round: [clear_rail_stacks $block $drc_report] cells moved clear of a rail's via stack"
     if {$violations > 0} {
         log_cmd repair_antennas -diode_only -ratio_margin 10
     }
