@@ -441,6 +441,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 67: 25 beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um
      - 0 router markers
      - column map at (1,020, 1,448) um
+   * - top-route-20 ECO, antenna rounds through the ECO's route
+     - uncommitted state before eb1874f (its clock step and antenna rounds, three rounds, marked nets only, footprints fixed, margins 0.15 and 0.08) on top-route-20's routed database
+     - sa_top
+     - ECO stage only
+     - ECO's own figures at corner capacitance: -1.460 before, -0.430 after (16 endpoints, the candidate's path)
+     - not measured
+     - fast -0.020 after (2 activation macro data pins)
+     - not run
+     - no crash; 29, 13, 5, 1 nets over the antenna ratio; 6 markers left (two nets shorted to a rail's via stack)
+     - not through sign-off
+   * - top-route-20 ECO at eb1874f
+     - eb1874f on top-route-20's routed database
+     - sa_top
+     - ECO stage only (footprints free, setup margin 0.3, hold 0.12, marker neighbourhoods)
+     - -0.37 after on the candidate's path (-0.84 on scan-enable paths to a MISR, which sign-off does not time at 7.2 ns)
+     - not measured
+     - met at both corners (ECO's figures)
+     - not run
+     - 3 nets over the antenna ratio and 6 markers after five rounds (the same via stack)
+     - not through sign-off; leads to a65e870
 
 Records:
 

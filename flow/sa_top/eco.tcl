@@ -274,7 +274,11 @@ if {[llength $changed]} {
 # top-route-20's ECO two nets that cross a rail under a TopMetal1 stripe,
 # where the rail's via stack blocks Metal2 to Metal5 over 5 um, kept their
 # shorts through three rounds of routing those nets alone; with the 87 nets
-# within 4 um routed again, the route ended with no marker.
+# within 4 um routed again, the route ended with no marker. The marked nets
+# are routed again too: at a65e870 a net whose cells had moved clear of a
+# via stack still had a short there after that round's route, and no later
+# round routed it again, since neither its pins nor its new neighbourhood
+# brought it back.
 proc marker_boxes {report} {
     set boxes {}
     set signal 0
@@ -293,6 +297,23 @@ proc marker_boxes {report} {
     }
     close $stream
     return $boxes
+}
+
+# The marked signal nets themselves, whose cells may have moved away
+proc marked_nets {block report} {
+    set names {}
+    if {![file exists $report]} { return $names }
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {srcs:} $line]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name in {VDD VSS}} continue
+            if {[$block findNet $name] eq "NULL"} { set name [string map {\\ {}} $name] }
+            if {[$block findNet $name] ne "NULL"} { lappend names $name }
+        }
+    }
+    close $stream
+    return [lsort -unique $names]
 }
 
 # Every signal net with a pin on a cell within 4 um of a marker
@@ -428,7 +449,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$violations > 0} {
         log_cmd repair_antennas -diode_only -ratio_margin 10
     }
-    set changed [lsort -unique [concat [changed_nets $block $signatures] [marker_nets $block $markers]]]
+    set changed [lsort -unique [concat [changed_nets $block $signatures] [marker_nets $block $markers] \
+        [marked_nets $block $drc_report]]]
     destroy_wires $block $changed
     puts "ECO round $round nets to route: [llength $changed]"
 
