@@ -271,3 +271,35 @@ they agree with the check's figures (2.841 to 4.121 ns) to the picosecond.
 The tiles' latency behind their clock pins (1.205 to 1.255 ns) is taken
 from the same comparison. On that top the step adds 4 chains of 11 buffers
 and predicts 0.616 ns.
+
+ECO first pass at a65e870
+-------------------------
+
+The ECO at eb1874f (footprints free, 0.3 ns of setup margin, marker
+neighbourhoods) still left the candidate's path at -0.37 ns after routing,
+and four rounds of routing the neighbourhood did not clear a short at the
+via stack under the TopMetal1 stripe at x = 2,018 to 2,023 um. A probe on
+that ECO's database explained the first: with every net estimated at the
+platform's signal wire RC the path read +0.93 ns against -0.37 ns on the
+routed wires, so every net that the repair touched looked better than it
+would route, and the repair stopped early. Commit a65e870 estimates the
+repaired nets at 1.4 times that RC at the slow corner (1.5 times read
+-0.76 ns on that path), keeps 0.2 ns of setup margin, moves the cells of a
+net shorted to a via stack clear of the stripe, and adds a second ECO pass
+on the first pass's extraction.
+
+Its first pass on top-route-20's routed database, at 8 threads::
+
+    repair:      setup -1.444 -> +0.102 ns on its own estimates (53 gates resized, 8 buffers)
+    main route:  1,748 nets, 561 s
+    rounds:      26, 10, 3, 3, 0 nets over the antenna ratio; 2 cells moved clear of the via stack in round 1
+    after:       setup and hold met at both corners, 0 slew, 0 capacitance, 0 antenna nets (ECO's figures at corner capacitance)
+    left:        one short, g_drain[4].u_drain_column/_373_ to VSS on Metal2 at (2,021.3, 283.5) um
+
+The short's cells had moved to x = 2,003 and 2,008 um, clear of the stripe,
+but the round's route still crossed the via stack, and the later rounds
+never routed that net again: they routed the marked cells' neighbourhood,
+and the net's cells no longer lay in it. Commit cc7b474 routes the marked
+nets themselves in every round. Its second pass was run on this first
+pass's database (at cc7b474 the first pass is the same up to its second
+round, which then routes that net again).

@@ -187,7 +187,7 @@ foreach sync {u_rst_sync u_cfg_rst_sync} {
         error "$sync: expected reset pins on one net, found [llength $pins] on [lsort -unique $nets]"
     }
     set driver [[$block findNet [lindex $nets 0]] getFirstOutput]
-    if {$driver ne "NULL" && [string match removal_delay* [[$driver getInst] getName]]} {
+    if {$driver ne "NULL" && [string match *removal_delay* [[$driver getInst] getName]]} {
         puts "$sync: removal delay in place from the first pass"
         continue
     }
