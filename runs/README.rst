@@ -461,6 +461,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - not run
      - 3 nets over the antenna ratio and 6 markers after five rounds (the same via stack)
      - not through sign-off; leads to a65e870
+   * - top-route-20 ECO, two passes
+     - first pass a65e870, second pass c843963, on top-route-20's routed database
+     - sa_top
+     - ECO stage, then signoff run --record (not a release run)
+     - +0.174 (scan_q[1] to candidate_q[19])
+     - 0.0
+     - +0.070 (fast); recovery +0.354, removal +0.193
+     - 67 (the base route's)
+     - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean; flat clock skew 0.481 (slow)
+     - SIGNOFF FAIL, 28 passed; failed: slack (only on its stale pending row, removed) and levels (tile report from an earlier commit); flat timing -0.322 (recovery into u_tile_r1_c1)
 
 Records:
 

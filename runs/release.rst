@@ -174,3 +174,33 @@ Verdicts:
   failing demonstrations of the checks (all three flat demonstrations run
   again), both scan flushes with their failing demonstrations, and the
   four-state reset simulation pass: 11 of 14 steps.
+
+Release runs stopped (eb1874f to c843963)
+=========================================
+
+Four release runs (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone with an empty build folder) were started beside the ECO runs on
+top-route-20 and stopped before the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stopped in
+     - Reason
+   * - eb1874f
+     - the tile's detailed route
+     - superseded by the second ECO pass (a65e870)
+   * - a65e870
+     - the top's flow
+     - its ECO rounds left a short on a net whose cells had moved (fixed in cc7b474)
+   * - cc7b474
+     - the tile's flow
+     - its second ECO pass added the removal delay cells twice (fixed in c843963)
+   * - c843963
+     - the top's flow, after tile-views (1,722 s) and signoff-tile (578 s)
+     - with the second ECO pass a release run takes about 3 h 40 min, more than the time left for it
+
+The c843963 run's tile sign-off gave ``sa_tile`` SIGNOFF PASS with the
+release bars (29 checks; mutants 93.3% and 75%, worst setup +0.064 ns).
+None of these runs counts as a release run of its commit.

@@ -303,3 +303,82 @@ and the net's cells no longer lay in it. Commit cc7b474 routes the marked
 nets themselves in every round. Its second pass was run on this first
 pass's database (at cc7b474 the first pass is the same up to its second
 round, which then routes that net again).
+
+ECO second pass at c843963
+--------------------------
+
+The second pass read the first pass's database and extraction (at corner
+capacitance every check of the ECO's own was met before it began) and
+repaired within its margins: 121 buffers on 152 nets and 14 resized gates for slew and
+capacitance within 40% of their limits, 1 hold buffer, 23 gates resized and
+5 buffers for setup within 0.2 ns. It found the removal delay cells of the
+first pass in place (a run at cc7b474 had added a second pair, since its
+check missed their hierarchical names; it was stopped and c843963 fixed the
+check). Its figures::
+
+    main route:  294 nets; 196 -> 0 markers, the first pass's short included
+    round 1:     5 nets over the antenna ratio, 5 nets routed
+    round 2:     0 nets over the ratio, no marker
+    after:       setup and hold met at both corners; 0 slew, capacitance and fanout pins; 0 antenna nets
+
+Sign-off of top-route-20 after both passes
+------------------------------------------
+
+``signoff run signoff/sa_top.toml --record`` on the second pass's results
+(``make signoff-top SIGNOFF_FLAGS=--record``, 8 jobs, 31 minutes) gave
+SIGNOFF FAIL with 28 checks passed. The two that failed::
+
+    FAIL  slack   42 of 43 items passed: nothing fails under the pending row sa_top:slack: remove the row
+    FAIL  levels  build/signoff/sa_tile/report.json says PASS, but changed since: rtl/sa_regs.sv, ...
+
+The tile's report in that build came from a run of an earlier commit (the
+tile's bench reads the top's RTL, which has changed since); a release run
+makes it afresh. Every timing item passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release run 2 (a919cba, top-route-18)
+     - top-route-20 with its two ECO passes
+   * - setup, slow, function mode
+     - -0.756 ns (6 endpoints, u_col_map)
+     - +0.174 ns (scan_q[1] to candidate_q[19])
+   * - hold, fast
+     - +0.034 ns
+     - +0.070 ns
+   * - recovery, slow / removal, fast
+     - +0.213 / +0.299 ns
+     - +0.354 / +0.193 ns (shift mode)
+   * - port skew, function / shift mode
+     - 0.184 / 0.508 ns
+     - 0.172 / 0.199 ns
+   * - flat clock skew, slow / fast (``make checks-clock-tree``)
+     - 1.280 / 0.601 ns
+     - 0.481 / 0.238 ns
+   * - insertion delay, slow
+     - 4.121 ns
+     - 3.362 ns
+   * - IR drop VDD / VSS
+     - 0.114 / 0.127%
+     - 0.153 / 0.138%
+   * - power, typical
+     - 321.8 mW
+     - 322.7 mW
+   * - wire length
+     - not recorded
+     - 4.431 m
+   * - routing, drc, lvs, antenna, electrical
+     - clean
+     - clean
+
+The run wrote the top's figures to runs/signoff.csv. Flat timing
+(``make checks-flat-timing``) fails at the slow corner in function mode:
+16 endpoints, worst -0.322 ns, the ten listed all recovery from
+``u_rst_sync`` to element ``valid`` flops of ``u_tile_r1_c1``. The second
+pass's electrical repair put a fanout tree on that tile's reset net
+(``fanout26595`` to ``fanout26598``, two of them buf_1), and the tile's own
+reset tree (buf_1 driving 0.225 pF) follows it. Through the tile's Liberty
+view the top's sign-off passes these paths (the tile's reset pin is timed as
+data there), so the view is optimistic for them by at least 0.32 ns. Not
+fixed yet.

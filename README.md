@@ -13,56 +13,71 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of release run 2](runs/sa_top_routed.png)
+![The routed sa_top of top-route-20 after its two ECO passes](runs/sa_top_routed.png)
 
-The picture shows the routed top of release run 2 after its ECO stage
-(commit a919cba, the same layout as top-route-18): the activation macros on
-the west edge, the weight row on the north edge, the six tiles, and the two
-partial-sum rows around their channel on the south edge. It has no routing
-violation. The picture is made by `make top-routed-picture` from the flow's
-own image.
+The picture shows the routed top of top-route-20 after its two ECO passes
+(commit aa2ac6b's layout; ECO first pass at a65e870, second pass at
+c843963): the activation macros on the west edge, the weight row on the
+north edge, the six tiles, and the two partial-sum rows around their
+channel on the south edge. The picture is made by `make top-routed-picture`
+from the flow's own image.
 
 ## Status
 
 Release 1.0 is commit b0568d2, tagged `release-1.0` (doc/release_notes.rst,
 runs/release.rst): `sa_tile` SIGNOFF PASS with the release bars, `sa_top`
-SIGNOFF FAIL. The top is not signed off at any commit yet.
+SIGNOFF FAIL. No release run of the current flow has finished yet.
 
-Since the release, the top's runs top-route-16 to -20 (runs/top_vote.rst)
-placed the self-test's vote and signature read as clusters in the
-partial-sum channel, added electrical margins, moved early clock registers
-and made the ECO repair against sign-off's corner parasitics. A second
-release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-a919cba ("release run 2" below; runs/release.rst), rebuilt top-route-18 and
-its ECO exactly:
+The top's current layout is top-route-20 (aa2ac6b, the column map placed
+beside its sources) with the ECO stage of c843963 (runs/top_vote.rst): a
+skew step on routed parasitics, repair with pessimistic estimates for the
+nets that it touches, antenna and marker rounds through its own route, and
+a second pass on the first pass's extraction. Its sign-off, `signoff run
+signoff/sa_top.toml --record` on that layout (not a release run; the
+pass-1 database came from a65e870, whose first pass differs from
+c843963's only in rounds that route marked nets, see the run record):
 
-- `sa_tile`: SIGNOFF PASS with the release bars, as before.
-- `sa_top`: SIGNOFF FAIL on one measured miss, setup -0.756 ns at the slow
-  corner (6 of 15,037 endpoints, `u_selftest/st_busy` to `u_col_map`);
-  routing, drc, lvs, structure, clocks, recovery, hold, removal and the
-  vote pass; antenna and electrical find no violation, and their checks
-  fail only on the pending rows that a919cba still held (removed since).
-  The ECO's own figures at corner capacitance predicted -0.760 ns. The
-  current commit's flow (the column map's placement, aa2ac6b) has not been
-  through sign-off.
+- slack, electrical, antenna, routing, drc, lvs, clocks, structure, equiv,
+  rtl, crossings, power, ir, bench, gatesim, coverage and mutants pass:
+  setup (+0.174 ns), hold, recovery and removal at every corner in both
+  modes, with no violation of slew, capacitance or fanout; drc without the
+  kit's extra rules, which are left out at this size.
+- The slack check failed only because signoff/pending still named it; the
+  row is removed.
+- levels fails in that checkout because its tile report comes from an
+  earlier commit's run of the same tile; a release run rebuilds it (the
+  stopped release run of c843963 signed the tile off with the release
+  bars).
+- The run wrote the top's figures to runs/signoff.csv (`--record`).
+
+The own checks on that layout: the flat clock tree passes (skew 0.481 ns
+at the slow corner, 0.238 ns at the fast one, insertion 3.362 ns), and flat
+timing fails on recovery into one tile (below).
+
+Release run 2 (a919cba, runs/release.rst) is the last complete
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: `sa_tile`
+SIGNOFF PASS with the release bars, `sa_top` SIGNOFF FAIL on setup
+(-0.756 ns on the column map, now closed) and bookkeeping rows. Release
+runs of eb1874f, a65e870, cc7b474 and c843963 were started and stopped
+(runs/release.rst): the first three when a run of the ECO beside them
+found a fault in that commit's ECO, the last because with the second ECO
+pass a release run takes about 3 h 40 min, more than the time left for it.
 
 Open and known limits:
 
-- Setup on the column map (release run 2). Commit aa2ac6b places the whole
-  `u_col_map` beside the cells that drive it (top-route-20); its ECO's
-  figures before repair show no column-map miss, but the ECO stops on a
-  router crash (below), so it has no sign-off and no release run.
-- Flat clock skew over both levels 1.280 ns at the slow corner (at most
-  0.7; `make checks-clock-tree`, release run 2): the SRAM clock pins are
-  early on purpose (2.841 to 3.909 ns), and the top's registers spread from
-  3.072 to 4.121 ns because the tree is balanced on placement estimates.
-  Insertion 4.121 ns (at most 5.1). Flat timing fails on the same setup
-  miss as sign-off.
-- Record: runs/signoff.csv's top row still holds release 1.0's figures; it
-  is rewritten by a `--record` run once the top's figures are final.
-- A detailed-route crash (`vector<bool>::_M_fill_insert`) stops
-  top-route-20's ECO in the route of its first antenna round, at 8 and at 6
-  threads alike (runs/top_vote.rst); top-route-20 has no sign-off yet.
+- No release run of c843963 yet: `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout has to repeat the figures below before the top
+  counts as signed off.
+- Flat timing (`make checks-flat-timing`, on top-route-20 after its ECO):
+  16 endpoints below zero at the slow corner in function mode, worst
+  -0.322 ns. The ten that the check lists are recovery at element `valid`
+  flops of `u_tile_r1_c1`, from `u_rst_sync` (-0.322 to -0.131 ns); the
+  other six are not listed. The ECO's second pass put a fanout tree of weak buffers (`fanout26595` to `fanout26598`, two of
+  them buf_1) on the reset net to that tile, and the tile's own reset tree
+  (buf_1 driving 0.225 pF) follows it. The top's sign-off, which times the
+  tile through its Liberty view, passes recovery there; only the flat
+  analysis sees the miss. Hold passes flat at both corners, and shift
+  mode and the fast corner pass.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -114,30 +129,30 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (release bars, 29 checks); top SIGNOFF FAIL (27 passed; setup, the two stale pending rows and record fail) | release run 2, a919cba | open |
-| Release run's time | one session | 3 hours 6 minutes (11,181 s), beside two other flow runs of the top (runs/release.rst); release 1.0's took 2 hours 34 minutes | release run 2, a919cba | met |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | last complete run: tile SIGNOFF PASS (release bars, 29 checks), top SIGNOFF FAIL (release run 2, a919cba). At c843963 the top's sign-off on top-route-20's layout passes every check but levels (the tile report came from an earlier commit's run) and slack, which failed only on a pending row that is now removed | release run 2, a919cba; top-route-20 with its ECO, c843963 | open: no release run of c843963 |
+| Release run's time | about six hours | 3 hours 6 minutes (11,181 s) beside two other flow runs (runs/release.rst); with the second ECO pass about 3 h 40 min is expected, not yet measured | release run 2, a919cba | met at a919cba |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 2, a919cba (tile-route-2 reproduced) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 2, a919cba | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack -0.756 ns, 6 endpoints, `u_selftest/st_busy` to `u_col_map` (release 1.0: -0.914 ns on the vote, which now passes) | release run 2, a919cba | missed |
-| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.213 ns (slow), removal +0.299 ns (fast) | release run 2, a919cba | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 4.121 ns; skew 1.280 ns at the slow corner (SRAM clock pins 2.841 to 3.909 ns, the top's registers 3.072 to 4.121 ns, the tiles' 3.444 to 3.714 ns), 0.601 ns at the fast corner | release run 2, a919cba, `make checks-clock-tree` | skew missed |
+| Compute clock, top, slow corner | 7.2 ns | setup slack +0.174 ns, `u_selftest/scan_q[1]` to `candidate_q[19]` (release run 2: -0.756 ns on the column map, which now passes) | top-route-20 with its ECO (sign-off on that layout, c843963) | met, not yet in a release run |
+| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.070 ns (fast), recovery +0.354 ns (slow), removal +0.193 ns (shift, fast) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 3.362 ns; skew 0.481 ns at the slow corner, 0.238 ns at the fast corner (release run 2: 1.280 ns) | top-route-20 with its ECO (sign-off on that layout, c843963), `make checks-clock-tree` | met |
 | Register clock-pin slew, typical | 150 ps | passes (signoff clocks check) | release run 2, a919cba | met |
-| Port skew | signoff's bars | worst 0.184 ns in function mode (at most 0.5), 0.508 ns in shift mode (at most 1.2) | release run 2, a919cba | met |
-| Flat timing across the hierarchy | no negative slack | fails on the same setup path as sign-off (-0.756 ns, 6 endpoints, func, slow); hold +0.034 ns (fast); shift mode and the fast corner pass | release run 2, a919cba, `make checks-flat-timing` | missed |
-| Top global route | no overflow | 23, one column of cells beside the candidate cluster (top-route-11: 2); detailed routing then ends with no marker | top-route-18, 52e2c95 (release run 2 repeats it) | 23 overflow |
-| Top detailed route and signoff routing | no violation | 0 router markers; signoff routing finds no violation and no short | release run 2, a919cba | met |
-| DRC, main rules | no marker | none (the kit's extra rules are left out at a release of this size) | release run 2, a919cba | met |
-| LVS | match | matches, no short | release run 2, a919cba | met |
-| Antenna | no violation | none | release run 2, a919cba | met |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.523 ns at an activation macro's address pin, at most 0.595) | release run 2, a919cba | met |
+| Port skew | signoff's bars | worst 0.172 ns in function mode (at most 0.5), 0.199 ns in shift mode (at most 1.2) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| Flat timing across the hierarchy | no negative slack | 16 endpoints, worst -0.322 ns (func, slow): recovery into `u_tile_r1_c1` (see Status); hold, shift mode and the fast corner pass | top-route-20 with its ECO (sign-off on that layout, c843963), `make checks-flat-timing` | missed |
+| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker | top-route-20, aa2ac6b | 67 overflow |
+| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| DRC, main rules | no marker | none (the kit's extra rules are left out at this size) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| LVS | match | matches, no short | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| Antenna | no violation | none | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
 | Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 2, a919cba | met |
 | Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 2, a919cba, `make tile-scan-flush`, `make top-scan-flush` | met |
 | Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run, b0568d2 | met |
 | Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run, b0568d2 | met |
 | TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run, b0568d2, `make checks-tm2` | met |
-| Static IR drop | 1.0% per level | tile 0.087% (release 1.0); top VDD 0.114%, VSS 0.127% | release run 2, a919cba | met |
-| Power at the workload | reported | top 321.8 mW at the typical corner (each tile 29.3 mW of it) | release run 2, a919cba | reported |
+| Static IR drop | 1.0% per level | tile 0.087% (release 1.0); top VDD 0.153%, VSS 0.138% | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| Power at the workload | reported | top 322.7 mW at the typical corner (each tile 29.3 mW of it) | top-route-20 with its ECO (sign-off on that layout, c843963) | reported |
 | Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, release run, b0568d2 | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of the release) and again at efacbf2 | met |
 | Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release (100% / 100% with the fault bench in release 1.0's preview runs), tile 100% / 100% | release run 2, a919cba | met |
