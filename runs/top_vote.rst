@@ -379,6 +379,9 @@ The run wrote the top's figures to runs/signoff.csv. Flat timing
 pass's electrical repair put a fanout tree on that tile's reset net
 (``fanout26595`` to ``fanout26598``, two of them buf_1), and the tile's own
 reset tree (buf_1 driving 0.225 pF) follows it. Through the tile's Liberty
-view the top's sign-off passes these paths (the tile's reset pin is timed as
-data there), so the view is optimistic for them by at least 0.32 ns. Not
-fixed yet.
+view the top's sign-off passes these paths (+0.194 ns at
+``u_tile_r1_c1/rst_n``), so the view is optimistic for them by about
+0.5 ns. Its setup arc on ``rst_n`` is a single figure (1.372 ns at the slow
+corner), taken with the port budget's buf_4 driver, and the top drives that
+pin with a 0.41 ns edge (``place21225``, a buf_2 on 0.128 pF). Not fixed
+yet.

@@ -75,8 +75,11 @@ Open and known limits:
   other six are not listed. The ECO's second pass put a fanout tree of weak buffers (`fanout26595` to `fanout26598`, two of
   them buf_1) on the reset net to that tile, and the tile's own reset tree
   (buf_1 driving 0.225 pF) follows it. The top's sign-off, which times the
-  tile through its Liberty view, passes recovery there; only the flat
-  analysis sees the miss. Hold passes flat at both corners, and shift
+  tile through its Liberty view, passes recovery there (+0.194 ns at
+  `u_tile_r1_c1/rst_n`); only the flat analysis sees the miss. The view's
+  setup arc on `rst_n` is one figure (1.372 ns at the slow corner), taken
+  with the port budget's buf_4 driver, while the top drives that pin with a
+  0.41 ns edge. Hold passes flat at both corners, and shift
   mode and the fast corner pass.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
