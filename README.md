@@ -79,8 +79,17 @@ Open and known limits:
   `u_tile_r1_c1/rst_n`); only the flat analysis sees the miss. The view's
   setup arc on `rst_n` is one figure (1.372 ns at the slow corner), taken
   with the port budget's buf_4 driver, while the top drives that pin with a
-  0.41 ns edge. Hold passes flat at both corners, and shift
-  mode and the fast corner pass.
+  0.41 ns edge. Hold passes flat at both corners, and shift mode and the
+  fast corner pass.
+- Tile input edges (a probe on the same layout, slow corner): the top
+  drives many tile input pins with slow edges, up to 1.20 ns on `act_in`
+  and `act_skip_in` (384 `act_skip_in` pins over 0.15 ns), 1.35 ns on
+  `col_bypass`, 1.26 ns on `drain_shift` and `test_mode`, 0.69 ns on
+  `rst_n`, while every arc of the tile's Liberty views is one figure taken
+  with the port budget's buf_4 driver. Flat timing passes all of these
+  paths but the reset recovery above; the views themselves cannot be relied
+  on for them. Not fixed: a slew limit on the tiles' inputs, or views
+  indexed by slew, is the change to judge next.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
