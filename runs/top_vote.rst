@@ -385,3 +385,21 @@ view the top's sign-off passes these paths (+0.194 ns at
 corner), taken with the port budget's buf_4 driver, and the top drives that
 pin with a 0.41 ns edge (``place21225``, a buf_2 on 0.128 pF). Not fixed
 yet.
+
+Reset edges at the tiles
+------------------------
+
+The ECO now puts a buf_8 at each tile's ``rst_n`` pin, so that the pin sees
+the sharp edge that the tile's view assumes. Its second pass was rerun with
+that change on the same first pass (a65e870's), at 8 threads: 6 buffers
+inserted, 308 nets routed, one antenna round (6 nets), and the ECO's own
+figures at corner capacitance all met. ``signoff run --only parasitics`` on
+its results and ``flow/checks/run_flat.sh timing`` on those parasitics::
+
+    slow   func   setup WNS  +0.054 ns   hold WNS +0.254 ns   (was -0.322 ns, 16 endpoints)
+    slow   shift  setup WNS +16.890 ns   hold WNS +0.254 ns
+    fast   func   setup WNS  +2.433 ns   hold WNS +0.071 ns
+
+In a run from the base flow the first pass adds these buffers and the
+second finds them in place. The full sign-off of this layout was started
+after these figures and is not part of this record.

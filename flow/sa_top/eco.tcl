@@ -115,6 +115,23 @@ set signatures [net_signatures $block]
 source [file join [file dirname [file normalize [info script]]] clock_eco.tcl]
 source $::env(SA_TOP_SDC)
 
+# Tile reset pins
+# The tile's Liberty view times rst_n with a single setup figure taken with
+# the port budget's sharp edge. Driven with a 0.41 ns edge on top-route-20,
+# u_tile_r1_c1's reset read +0.194 ns through the view and -0.322 ns flat.
+# The pins get the edge that the view assumes, from a buf_8 at each pin
+# (flat +0.054 ns).
+foreach pin [get_pins u_tile_*/rst_n] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *reset_edge* [[$driver getInst] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set units [$block getDbUnitsPerMicron]
+    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name reset_edge -net_name reset_edge_net
+}
+
 # Electrical margins
 # Sign-off extracts the slow corner at maximum RC and reads slews and loads
 # above the flow's nominal figures: after top-route-9's ECO it found 33

@@ -68,27 +68,28 @@ Open and known limits:
 - No release run of c843963 yet: `make signoff SIGNOFF_FLAGS=--release`
   from a clean checkout has to repeat the figures below before the top
   counts as signed off.
-- Flat timing (`make checks-flat-timing`, on top-route-20 after its ECO):
-  16 endpoints below zero at the slow corner in function mode, worst
-  -0.322 ns. The ten that the check lists are recovery at element `valid`
-  flops of `u_tile_r1_c1`, from `u_rst_sync` (-0.322 to -0.131 ns); the
-  other six are not listed. The ECO's second pass put a fanout tree of weak buffers (`fanout26595` to `fanout26598`, two of
-  them buf_1) on the reset net to that tile, and the tile's own reset tree
-  (buf_1 driving 0.225 pF) follows it. The top's sign-off, which times the
-  tile through its Liberty view, passes recovery there (+0.194 ns at
-  `u_tile_r1_c1/rst_n`); only the flat analysis sees the miss. The view's
-  setup arc on `rst_n` is one figure (1.372 ns at the slow corner), taken
-  with the port budget's buf_4 driver, while the top drives that pin with a
-  0.41 ns edge. Hold passes flat at both corners, and shift mode and the
-  fast corner pass.
+- Flat timing on the signed-off layout (`make checks-flat-timing`,
+  top-route-20 with the ECO of c843963): 16 endpoints below zero at the slow
+  corner in function mode, worst -0.322 ns. The ten that the check lists
+  are recovery at element `valid` flops of `u_tile_r1_c1`, from `u_rst_sync`
+  (-0.322 to -0.131 ns); the other six are not listed. The top's sign-off,
+  which times the tile through its Liberty view, passes these paths
+  (+0.194 ns at `u_tile_r1_c1/rst_n`): the view's setup arc on `rst_n` is
+  one figure (1.372 ns at the slow corner), taken with the port budget's
+  buf_4 driver, while the top drives that pin with a 0.41 ns edge.
+  The current commit's ECO puts a buf_8 at each tile's `rst_n` pin. Its
+  second pass, rerun on the same first pass, gave flat timing +0.054 ns in
+  function mode and +16.890 ns in shift mode at the slow corner, and
+  +2.433 ns at the fast corner, hold +0.254 ns (slow) and +0.071 ns (fast);
+  that layout's own sign-off is not in this record (see runs/top_vote.rst).
 - Tile input edges (a probe on the same layout, slow corner): the top
   drives many tile input pins with slow edges, up to 1.20 ns on `act_in`
   and `act_skip_in` (384 `act_skip_in` pins over 0.15 ns), 1.35 ns on
   `col_bypass`, 1.26 ns on `drain_shift` and `test_mode`, 0.69 ns on
   `rst_n`, while every arc of the tile's Liberty views is one figure taken
   with the port budget's buf_4 driver. Flat timing passes all of these
-  paths but the reset recovery above; the views themselves cannot be relied
-  on for them. Not fixed: a slew limit on the tiles' inputs, or views
+  paths (the reset recovery since the buffers above); the views themselves
+  cannot be relied on for them. Not fixed: a slew limit on the tiles' inputs, or views
   indexed by slew, is the change to judge next.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
