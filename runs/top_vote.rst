@@ -401,5 +401,9 @@ its results and ``flow/checks/run_flat.sh timing`` on those parasitics::
     fast   func   setup WNS  +2.433 ns   hold WNS +0.071 ns
 
 In a run from the base flow the first pass adds these buffers and the
-second finds them in place. The full sign-off of this layout was started
-after these figures and is not part of this record.
+second finds them in place. The full sign-off of this layout
+(``signoff run --record``, 10 jobs, in the checkout that still held the
+pending row sa_top:slack) had, when this record was written, passed every
+check it had finished (lvs, routing, antenna, electrical, clocks, equiv,
+rtl, gatesim and the rest) except slack, which failed only on that stale
+pending row; drc was still running and levels was not yet judged.
