@@ -403,7 +403,8 @@ its results and ``flow/checks/run_flat.sh timing`` on those parasitics::
 In a run from the base flow the first pass adds these buffers and the
 second finds them in place. The full sign-off of this layout
 (``signoff run --record``, 10 jobs, in the checkout that still held the
-pending row sa_top:slack) had, when this record was written, passed every
-check it had finished (lvs, routing, antenna, electrical, clocks, equiv,
-rtl, gatesim and the rest) except slack, which failed only on that stale
-pending row; drc was still running and levels was not yet judged.
+pending row sa_top:slack) gave SIGNOFF FAIL with 28 checks passed, drc and
+lvs among them, and the same two failures as the layout before: slack only
+on that stale pending row (setup +0.174 ns, hold +0.071 ns, recovery
++0.570 ns at the slow corner) and levels on the tile report of an earlier
+commit. Its figures are the ones in runs/signoff.csv.
