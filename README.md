@@ -80,8 +80,11 @@ Open and known limits:
   The current commit's ECO puts a buf_8 at each tile's `rst_n` pin. Its
   second pass, rerun on the same first pass, gave flat timing +0.054 ns in
   function mode and +16.890 ns in shift mode at the slow corner, and
-  +2.433 ns at the fast corner, hold +0.254 ns (slow) and +0.071 ns (fast);
-  that layout's own sign-off is not in this record (see runs/top_vote.rst).
+  +2.433 ns at the fast corner, hold +0.254 ns (slow) and +0.071 ns (fast).
+  Its sign-off passed 28 checks, drc and lvs among them, and failed only
+  slack on a stale pending row of that checkout and levels on an old tile
+  report (runs/top_vote.rst); its figures are in runs/signoff.csv. A
+  release run still has to repeat it.
 - Tile input edges (a probe on the same layout, slow corner): the top
   drives many tile input pins with slow edges, up to 1.20 ns on `act_in`
   and `act_skip_in` (384 `act_skip_in` pins over 0.15 ns), 1.35 ns on
