@@ -118,7 +118,9 @@ proc delay_early {net window_low window_high} {
     }
 }
 
-# Up to three passes catch branches that the rounding of a chain left short
+# Up to three passes catch branches that the rounding of a chain left short.
+# The ECO runs this file at global scope, where a plain 'chains' would be the
+# counter itself and end the loop after the first pass.
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 set ::chains 0
 set ::chain_buffers 0
@@ -129,8 +131,8 @@ for {set pass 0} {$pass <= 3} {incr pass} {
     puts [format "clock ECO pass %d: %d sinks, arrivals %.3f to %.3f ns, skew %.3f ns" \
         $pass [dict size $::sinks] $earliest $latest [expr {$latest - $earliest}]]
     if {$pass == 3} break
-    set chains $::chains
+    set chains_before $::chains
     delay_early $clock_net [expr {$latest - $::skew_window}] $latest
-    if {$::chains == $chains} break
+    if {$::chains == $chains_before} break
 }
 puts "clock ECO: $::chains chains, $::chain_buffers buffers"
