@@ -2,6 +2,78 @@
 Yasawa-SA release notes
 ========================
 
+Release 1.1
+===========
+
+Release 1.1 hands ``sa_top`` to chip integration as one hard block, signed
+off at both levels: ``sa_tile`` and ``sa_top`` each print SIGNOFF PASS with
+the release bars in one ``make signoff SIGNOFF_FLAGS=--release`` run from a
+clean checkout of the release commit (runs/release.rst, release run 3), and
+every own check of ``tests/signoff.sh`` passes on its results. The views of
+both levels are built by ``make views`` in the same run, from its final
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release run
+   * - Commit
+     - a79999a
+   * - Time
+     - 4 hours 9 minutes in one invocation (14,917 s), with two probe runs of
+       the top beside it for part of the time
+   * - ``sa_tile`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 29 checks: setup +0.064 ns, hold +0.053 ns, mutants
+       93.3% / 75%, coverage 100% / 100%
+   * - ``sa_top`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 31 checks: setup +0.061 ns, hold +0.034 ns, recovery
+       +0.603 ns, removal +0.218 ns at every corner in both modes; no
+       slew, capacitance or fanout miss; routing, antenna, drc (main rules)
+       and lvs clean; IR drop 0.152%; 322.7 mW at the workload; mutants
+       93.3% / 80% and coverage 99.5% / 99.3% by ``sa_top_tb`` alone
+   * - Project's own checks (``tests/signoff.sh``)
+     - 14 of 14 steps pass: views, flat timing, flat clock tree, floorplan figures, TM2 spacing, the failing demonstrations of the checks, both scan flushes and their failing demonstrations, and the four-state reset simulation
+   * - Stuck-column regression
+     - runs/stuck_column.txt: 30 of 30 cases pass, with the nine
+       one-per-physical-column cases marked (run at efacbf2, whose RTL the
+       release carries unchanged)
+   * - Databases of the views
+     - ``sa_tile``: build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final;
+       ``sa_top``: build/sa_top/results/ihp-sg13g2/sa_top/eco2/6_final, the
+       ECO stage's second pass
+
+Changes since release 1.0
+-------------------------
+
+* RTL: the self-test's vote reads registered column compares (efacbf2),
+  which adds one cycle to the self-test's column check.
+* Placement: the self-test's vote and signature-read clusters in the
+  channel between the tile rows (277c6ac to 3b3b083), and the column map
+  placed beside its sources (top-route-20, aa2ac6b).
+* Clock: the ECO's skew step on routed parasitics (eb1874f).
+* ECO: repair against sign-off's corner parasitics (a919cba), then two
+  passes on the routed top with pessimistic estimates for repaired nets,
+  antenna and marker rounds through the ECO's own route, cells cleared of
+  rail via stacks (eb1874f to c843963), and a buf_8 at each tile's reset
+  pin (97ff37b).
+* Scan: the scan-port buffers of chains 12 to 15 are joined right
+  (aaf6e68), so the hand-off netlist ``sa_top.v`` carries every chain.
+
+Known limits
+------------
+
+* The tile's Liberty views take every input with a sharp edge, while the
+  top drives some tile inputs with slow ones (up to 1.35 ns at the slow
+  corner on top-route-20's layout). The release's flat timing, which reads
+  both netlists with their parasitics, passes these paths; the views alone
+  are optimistic for them. See the README's Status for the change after
+  the release.
+* Global route of the top ends with 67 overflow; detailed routing and the
+  ECO end with no marker.
+* Mutants and coverage exclusions as listed in the README.
+
 Release 1.0
 ===========
 

@@ -471,6 +471,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 67 (the base route's)
      - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean; flat clock skew 0.481 (slow)
      - SIGNOFF FAIL, 28 passed; failed: slack (only on its stale pending row, removed) and levels (tile report from an earlier commit); flat timing -0.322 (recovery into u_tile_r1_c1)
+   * - release run 3
+     - a79999a
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; the top repeated top-route-20 to its routed database, then the ECO's two passes of a79999a
+     - tile +0.064; top +0.061 (sign-off and flat timing)
+     - 0
+     - tile +0.053; top +0.034 (fast), recovery +0.603, removal +0.218
+     - 67 (the base route's)
+     - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean; flat clock skew 0.481 (slow)
+     - tile SIGNOFF PASS (29); top SIGNOFF PASS (31); own checks 14 of 14 (release 1.1)
 
 Records:
 
@@ -489,6 +499,8 @@ Records:
   it (top-route-11), and the self-test vote's runs top-route-12 to -15.
 * ``top_vote.rst``: the self-test's vote and signature clusters in the
   channel, top-route-16 onwards.
-* ``release.rst``: release 1.0's run, its steps, times and verdicts.
+* ``release.rst``: the release runs (release 1.0's, release run 2, the
+  stopped ones, and release run 3 of release 1.1), their steps, times and
+  verdicts.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

@@ -204,3 +204,102 @@ top-route-20 and stopped before the top's sign-off:
 The c843963 run's tile sign-off gave ``sa_tile`` SIGNOFF PASS with the
 release bars (29 checks; mutants 93.3% and 75%, worst setup +0.064 ns).
 None of these runs counts as a release run of its commit.
+
+Release run 3 (a79999a): both levels signed off
+================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of a79999a with
+an empty build folder, at the pinned thread counts (tile flow 6, top flow
+and ECO 8, sign-off 4 jobs a level), started at 10:04 UTC. Two probe runs of
+the top (4 and 8 threads) ran beside it for part of the time. Its lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-views
+     - pass
+     - 1,638
+   * - signoff-tile (beside the top's flow)
+     - SIGNOFF PASS, 29 checks, release bars
+     - 514
+   * - signoff-top (flow, both ECO passes, sign-off)
+     - SIGNOFF PASS, 31 checks, release bars
+     - 10,618
+   * - views
+     - pass
+     - 209
+   * - flat-timing
+     - pass
+     - 494
+   * - clock-tree
+     - pass
+     - 522
+   * - floorplan, tm2-spacing
+     - pass
+     - 9, 7
+   * - checks-fail-on-bad-input
+     - pass
+     - 370
+   * - tile-scan-flush and its failing demonstration
+     - pass
+     - 52, 63
+   * - top-scan-flush and its failing demonstration
+     - pass
+     - 430, 503
+   * - xprop
+     - pass
+     - 2
+
+``tests/signoff.sh`` printed ``signoff: 14 passed, 0 failed`` and "signoff
+took 14917 s"; the make ended with exit 0 at 14:12 UTC (4 h 8 min 37 s of
+wall time).
+
+The tile
+--------
+
+The tile's figures repeat tile-route-2's, and its Liberty views and
+abstract are byte for byte those that top-route-20 was built with (the GDS
+differs in its header). Its ``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+with setup +0.064 ns, hold +0.053 ns, 23,315 placed cells and 29.3 mW.
+
+The top
+-------
+
+With the same tile views, the top's flow repeated top-route-20 up to the
+routed database (the same repair and global-route figures: 43,249 and
+43,337 cells after repair, 67 overflow). The ECO's first pass differs from
+the one that runs/signoff.csv was recorded on (a65e870's), since a79999a's
+first pass also routes its marked nets and buffers each tile's reset pin:
+its second pass started from 2 setup misses (-0.020 ns) and 2 antenna nets
+and ended with none. ``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+* slack: setup +0.061 ns at the slow corner (``u_host/u_regs/inject_lane[1]``
+  to ``g_drain[3].u_drain_column/port_b_data_q[21]``), hold +0.034 ns at
+  the fast corner (a write-data register into an activation macro's data
+  pin), recovery +0.603 ns, removal +0.218 ns (shift, fast); both modes,
+  every corner.
+* electrical: no slew, capacitance or fanout miss; the worst slew is
+  0.568 ns at an activation macro's address pin (at most 0.595).
+* clocks: port skew 0.177 ns in function mode (at most 0.5), 0.196 ns in
+  shift mode (at most 1.2); register clock-pin slew 72 ps at the typical
+  corner (at most 150).
+* routing, antenna, drc (main rules; the kit's extra rules are left out at
+  this size), lvs: no violation, marker, open or short.
+* ir: VDD 0.152%, VSS 0.138%; power 322.7 mW at the typical corner.
+* mutants 93.3% / 80% and coverage 99.5% / 99.3%, by ``sa_top_tb`` alone.
+* record: every figure within 2% of runs/signoff.csv (setup 0.061 against
+  the recorded 0.173 ns, inside 2% of the period).
+* levels: the tile's report of the same run says PASS.
+
+The own checks on the same layout: flat timing passes (slow corner,
+function mode, setup +0.061 ns, hold +0.202 ns; fast corner hold +0.034 ns;
+shift mode +17.247 ns), and the flat clock tree passes (skew 0.481 ns at
+the slow corner and 0.241 ns at the fast one, insertion 3.358 ns).

@@ -13,87 +13,61 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of top-route-20 after its two ECO passes](runs/sa_top_routed.png)
+![The routed sa_top of release 1.1](runs/sa_top_routed.png)
 
-The picture shows the routed top of top-route-20 after its two ECO passes
-(commit aa2ac6b's layout; ECO first pass at a65e870, second pass at
-c843963): the activation macros on the west edge, the weight row on the
-north edge, the six tiles, and the two partial-sum rows around their
-channel on the south edge. The picture is made by `make top-routed-picture`
-from the flow's own image.
+The picture shows the routed top of release run 3 (commit a79999a:
+top-route-20's placement after the ECO stage's two passes): the activation
+macros on the west edge, the weight row on the north edge, the six tiles,
+and the two partial-sum rows around their channel on the south edge. It is
+made by `make top-routed-picture` from the flow's own image.
 
 ## Status
 
-Release 1.0 is commit b0568d2, tagged `release-1.0` (doc/release_notes.rst,
-runs/release.rst): `sa_tile` SIGNOFF PASS with the release bars, `sa_top`
-SIGNOFF FAIL. No release run of the current flow has finished yet.
+Release 1.1 is commit a79999a, tagged `release-1.1` (doc/release_notes.rst,
+runs/release.rst, release run 3): `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout with an empty build folder printed SIGNOFF PASS for
+`sa_tile` (29 checks) and for `sa_top` (31 checks), both with the release
+bars, and every own check of `tests/signoff.sh` passed (14 of 14 steps).
+The run took 4 hours 9 minutes (14,917 s). Both levels are signed off at
+that commit.
 
-The top's current layout is top-route-20 (aa2ac6b, the column map placed
-beside its sources) with the ECO stage of c843963 (runs/top_vote.rst): a
-skew step on routed parasitics, repair with pessimistic estimates for the
-nets that it touches, antenna and marker rounds through its own route, and
-a second pass on the first pass's extraction. Its sign-off, `signoff run
-signoff/sa_top.toml --record` on that layout (not a release run; the
-pass-1 database came from a65e870, whose first pass differs from
-c843963's only in rounds that route marked nets, see the run record):
+Release 1.0 (b0568d2, tagged `release-1.0`) signed off the tile only.
 
-- slack, electrical, antenna, routing, drc, lvs, clocks, structure, equiv,
-  rtl, crossings, power, ir, bench, gatesim, coverage and mutants pass:
-  setup (+0.174 ns), hold, recovery and removal at every corner in both
-  modes, with no violation of slew, capacitance or fanout; drc without the
-  kit's extra rules, which are left out at this size.
-- The slack check failed only because signoff/pending still named it; the
-  row is removed.
-- levels fails in that checkout because its tile report comes from an
-  earlier commit's run of the same tile; a release run rebuilds it (the
-  stopped release run of c843963 signed the tile off with the release
-  bars).
-- The run wrote the top's figures to runs/signoff.csv (`--record`).
+The released top is top-route-20's placement (aa2ac6b, the column map
+placed beside its sources), which the release run repeated up to the
+routed database, with the two-pass ECO stage of a79999a (runs/top_vote.rst):
+a skew step on routed parasitics, repair with pessimistic estimates for the
+nets that it touches, a buf_8 at each tile's reset pin, antenna and marker
+rounds through its own route, and a second pass on the first pass's
+extraction. The own checks on it: flat timing +0.061 ns (slow corner,
+function mode), hold +0.034 ns (fast corner); the flat clock tree's skew
+0.481 ns at the slow corner, 0.241 ns at the fast one, insertion 3.358 ns.
 
-The own checks on that layout: the flat clock tree passes (skew 0.481 ns
-at the slow corner, 0.238 ns at the fast one, insertion 3.362 ns), and flat
-timing fails on recovery into one tile (below).
-
-Release run 2 (a919cba, runs/release.rst) is the last complete
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout: `sa_tile`
-SIGNOFF PASS with the release bars, `sa_top` SIGNOFF FAIL on setup
-(-0.756 ns on the column map, now closed) and bookkeeping rows. Release
-runs of eb1874f, a65e870, cc7b474 and c843963 were started and stopped
-(runs/release.rst): the first three when a run of the ECO beside them
-found a fault in that commit's ECO, the last because with the second ECO
-pass a release run takes about 3 h 40 min, more than the time left for it.
+Commits after the release change no released result: e367fcb mends the
+clock ECO's pass loop, which ended after its first pass (on the released
+layout that pass adds no chain, so nothing changes there).
 
 Open and known limits:
 
-- No release run of c843963 yet: `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout has to repeat the figures below before the top
-  counts as signed off.
-- Flat timing on the signed-off layout (`make checks-flat-timing`,
-  top-route-20 with the ECO of c843963): 16 endpoints below zero at the slow
-  corner in function mode, worst -0.322 ns. The ten that the check lists
-  are recovery at element `valid` flops of `u_tile_r1_c1`, from `u_rst_sync`
-  (-0.322 to -0.131 ns); the other six are not listed. The top's sign-off,
-  which times the tile through its Liberty view, passes these paths
-  (+0.194 ns at `u_tile_r1_c1/rst_n`): the view's setup arc on `rst_n` is
-  one figure (1.372 ns at the slow corner), taken with the port budget's
-  buf_4 driver, while the top drives that pin with a 0.41 ns edge.
-  The current commit's ECO puts a buf_8 at each tile's `rst_n` pin. Its
-  second pass, rerun on the same first pass, gave flat timing +0.054 ns in
-  function mode and +16.890 ns in shift mode at the slow corner, and
-  +2.433 ns at the fast corner, hold +0.254 ns (slow) and +0.071 ns (fast).
-  Its sign-off passed 28 checks, drc and lvs among them, and failed only
-  slack on a stale pending row of that checkout and levels on an old tile
-  report (runs/top_vote.rst); its figures are in runs/signoff.csv. A
-  release run still has to repeat it.
-- Tile input edges (a probe on the same layout, slow corner): the top
-  drives many tile input pins with slow edges, up to 1.20 ns on `act_in`
-  and `act_skip_in` (384 `act_skip_in` pins over 0.15 ns), 1.35 ns on
-  `col_bypass`, 1.26 ns on `drain_shift` and `test_mode`, 0.69 ns on
-  `rst_n`, while every arc of the tile's Liberty views is one figure taken
-  with the port budget's buf_4 driver. Flat timing passes all of these
-  paths (the reset recovery since the buffers above); the views themselves
-  cannot be relied on for them. Not fixed: a slew limit on the tiles' inputs, or views
-  indexed by slew, is the change to judge next.
+- Margins of the release: setup +0.061 ns and hold +0.034 ns at the top,
+  setup +0.064 ns and hold +0.053 ns in the tile (release run 3). The
+  recorded row in runs/signoff.csv was taken on top-route-20 with an ECO
+  first pass of a65e870 (setup +0.174 ns); the release's figures lie
+  within the record check's 2% of it.
+- Global route of the top ends with 67 overflow (25 in one column beside
+  the candidate cluster, the rest single nets over the tiles); detailed
+  routing and the ECO then end with no marker, and sign-off's routing, drc
+  and lvs pass.
+- Tile input edges (a probe on top-route-20 with the ECO of c843963, slow
+  corner): the top drives many tile input pins with slow edges, up to
+  1.20 ns on `act_in` and `act_skip_in` (384 `act_skip_in` pins over
+  0.15 ns; the feeder's last flops, sdfrbpq_1, drive the first tile column's pins
+  straight), 1.35 ns on `col_bypass`, 1.26 ns on `drain_shift` and
+  `test_mode`, 0.69 ns on `rst_n`. The tile's Liberty views of the release
+  are written with no driving cell, so every arc assumes a sharp edge; a
+  0.4 ns edge makes the tile's setup arcs 0.14 to 0.20 ns longer. Flat
+  timing passes all of these paths on the released layout; the views alone
+  are optimistic for them and cannot be relied on there.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -145,36 +119,36 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | last complete run: tile SIGNOFF PASS (release bars, 29 checks), top SIGNOFF FAIL (release run 2, a919cba). At c843963 the top's sign-off on top-route-20's layout passes every check but levels (the tile report came from an earlier commit's run) and slack, which failed only on a pending row that is now removed | release run 2, a919cba; top-route-20 with its ECO, c843963 | open: no release run of c843963 |
-| Release run's time | about six hours | 3 hours 6 minutes (11,181 s) beside two other flow runs (runs/release.rst); with the second ECO pass about 3 h 40 min is expected, not yet measured | release run 2, a919cba | met at a919cba |
-| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 2, a919cba (tile-route-2 reproduced) | met |
-| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 2, a919cba | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack +0.174 ns, `u_selftest/scan_q[1]` to `candidate_q[19]` (release run 2: -0.756 ns on the column map, which now passes) | top-route-20 with its ECO (sign-off on that layout, c843963) | met, not yet in a release run |
-| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.070 ns (fast), recovery +0.354 ns (slow), removal +0.193 ns (shift, fast) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 3.362 ns; skew 0.481 ns at the slow corner, 0.238 ns at the fast corner (release run 2: 1.280 ns) | top-route-20 with its ECO (sign-off on that layout, c843963), `make checks-clock-tree` | met |
-| Register clock-pin slew, typical | 150 ps | passes (signoff clocks check) | release run 2, a919cba | met |
-| Port skew | signoff's bars | worst 0.172 ns in function mode (at most 0.5), 0.199 ns in shift mode (at most 1.2) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| Flat timing across the hierarchy | no negative slack | 16 endpoints, worst -0.322 ns (func, slow): recovery into `u_tile_r1_c1` (see Status); hold, shift mode and the fast corner pass | top-route-20 with its ECO (sign-off on that layout, c843963), `make checks-flat-timing` | missed |
-| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker | top-route-20, aa2ac6b | 67 overflow |
-| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| DRC, main rules | no marker | none (the kit's extra rules are left out at this size) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| LVS | match | matches, no short | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| Antenna | no violation | none | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14) | release run 3, a79999a | met |
+| Release run's time | about six hours | 4 hours 9 minutes (14,917 s), two probe runs of the top beside it for part of the time (runs/release.rst) | release run 3, a79999a | met |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 3, a79999a (tile-route-2 repeated) | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 3, a79999a | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack +0.061 ns, `u_host/u_regs/inject_lane[1]` to `g_drain[3].u_drain_column/port_b_data_q[21]` | release run 3, a79999a (top-route-20 with its ECO) | met |
+| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.603 ns (slow), removal +0.218 ns (shift, fast) | release run 3, a79999a | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns) | release run 3, a79999a, `make checks-clock-tree` | met |
+| Register clock-pin slew, typical | 150 ps | top 72 ps, tile 32 ps (signoff clocks check) | release run 3, a79999a | met |
+| Port skew | signoff's bars | worst 0.177 ns in function mode (at most 0.5), 0.196 ns in shift mode (at most 1.2) | release run 3, a79999a | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.061 ns (func, slow), +17.247 ns (shift, slow), +2.365 ns (func, fast); hold +0.202 ns (slow), +0.034 ns (fast) | release run 3, a79999a, `make checks-flat-timing` | met |
+| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker | top-route-20, aa2ac6b, repeated by release run 3, a79999a | 67 overflow |
+| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 3, a79999a | met |
+| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a | met |
+| LVS | match | both levels match, no short | release run 3, a79999a | met |
+| Antenna | no violation | none | release run 3, a79999a | met |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | release run 3, a79999a | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 2, a919cba | met |
-| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 2, a919cba, `make tile-scan-flush`, `make top-scan-flush` | met |
-| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run, b0568d2 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run, b0568d2 | met |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run, b0568d2, `make checks-tm2` | met |
-| Static IR drop | 1.0% per level | tile 0.087% (release 1.0); top VDD 0.153%, VSS 0.138% | top-route-20 with its ECO (sign-off on that layout, c843963) | met |
-| Power at the workload | reported | top 322.7 mW at the typical corner (each tile 29.3 mW of it) | top-route-20 with its ECO (sign-off on that layout, c843963) | reported |
-| Sustained throughput | 128 MACs per cycle | 128.00 | `sa_top_tb +test=workload`, release run, b0568d2 | met |
-| Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of the release) and again at efacbf2 | met |
-| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release (100% / 100% with the fault bench in release 1.0's preview runs), tile 100% / 100% | release run 2, a919cba | met |
-| signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 2, a919cba | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 2, a919cba | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed; top 30,552, buffers and ties aside (sign-off's count) | release run 2, a919cba | over the estimate |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 3, a79999a | met |
+| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 3, a79999a, `make tile-scan-flush`, `make top-scan-flush` | met |
+| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 3, a79999a | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 3, a79999a | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run 3, a79999a, `make checks-tm2` | met |
+| Static IR drop | 1.0% per level | tile VDD 0.074%, VSS 0.087%; top VDD 0.152%, VSS 0.138% | release run 3, a79999a | met |
+| Power at the workload | reported | top 322.7 mW at the typical corner (each tile 29.3 mW of it) | release run 3, a79999a | reported |
+| Sustained throughput | 128 MACs per cycle | 128 (signoff bench and goals) | `sa_top_tb +test=workload`, release run 3, a79999a | met |
+| Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of release 1.0) and again at efacbf2 | met |
+| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release, tile 100% / 100% | release run 3, a79999a | met |
+| signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 3, a79999a | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 3, a79999a | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed (18,844 buffers and ties aside); top 30,552, buffers and ties aside (sign-off's count) | release run 3, a79999a | over the estimate |
 
 ## RTL changes after the freeze
 
@@ -246,11 +220,11 @@ run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
 sign-off beside the top's flow, ECO and sign-off, then the views and the
-own checks. From a clean checkout of release 1.0 it took 2 hours 34
-minutes (runs/release.rst): 33 minutes for the tile and its views, then
-1 hour 53 minutes for the top's flow, ECO and sign-off with the tile's
-sign-off (10 minutes) beside them, and 9 minutes for the views and own
-checks. The drc decks run without the kit's extra rules, which a release of
-this size leaves out and which took 3.6 hours in top-route-3.
+own checks. From a clean checkout of release 1.1 it took 4 hours 9 minutes
+(14,917 s, runs/release.rst): 27 minutes for the tile and its views, then
+2 hours 57 minutes for the top's flow, both ECO passes and sign-off with the
+tile's sign-off (9 minutes) beside them, and 45 minutes for the views and
+own checks. The drc decks run without the kit's extra rules, which a
+release of this size leaves out and which took 3.6 hours in top-route-3.
 `runs/signoff.csv` is written by a run of its own with `--record`, since
 the command refuses it at a release.
