@@ -9,15 +9,18 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-``sa_top`` is not signed off. Release 1.0 (commit b0568d2, Yasawa-SA
-release notes) builds the views from its release run: the tile's routed
-database, which is signed off and identical to run tile-route-2, and the
-top's database after its ECO stage, which repeats run top-route-11
-(runs/top_stack.rst). The release's open items are listed in its release
-notes. Its top netlist view has a known fault at the scan ports of chains
-12 to 15 (see Known limits). Every figure below names its run, and the runs
-are listed in the run table (Runs); figures from earlier runs stand where
-the release run did not measure them.
+Both levels are signed off. Release 1.1 (commit a79999a, Yasawa-SA
+release notes) builds the views from its release run, release run 3, in
+which ``sa_tile`` and ``sa_top`` each print SIGNOFF PASS with the release
+bars. The tile's routed database repeats run tile-route-2. The top's layout
+is the placement of run top-route-20 (commit aa2ac6b), which the release run
+repeated up to the routed database, and the views come from the second of
+the two ECO passes of a79999a. The project's own checks pass on the same
+databases, among them flat timing across both levels (setup +0.061 ns at
+the slow corner, hold +0.034 ns at the fast corner) and the flat clock
+tree. Every figure below names its run, and the runs are listed in the run
+table (Runs). Figures from earlier runs stand where the release run did not
+measure them.
 
 Outline and pins
 ================
@@ -25,7 +28,7 @@ Outline and pins
 Every figure that depends on the outline and the pin positions is kept in
 this one table, taken from the database that the views come from.
 
-.. list-table:: Outline of ``sa_top`` (run top-route-9)
+.. list-table:: Outline of ``sa_top`` (release 1.1's run)
    :header-rows: 1
    :widths: 40 60
 
@@ -53,7 +56,7 @@ this one table, taken from the database that the views come from.
        strap every 60 um from the core's south edge and a VDD strap 30 um
        above each; the abstract gives each one
    * - Tiles
-     - six, 663.84 x 793.8 um each (tile-route-2)
+     - six, 663.84 x 793.8 um each
    * - SRAM macros
      - eight activation and four weight ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
        eight partial-sum ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -118,14 +121,14 @@ straps comes on top of them.
      - VDD drop
      - VSS drop
      - Power
-   * - ``sa_tile`` (tile-route-2)
+   * - ``sa_tile`` (release 1.1's run)
      - 0.074%
      - 0.087%
      - 29.3 mW
-   * - ``sa_top`` (release 1.0)
-     - 0.153% (1.84 mV)
-     - 0.131% (1.58 mV)
-     - 322.0 mW, of which 223.0 mW in the macros
+   * - ``sa_top`` (release 1.1's run)
+     - 0.152% (1.83 mV)
+     - 0.138% (1.66 mV)
+     - 322.7 mW, of which 223.0 mW in the macros
 
 Power is sign-off's power check on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
@@ -156,7 +159,7 @@ Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
 
-.. list-table:: Clock arrival at the port registers (release 1.0's run, functional mode)
+.. list-table:: Clock arrival at the port registers (release 1.1's run, functional mode)
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -167,37 +170,37 @@ distance of one register from that mean.
      - Port registers
    * - ``clk``
      - slow
-     - 4.190 ns
-     - 0.244 ns
-     - 403
+     - 3.162 ns
+     - 0.177 ns
+     - 402
    * - ``clk``
      - fast
-     - 1.806 ns
+     - 1.384 ns
      - 0.085 ns
-     - 403
+     - 402
    * - ``cfg_clk``
      - slow
-     - 1.182 ns
-     - 0.078 ns
-     - 77
+     - 0.915 ns
+     - 0.047 ns
+     - 76
    * - ``cfg_clk``
      - fast
-     - 0.504 ns
-     - 0.017 ns
-     - 77
+     - 0.389 ns
+     - 0.016 ns
+     - 76
 
-In shift mode one ``clk`` port register, ``u_col_map/col_bypass[5]``, sits
-1.238 ns from the mean at the slow corner (sign-off allows 1.2 ns), because
-the tree builder hung it on a level-5 buffer in the tiles' channel.
+In shift mode sign-off counts 1,442 port registers on ``clk`` and 106 on
+``cfg_clk``, with the same means. The farthest of them,
+``u_pass_seq/window_chain_q[3]`` on ``clk``, sits 0.196 ns from the mean at
+the slow corner, where sign-off allows 1.2 ns.
 
-The Liberty models of top-route-6 gave the tree as a clock tree path on
-``clk`` of 2.85 to 3.81 ns at the slow corner and 1.33 to 1.82 ns at the fast
-corner for a rising edge; the release's models were not read for it. Over
-both levels, counting every
-compute-clock register and macro clock pin, the flat check read an insertion
-delay of 3.92 ns and a skew of 0.860 ns at the slow corner, and 1.82 ns and
-0.420 ns at the fast corner (top-route-3). The specification caps them at
-5.1 ns and 0.7 ns, so the slow skew is still over.
+The Liberty models of release 1.1's run give the tree as a clock tree path
+on ``clk`` of 2.71 to 3.19 ns at the slow corner and 1.19 to 1.43 ns at the
+fast corner for a rising edge. Over both levels, counting every
+compute-clock register and macro clock pin (15,924 sinks), the flat check
+read an insertion delay of 3.358 ns and a skew of 0.481 ns at the slow
+corner, and 1.482 ns and 0.241 ns at the fast corner (release 1.1's run).
+The specification caps them at 5.1 ns and 0.7 ns.
 
 Port budgets
 ============
@@ -205,10 +208,10 @@ Port budgets
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin, because the chip's bus fabric is balanced to that
 arrival. An input must therefore be valid at most the outside delay after the
-clock edge as the port registers see it, which comes 3.557 ns after the edge
-at the ``clk`` pin at the slow corner (top-route-6). Counted from the pin
-instead, an output would have only 3.78 - 3.56 = 0.22 ns for its register and
-wire.
+clock edge as the port registers see it, which comes 3.162 ns after the edge
+at the ``clk`` pin at the slow corner (release 1.1's run). Counted from the
+pin instead, an output would have only 3.78 - 3.16 = 0.62 ns for its register
+and wire.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +253,11 @@ uncertainty. The SDC of each mode sets these delays with ``at_mean_arrival``,
 which the installed ``signoff`` command provides (``/opt/signoff/sdc.tcl``),
 and the chip must read the SDC with that file in place or replace the
 reference pin by the mean arrival above. The Liberty models state the same
-checks from the clock pin. For example ``s_axis_tvalid`` needs -1.16 ns of
-setup and 2.00 ns of hold against a rising ``clk`` at the slow corner
-(top-route-6), so the chip must hold it for 2 ns after the edge at the pin
-unless its launching register is clocked as late as the block's.
+checks from the clock pin. For example ``s_axis_tvalid`` needs -1.83 ns of
+setup and 2.31 ns of hold against a rising ``clk`` at the slow corner, for
+the worse of its two edges (release 1.1's run), so the chip must hold it for
+2.31 ns after the edge at the pin unless its launching register is clocked
+as late as the block's.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no port budget. The
 SDC bounds only their spread across the die, to one compute period (7.2 ns).
@@ -301,7 +305,7 @@ The block has 16 chains, each within one clock domain. A chain that passes a
 tile runs through that tile's own chain (four per tile, 402 flops each), so
 the lengths count the tiles' flops.
 
-.. list-table:: Scan chains (run top-route-6)
+.. list-table:: Scan chains (release 1.1's run)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -309,25 +313,30 @@ the lengths count the tiles' flops.
      - Clock
      - Length
      - Ports
-   * - 14
+   * - 8
      - ``clk``
-     - 1,057
-     - ``scan_in[0]`` to ``scan_in[15]`` less 5 and 8
-   * - 1
+     - 1,059
+     - ``scan_in[0]`` to ``scan_in[7]``
+   * - 7
      - ``clk``
-     - 1,056
-     - ``scan_in[8]``
+     - 1,060
+     - ``scan_in[8]`` to ``scan_in[15]`` less 12
    * - 1
      - ``cfg_clk``
      - 145
-     - ``scan_in[5]``
+     - ``scan_in[12]``
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 15,999 flops in all.
-The exact order of each chain is in the flow's chain report
-(``scan_chains.txt``). A load or unload therefore takes 1,057 shift cycles,
-42.3 us at 25 MHz. The top's scan flush simulation shifts a pattern through
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, 16,037 flops in all.
+Chains 0 to 11 pass the tiles, and chains 12 to 15 stay in the top's own
+logic. The exact order of each chain is in the flow's chain report
+(``scan_chains.txt``). A load or unload therefore takes 1,060 shift cycles,
+42.4 us at 25 MHz. The top's scan flush simulation shifts a pattern through
 every chain of the final netlist with the tiles' netlists inside and checks
 that it comes out after exactly the chain's length (``make top-scan-flush``).
+All 16 chains flush on the release's netlist view (release 1.1's run).
+Release 1.0's netlist view joined the scan ports of chains 12 to 15 to the
+outputs of their port buffers. Commit aaf6e68 mended the flow, and release
+1.1 carries the fix.
 
 Interfaces
 ==========
@@ -340,32 +349,24 @@ interrupt ports are registered at the pins.
 Known limits
 ============
 
-These stand for release 1.0's top (its release run, runs/release.rst). Each
-also has its row in signoff/pending.
+These stand for release 1.1's top, which passes every sign-off check.
 
-- Setup misses by 0.914 ns at the slow corner (12 endpoints, all inside the
-  self-test's vote) and recovery by 0.024 ns (8 endpoints, the synchronized
-  reset to the drain columns). Hold and removal pass in both modes at every
-  corner. The Liberty models carry these paths inside the block as they
-  are; none of them reaches a port.
-- Electrical: 72 slew and 3 capacitance misses at the slow corner inside the
-  block, and 12 activation-macro pins over their slew limit at the typical
-  corner.
-- 2 nets are over the antenna ratio (241 and 220, at most 200).
-- One scan-port register is 1.238 ns from the mean clock arrival in shift
-  mode, against sign-off's 1.2 ns.
-- The netlist view ``sa_top.v`` joins ``scan_in[12]`` to ``[15]`` to the
-  outputs of their port buffers (the layout is right: lvs passes). Do not
-  simulate or time those four chains from this netlist; the flow is fixed
-  after the release (commit aaf6e68).
-- The compute-clock skew over both levels was not measured on the release
-  (the flat script stopped on the netlist fault above); top-route-9 read
-  0.738 ns at the slow corner against 0.7 ns.
+- The tile's Liberty models are written with no driving cell, so every arc
+  assumes a sharp edge at the tile's input. The top drives some tile inputs
+  with slow edges. At the slow corner a probe on top-route-20's layout,
+  with the earlier ECO of commit c843963, read up to 1.20 ns on ``act_in``
+  and ``act_skip_in``, 1.26 ns on ``drain_shift`` and ``test_mode`` and
+  1.35 ns on ``col_bypass``. The release run does not measure these edges.
+  An edge of 0.4 ns already makes the tile's setup arcs 0.14 to 0.20 ns
+  longer. Flat timing, which reads the netlists and parasitics of both
+  levels, passes these paths on the released layout, but timing the top
+  with the tile's models alone is optimistic for them.
 - The Liberty models are of the functional mode, with ``scan_en`` and
   ``test_mode`` at 0. Scan shift is timed with the netlist, the SPEF and the
   shift SDC.
-- The tile's Liberty models were written with its nominal extraction at every
-  corner (tile-route-2), as the top was built with them.
+- In release 1.1's run, as in tile-route-2, the tile's Liberty models were
+  written with its nominal extraction at every corner, and the top was built
+  with them.
 
 Hand-off views
 ==============

@@ -136,7 +136,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Antenna | no violation | none | release run 3, a79999a | met |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | release run 3, a79999a | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,059 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 3, a79999a | met |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 3, a79999a | met |
 | Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 3, a79999a, `make tile-scan-flush`, `make top-scan-flush` | met |
 | Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 3, a79999a | met |
 | Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 3, a79999a | met |
