@@ -481,6 +481,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 67 (the base route's)
      - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean; flat clock skew 0.481 (slow)
      - tile SIGNOFF PASS (29); top SIGNOFF PASS (31); own checks 14 of 14 (release 1.1)
+   * - top-route-21 (probe)
+     - a79999a with tile views that take a 0.4 ns input edge and carry it as each data pin's max_transition (not committed)
+     - sa_top
+     - make signoff-top (flow, both ECO passes, sign-off), 8 threads, beside release run 3
+     - routed -1.17 (before the ECO); sign-off and flat timing +0.101 after it
+     - -62.5 before the ECO
+     - flat +0.263 (slow), +0.084 (fast)
+     - 61
+     - every tile input within 0.4 ns; flat clock skew 0.625 (slow)
+     - SIGNOFF FAIL, 27 passed: electrical (1 activation-macro address pin, 0.661 ns against 0.595); lvs and levels on the missing tile sign-off of that checkout; record on power (no tile power without it) and excepted endpoints (260 against 262)
 
 Records:
 

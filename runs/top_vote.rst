@@ -382,7 +382,9 @@ reset tree (buf_1 driving 0.225 pF) follows it. Through the tile's Liberty
 view the top's sign-off passes these paths (+0.194 ns at
 ``u_tile_r1_c1/rst_n``), so the view is optimistic for them by about
 0.5 ns. Its setup arc on ``rst_n`` is a single figure (1.372 ns at the slow
-corner), taken with the port budget's buf_4 driver, and the top drives that
+corner), taken with a sharp edge (the views are written with no driving
+cell; an earlier version of this record named the port budget's buf_4
+driver, which the views do not use), and the top drives that
 pin with a 0.41 ns edge (``place21225``, a buf_2 on 0.128 pF). Not fixed
 yet.
 
@@ -408,3 +410,93 @@ lvs among them, and the same two failures as the layout before: slack only
 on that stale pending row (setup +0.174 ns, hold +0.071 ns, recovery
 +0.570 ns at the slow corner) and levels on the tile report of an earlier
 commit. Its figures are the ones in runs/signoff.csv.
+
+Release run 3
+-------------
+
+The release run of a79999a (runs/release.rst) repeated top-route-20 up to
+its routed database and ran both ECO passes of that commit. Its first pass
+differs from the one above (it routes its marked nets and buffers the reset
+pins itself), so the second pass started from 2 setup misses (-0.020 ns)
+and 2 antenna nets and ended with none. Sign-off: SIGNOFF PASS at both
+levels with the release bars, setup +0.061 ns, hold +0.034 ns, flat timing
++0.061 ns, flat clock skew 0.481 ns.
+
+Tile views with input edges (probe top-route-21)
+------------------------------------------------
+
+The tile's views take every input with a sharp edge. A probe on the tile's
+database wrote the slow view with ``set_input_transition -max`` at each data
+input (and ``-min 0``, the early case for hold). The setup arcs grow with
+the edge, the hold arcs do not move::
+
+    edge (ns)             0.2     0.3     0.4     0.5     1.2
+    act_in, sum_in, ...  +0.111  +0.160  +0.202  +0.240  +0.453 ns
+    rst_n                +0.090  +0.122  +0.146  +0.167  +0.280 ns
+    drain_shift          +0.100  +0.135  +0.164  +0.190  +0.332 ns
+
+The change that we judged: the views take a 0.4 ns edge at every data
+input for their setup arcs, and each data input pin of the view carries
+``max_transition : 0.4``, so that the top's repair and sign-off hold the
+edges to what the arcs assume. With such views, ``signoff run --only
+electrical`` on top-route-20's layout with the ECO of c843963 fails on 242
+tile pins at the slow
+corner (worst ``u_tile_r0_c2/col_bypass[1]`` 1.34 ns), so sign-off does
+enforce the pin limit. Most slow edges come from the activation feeder's
+last flops (sdfrbpq_1) driving the first tile column's ``act_in`` and
+``act_skip_in`` pins straight, and from column controls behind buf_2
+repeaters far from their pins.
+
+top-route-21 ran the top's whole flow, both ECO passes and sign-off with
+these views (a79999a plus the views change, 8 threads, in a checkout of its
+own beside the release run; not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-20 (release run 3)
+     - top-route-21
+   * - repair_design after global placement
+     - 248 slew misses, 273 buffers on 265 nets
+     - 420 slew misses, 273 buffers on 446 nets
+   * - Global-route overflow
+     - 67
+     - 61
+   * - Routed, before the ECO (ORFS report)
+     - -0.89 ns, TNS -4.79 ns
+     - -1.17 ns, TNS -62.54 ns
+   * - ECO first pass, before (slow corner)
+     - -1.460 ns, 69 endpoints; skew 0.529 ns
+     - -1.850 ns, 235 endpoints; skew 1.363 ns (4 chains, 15 buffers)
+   * - ECO second pass, before
+     - -0.020 ns, 2 endpoints
+     - -0.390 ns, 14 endpoints
+   * - Sign-off slack
+     - pass (setup +0.061 ns)
+     - pass (42 of 42 items)
+   * - Sign-off electrical
+     - pass
+     - fail: 1 pin, an activation macro's ``A_ADDR[6]`` at 0.661 ns (at most 0.595), slow corner
+   * - Flat timing, slow, function mode
+     - setup +0.061 ns, hold +0.202 ns
+     - setup +0.101 ns, hold +0.263 ns
+   * - Flat timing, fast corner
+     - hold +0.034 ns
+     - hold +0.084 ns
+   * - Flat clock skew, slow and fast
+     - 0.481 ns, 0.241 ns
+     - 0.625 ns, 0.265 ns
+   * - Other sign-off checks
+     - pass
+     - setup +0.101 ns, hold +0.084 ns (fast); drc, routing, antenna, clocks and the rest pass. lvs and levels fail only because that checkout had no sign-off of its own tile (lvs: "nothing shows that this macro is clean"); record fails on power, which counts no tile power without that sign-off (146.1 mW), and on excepted endpoints (260 against the recorded 262)
+
+Every tile input pin then meets 0.4 ns. The one slew miss is an activation
+macro's address pin that the ECO's repair left (its own report after the
+second pass: 1 slew pin at the slow corner). The tree came out 0.5 ns later
+on its west branch than its balancing estimated at the clock stage (two
+delay cells at the branch root where top-route-20 has one), which the
+clock ECO could only partly even out, because its loop ended after the
+first pass (mended in e367fcb). The change is not taken into the flow yet:
+it needs the slew miss and the skew margin settled in a run of the current
+flow, and then a release run.

@@ -67,7 +67,12 @@ Open and known limits:
   are written with no driving cell, so every arc assumes a sharp edge; a
   0.4 ns edge makes the tile's setup arcs 0.14 to 0.20 ns longer. Flat
   timing passes all of these paths on the released layout; the views alone
-  are optimistic for them and cannot be relied on there.
+  are optimistic for them and cannot be relied on there. Probe
+  top-route-21 (runs/top_vote.rst) ran the whole top with views that take
+  a 0.4 ns edge and hold each tile input to it: every tile pin met 0.4 ns
+  and flat timing passed (+0.101 ns), but one activation macro's address
+  pin kept a slew miss and the flat skew rose to 0.625 ns. The change is
+  not in the flow yet.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
