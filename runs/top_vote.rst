@@ -493,7 +493,14 @@ own beside the release run; not committed):
 
 Every tile input pin then meets 0.4 ns. The one slew miss is an activation
 macro's address pin that the ECO's repair left (its own report after the
-second pass: 1 slew pin at the slow corner). The tree came out 0.5 ns later
+second pass: 1 slew pin at the slow corner). A probe on the first pass's
+database and extraction explains it: a buf_4 (``place21536``) drives the
+pin and one more buffer over 435 um, and the pin reads 0.661 ns on the
+routed wire (0.27 pF at slow-corner capacitance) but 0.251 ns on placement
+estimates, which is what the ECO's repair_design judges by. With the 40%
+margin its limit there is 0.357 ns, so the repair never sees the net. A
+miss that only the routed wire shows needs its own step in the ECO, for
+example a buffer at each load pin that the extracted report lists. The tree came out 0.5 ns later
 on its west branch than its balancing estimated at the clock stage (two
 delay cells at the branch root where top-route-20 has one), which the
 clock ECO could only partly even out, because its loop ended after the
