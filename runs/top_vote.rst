@@ -507,3 +507,23 @@ clock ECO could only partly even out, because its loop ended after the
 first pass (mended in e367fcb). The change is not taken into the flow yet:
 it needs the slew miss and the skew margin settled in a run of the current
 flow, and then a release run.
+
+Slew on routed wires
+--------------------
+
+The ECO now reads the input pins over their slew limit from its routed
+report, before the repair switches to placement estimates, and puts a
+buf_4 beside each (``slew_edge``), skipping clock nets and pins that
+already have one. Tried as a second pass on top-route-21's first pass (6
+threads, variant eco2x, with e367fcb's clock loop): one buffer at
+``u_act_b1_m2/u_macro/A_ADDR[6]``, three antenna rounds, and the ECO's own
+figures after it on the routed, corner-scaled wires::
+
+    ECO after setup slow: worst 0.000 ns, 0 endpoints
+    ECO after slew slow: 0 pins          (before: 1, A_ADDR[6] 0.66 ns)
+    ECO after hold fast: worst 0.000 ns, 0 endpoints
+    ECO after antenna: 0 nets
+
+Sign-off was not run on this database. The ECO's routed report had read
+the pin exactly as sign-off did (0.661 ns), so we take its figures as the
+check here; a release run still has to show it.

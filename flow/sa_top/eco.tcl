@@ -97,6 +97,17 @@ proc read_corner_spef {spef} {
 read_corner_spef $::env(ECO_SOURCE_SPEF)
 report_eco_figures before
 
+# Input pins over their slew limit on the routed wires, before the repair
+# switches to placement estimates
+set routed_slew_pins {}
+set stream [open $::env(REPORTS_DIR)/eco_before_slew_slow.rpt]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend routed_slew_pins $name
+    }
+}
+close $stream
+
 # Repair
 # Nets that the repair touches get placement parasitics, and all others keep
 # their extracted ones. The repair runs outside an incremental global route:
@@ -121,15 +132,32 @@ source $::env(SA_TOP_SDC)
 # u_tile_r1_c1's reset read +0.194 ns through the view and -0.322 ns flat.
 # The pins get the edge that the view assumes, from a buf_8 at each pin
 # (flat +0.054 ns).
-foreach pin [get_pins u_tile_*/rst_n] {
+proc buffer_at_pin {pin master name} {
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match *reset_edge* [[$driver getInst] getName]]} continue
+    if {$driver ne "NULL" && [string match *$name* [[$driver getInst] getName]]} return
     lassign [$iterm getAvgXY] found x y
-    set units [$block getDbUnitsPerMicron]
-    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    log_cmd insert_buffer -buffer_cell $master -load_pins $pin \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name reset_edge -net_name reset_edge_net
+        -buffer_name $name -net_name ${name}_net
+}
+
+foreach pin [get_pins u_tile_*/rst_n] {
+    buffer_at_pin $pin sg13g2_buf_8 reset_edge
+}
+
+# Slew on routed wires
+# The repair below judges slew on placement estimates. On top-route-21 an
+# activation macro's address pin read 0.661 ns on its routed wire (limit
+# 0.595) and 0.251 ns on the estimate, so the repair left it in both passes.
+# Each input pin that the routed report lists gets a buf_4 beside it, whose
+# own input allows 2.5 ns.
+foreach name $routed_slew_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+    buffer_at_pin $pin sg13g2_buf_4 slew_edge
 }
 
 # Electrical margins

@@ -43,9 +43,13 @@ extraction. The own checks on it: flat timing +0.061 ns (slow corner,
 function mode), hold +0.034 ns (fast corner); the flat clock tree's skew
 0.481 ns at the slow corner, 0.241 ns at the fast one, insertion 3.358 ns.
 
-Commits after the release change no released result: e367fcb mends the
-clock ECO's pass loop, which ended after its first pass (on the released
-layout that pass adds no chain, so nothing changes there).
+Two flow changes after the release are not yet in a release run. e367fcb
+mends the clock ECO's pass loop, which ended after its first pass (on the
+released layout that pass adds no chain). The ECO now also puts a buf_4
+beside each input pin that its routed, corner-scaled report shows over the
+slew limit, which its repair, judging on placement estimates, cannot see
+(runs/top_vote.rst). Release run 3's first pass read 34 such pins before
+its repair, so a new run's layout will differ from the release's.
 
 Open and known limits:
 
