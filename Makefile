@@ -323,7 +323,7 @@ signoff-tile: tile-views $(sa_tile_results)/6_final.gds
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-# The top is signed off on the ECO stage's results
+# The top is signed off on the results of the post-route ECO stage
 sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco2
 
 signoff-top: $(sa_top_final)/6_final.gds

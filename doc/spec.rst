@@ -839,6 +839,28 @@ straight across the channels.
 Signals route on Metal1 to Metal4. The power grid has Metal1 rails, Metal4
 stripes and Metal5 straps, and the supply pins are on Metal5.
 
+The tile's timing views take the late arcs of every data input at an edge of
+0.4 ns and carry that figure as each data pin's ``max_transition``, so the top
+has to bring each tile input in with an edge of at most 0.4 ns at every corner
+(the clock pin is held to the clock's own slew limit instead). The early arcs
+keep a sharp edge, since a slower edge only delays the data, which helps hold.
+The figure comes from the drivers and distances of the top's floorplan. At the
+slow corner (1.08 V, 125 C) a ``sg13g2_buf_2`` gives a 0.42 ns rising edge into
+0.13 pF and a ``sg13g2_buf_4`` the same into 0.26 pF. The top's repair keeps
+30% from each slew limit, so it aims at 0.28 ns, the edge of a buf_2 into
+about 80 fF or of a buf_4 into about 160 fF: at the placement estimate's
+0.17 fF per um that is 400 to 800 um of wire, while every tile input is at
+most a 30 um channel from its neighbour's output or, for tile column c0, the
+width of the activation feeder from its driver, and the column controls come
+from the drain strip below the array or the feeder beside it. A repeater
+within that reach of each pin is therefore cheap. A smaller figure would ask
+for more repeaters for little gain, and a larger one makes the arcs dearer:
+against a sharp edge, 0.4 ns adds 0.14 to 0.20 ns to the slow view's setup
+arcs (0.14 ns on ``col_bypass`` and ``col_enable``, 0.16 on ``drain_shift``,
+up to 0.20 on the hop inputs), which the top's paths into the tiles have
+to absorb; probe top-route-21, the whole top with such views, still met setup
+by 0.101 ns (runs/top_vote.rst). Hold arcs are unchanged.
+
 Top
 ---
 

@@ -1,4 +1,7 @@
-# Metal-only ECO of the routed top
+# Post-route timing and electrical ECO of the routed top
+# It adds, resizes and moves cells and legalizes them, and reroutes the nets
+# whose pins changed, so it is not a metal-only ECO (one that changes only
+# wires and uses cells already in the layout).
 
 # ECO_WORK may name a copy of the top's build folder. The detailed router's
 # result depends on the thread count, so the count is fixed for the stage to

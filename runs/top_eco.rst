@@ -1,8 +1,9 @@
-===================================
-sa_top metal-only ECO, first trials
-===================================
+==========================================================
+sa_top post-route timing and electrical ECO, first trials
+==========================================================
 
-The ECO stage repairs the routed top in place. It reads the base flow's
+The ECO stage, a post-route timing and electrical ECO (not a metal-only
+one: it adds, resizes and moves cells), repairs the routed top in place. It reads the base flow's
 ``6_final.odb``, repairs slew, capacitance and fanout, hold and then setup,
 puts antenna diodes on the nets over the ratio, legalizes only the cells that
 changed, and routes only the nets whose pins changed. ORFS's own final report

@@ -46,6 +46,15 @@ if {$::env(VIEW_KIND) eq "abstract"} {
 # the slow corner's clock-to-output. The ports get no driving cell, because
 # the model would add its delay to every arc, and no derate, because the
 # top derates the model's arcs itself.
+# Input edge
+# The top drives each data input through its own wire, so the arcs are taken
+# at a stated edge rather than a sharp one: the late arcs at input_slew, the
+# early arcs at a sharp edge (a slower edge only delays the data, which helps
+# hold). The same figure becomes each data pin's max_transition in the view,
+# so that the top's repair and sign-off hold every tile pin to the edge that
+# its arcs assume. The figure is derived in the specification, "Floorplan and
+# clocking", section "Tile".
+set input_slew 0.4
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
@@ -72,6 +81,23 @@ read_sdc $view_sdc
 if {$built} {
     set_propagated_clock [all_clocks]
 }
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] ni [concat $clock_sources VDD VSS]} {
+        lappend data_inputs $port
+    }
+}
+if {[llength $data_inputs] == 0} {
+    error "no data inputs found for the input edge"
+}
+set_input_transition -max $input_slew $data_inputs
+set_input_transition -min 0 $data_inputs
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set spef [file rootname $::env(VIEW_ODB)].spef
@@ -103,6 +129,28 @@ foreach {pin type} {VDD primary_power VSS primary_ground} {
         error "$file: no $pin pin in the model"
     }
 }
+
+# Input pin limits
+# Each data input (every input pin or bus that is not the clock) gets the
+# edge of its arcs as its max_transition.
+set limited 0
+set limited_text ""
+set rest $text
+while {[regexp -indices {direction : input;\n(\s*)} $rest match indent]} {
+    set stop [lindex $match 1]
+    set next [string range $rest [expr {$stop + 1}] [expr {$stop + 20}]]
+    append limited_text [string range $rest 0 $stop]
+    if {![string match "clock : true;*" $next]} {
+        append limited_text "max_transition : $input_slew;\n[string range $rest {*}$indent]"
+        incr limited
+    }
+    set rest [string range $rest [expr {$stop + 1}] end]
+}
+append limited_text $rest
+if {$limited == 0} {
+    error "$file: no data input pin for max_transition"
+}
+set text $limited_text
 
 # Clock insertion
 # Before the tree the model's clock tree path is the delay of unbuffered

@@ -1,4 +1,8 @@
-# sa_top metal-only ECO on the routed database
+# sa_top post-route timing and electrical ECO on the routed database
+# It repairs slew, capacitance, fanout, hold and setup by adding, resizing
+# and moving cells, legalizes them and reroutes the nets whose pins changed;
+# it is not a metal-only ECO, which would change only wires and use cells
+# already in the layout.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

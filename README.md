@@ -199,7 +199,7 @@ signed off only when `signoff run` prints SIGNOFF PASS for it.
 | `make ci` | the test command of every landing (see below) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks (`tests/signoff.sh`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make tile-gds`, `make top-gds` | each level to its GDS |
-| `make top-eco` | the scripted ECO stage on the routed top (`flow/sa_top/eco.tcl`), whose results sign-off judges |
+| `make top-eco` | the scripted post-route timing and electrical ECO on the routed top (`flow/sa_top/eco.tcl`: it adds, resizes and moves cells, so it is not a metal-only ECO), whose results sign-off judges |
 | `make views` | the hand-off views of both levels in `build/views` (doc/integration.rst) |
 | `make tile-check`, `make top-check` | hold the placed design to its floorplan and scan targets |
 | `make checks` | flat timing, flat clock insertion and skew, floorplan figures and TM2.bR on the results |
