@@ -9,7 +9,7 @@ BUILD := build
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
-.PHONY: ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
+.PHONY: drc-extra-top ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
         tile-cts tile-grt tile-route tile-final tile-gds tile-scan-demo top-scan-demo top-cts top-grt top-route top-final top-gds \
         top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing top-place-repair FORCE
 FORCE:
@@ -328,6 +328,17 @@ sa_top_final := $(BUILD)/sa_top/results/$(PLATFORM)/sa_top/eco2
 
 signoff-top: $(sa_top_final)/6_final.gds
 	signoff run signoff/sa_top.toml $(SIGNOFF_FLAGS) -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+
+# The kit's extra DRC rules on the top's GDS
+# Sign-off leaves them out at the top (signoff/sa_top.toml, [decks]), since
+# they take hours on its die. This run of its own takes them in, from a copy of
+# the configuration that differs only in that key, and runs drc alone.
+DRC_EXTRA ?= $(BUILD)/signoff/sa_top_drc_extra
+drc-extra-top: $(sa_top_final)/6_final.gds
+	mkdir -p $(BUILD)/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/sa_top.toml > $(BUILD)/drc_extra/sa_top.toml
+	grep -qx 'extra_rules = true' $(BUILD)/drc_extra/sa_top.toml
+	signoff run $(BUILD)/drc_extra/sa_top.toml --only drc -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)
 
 checks: checks-flat-timing checks-clock-tree checks-floorplan checks-tm2
 

@@ -41,7 +41,9 @@ set block [open_database $::env(CENSUS_ODB)]
 # Kinds, in the order they are tried. Names follow the flow's tools:
 # repair_design (place, wire, fanout, load_slew, split, max_cap), repair_timing
 # (rebuffer, hold), clock_tree_synthesis (clkbuf, clkload, delaybuf),
-# buffer_ports (input, output) and the flow's own pin diodes.
+# buffer_ports (input, output), the flow's own pin diodes, and the post-route
+# ECO's own buffers (reset_edge and slew_edge at pins, removal_delay on reset
+# pins, clkeco in clock chains).
 set kinds {
     block       "macros and tiles"
     filler      "fill and decap (counted apart)"
@@ -77,8 +79,9 @@ proc kind_of {inst} {
     }
     switch -regexp -- $leaf {
         {^clkload\d+$} {return clock_load}
-        {^(clkbuf|delaybuf|cts|clk_trunk|trunk)} {return clock}
-        {^hold\d+$} {return hold}
+        {^(clkbuf|delaybuf|cts|clk_trunk|trunk|clkeco)} {return clock}
+        {^(hold|removal_delay)\d*$} {return hold}
+        {^(reset_edge|slew_edge)\d*$} {return repair}
         {^(input|output)\d+$} {return port}
         {^(place|rebuffer|wire|fanout|load_slew|split|max_cap|max_length|gate_clone|buffer)\d+$} {return repair}
     }
