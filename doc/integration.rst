@@ -249,10 +249,11 @@ and wire.
      - 23.78 ns
 
 The inside share is the period less the outside delay and the 0.22 ns setup
-uncertainty. The SDC of each mode sets these delays with ``at_mean_arrival``,
-which the installed ``signoff`` command provides (``/opt/signoff/sdc.tcl``),
-and the chip must read the SDC with that file in place or replace the
-reference pin by the mean arrival above. The Liberty models state the same
+uncertainty. The flow's SDC of each mode sets these delays with
+``at_mean_arrival``, which the installed ``signoff`` command provides and
+which takes the register nearest the mean arrival as the reference pin. The
+hand-off SDC holds them as plain delays from the clock edge at the port (see
+Hand-off SDC below). The Liberty models state the same
 checks from the clock pin. For example ``s_axis_tvalid`` needs -1.83 ns of
 setup and 2.31 ns of hold against a rising ``clk`` at the slow corner, for
 the worse of its two edges (release 1.1's run), so the chip must hold it for
@@ -408,13 +409,14 @@ too. None of them is committed.
        kit's rules
    * - Constraints
      - ``sa_top.func.sdc``, ``sa_top.shift.sdc``
-     - copies of the SDC of each mode
+     - ``flow/lib/handoff_sdc.tcl`` from ``6_final.odb``, the mode's SDC and
+       the slow and fast SPEF, in plain SDC (see Hand-off SDC)
    * - Tile views
      - ``sa_tile.gds``, ``.lef``, ``.v``, ``sa_tile_*.lib``,
        ``sa_tile_*.spef``, ``sa_tile.func.sdc``, ``sa_tile.shift.sdc``
      - the tile's views for the top (``make tile-views``, from the tile's
-       ``6_final.odb``), and its SPEF per corner extracted again from that
-       database
+       ``6_final.odb``), its SPEF per corner extracted again from that
+       database, and its SDC written as the top's
 
 The kit has one set of extraction rules. The slow and fast SPEF scale its
 capacitance by 1.12 and 0.88, as sign-off's timing does, and keep its
@@ -422,3 +424,146 @@ resistance. Each timing model loads only its own corner's Liberty, because
 with several corners loaded every model would take the slow corner's delays
 and the fast one would hide hold misses. The models carry no driving cell and no derate, so the
 chip applies its own 5% on-chip variation to their arcs.
+
+Hand-off SDC
+------------
+
+The flow's SDC cannot go to the chip as it is, because it sources
+``/opt/signoff/sdc.tcl`` and chooses its reference registers with OpenSTA
+queries. ``make views`` therefore reads each mode's SDC on the final
+database, as sign-off does (clocks propagated, ``clock_tree_built`` set, the
+views' SPEF read before and after the SDC), and writes it back with
+OpenSTA's ``write_sdc``. The clocks, uncertainties, propagated clocks, case
+analysis, derates, driving cells, loads and exceptions come through
+unchanged, and they name only ports and clocks. ``flow/lib/handoff_sdc.tcl``
+then resolves each ``-reference_pin``: it adds the reference register's
+clock arrival to an input delay and takes it from an output delay, so that
+every port delay counts from the clock edge at the port. It also adds
+``sdc_version`` 2.1, the units (ns, pF, kOhm) and on-chip variation as the
+analysis type, which ``write_sdc`` leaves out.
+
+OpenSTA counts a ``-max`` delay from the late arrival at the reference
+register and a ``-min`` delay from the early one. One file serves both
+checks that sign-off judges, so its ``-max`` delays take the late arrival at
+the slow corner and its ``-min`` delays the early arrival at the fast
+corner. The make rule runs one OpenROAD session at each corner, because
+sign-off chooses the reference register at each corner separately. For
+example, at the top:
+
+.. list-table:: Port delays of the top's functional SDC
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Port
+     - Delay
+     - Budget
+     - Arrival
+     - Hand-off SDC
+   * - ``s_axis_tdata[0]``
+     - input -max
+     - 3.2 ns
+     - 3.3202 ns
+     - 6.5202 ns
+   * - ``s_axis_tdata[0]``
+     - input -min
+     - 0 ns
+     - 1.3145 ns
+     - 1.3145 ns
+   * - ``m_axis_tdata[0]``
+     - output -max
+     - 3.2 ns
+     - 3.3202 ns
+     - -0.1202 ns
+   * - ``reg_rdata[0]``
+     - output -max
+     - 9 ns
+     - 0.9611 ns
+     - 8.0389 ns
+
+The header of each file lists the arrivals at both corners. A setup check
+at the fast corner, or a hold check at the slow one, must move each delay by
+the difference between them, because the clock tree is much faster at the
+fast corner. Left as they are, such checks find the outputs optimistic and
+the inputs pessimistic by that difference, for example 1.87 ns on the top's
+``clk`` ports and 0.82 ns on the tile's for setup at the fast corner. The
+SDC cannot carry two timer settings that sign-off turns on, so the chip's
+timer must check recovery and removal at the asynchronous resets and setup
+and hold at clock gates.
+
+``make views-check`` checks the hand-off SDC of both levels
+(``flow/checks/handoff_sdc.sh``), and ``make views-check-demo`` shows it
+failing. For each level and mode, a fresh OpenSTA session at the slow corner
+(setup) and one at the fast corner (hold) read the views folder alone: the
+level's netlist, SPEF and SDC, the tile's Liberty at the top, and the kit's
+cell and SRAM Liberty of the corner. The check fails on any warning or error
+while reading, on a line that is not plain SDC, and on a loaded net without
+parasitics. It then compares with sign-off's own timing of the same mode and
+corner, which its ``timing`` folder records: the slack of every endpoint, as
+sign-off lists them; the worst slack of each port group into and out of the
+registers; every port delay against sign-off's budget plus the reference
+arrival; and the mean arrival at each reference register. The tolerance is
+2 ps. The SDC is written to 0.1 ps and the SPEF to six digits, so agreement
+is well under 1 ps, while a lost derate, driving cell or load, or a delay
+that counts from the wrong arrival, moves slacks by tens of picoseconds at
+least. A group whose ports never give an endpoint its worst path has no
+figure in sign-off's list, so only its port delays are compared.
+
+Release 1.1's hand-off netlists were copies of the flow's ``6_final.v``,
+which leaves out the antenna diodes that the layout and the SPEF contain, so
+the check stopped at the SPEF on them (2,245 warnings at the tile and 8,404
+at the top), and slacks timed from them regardless differed from sign-off's
+by up to 0.98 ns. The netlists are now written from the final database with
+every cell that has a signal pin (``VIEW_KIND=netlist`` of
+``flow/sa_top/views.tcl``). With netlists written that way from release
+1.1's databases, every mode and corner agreed with sign-off:
+
+.. list-table:: Hand-off SDC against sign-off, release 1.1
+   :header-rows: 1
+   :widths: 24 16 16 22 22
+
+   * - Level and mode
+     - Check
+     - Endpoints
+     - Largest difference
+     - Port delays compared
+   * - sa_tile func
+     - setup, slow
+     - 5,091
+     - 0.02 ps
+     - 486
+   * - sa_tile func
+     - hold, fast
+     - 5,091
+     - 0.01 ps
+     - 486
+   * - sa_tile shift
+     - setup, slow
+     - 3,480
+     - 0.02 ps
+     - 484
+   * - sa_tile shift
+     - hold, fast
+     - 3,480
+     - 0.01 ps
+     - 484
+   * - sa_top func
+     - setup, slow
+     - 16,330
+     - 0.04 ps
+     - 383
+   * - sa_top func
+     - hold, fast
+     - 16,320
+     - 0.04 ps
+     - 383
+   * - sa_top shift
+     - setup, slow
+     - 16,326
+     - 0.04 ps
+     - 385
+   * - sa_top shift
+     - hold, fast
+     - 16,324
+     - 0.04 ps
+     - 385
+

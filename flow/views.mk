@@ -24,10 +24,33 @@ top_hand_off := $(addprefix $(VIEWS)/sa_top/,sa_top.gds sa_top.lef sa_top.v \
 	$(foreach corner,$(view_corners),sa_top_$(corner).lib sa_top_$(corner).spef) \
 	sa_top.func.sdc sa_top.shift.sdc)
 
-.PHONY: views hand-off-tile hand-off-top
+.PHONY: views hand-off-tile hand-off-top views-check views-check-demo
 views: hand-off-tile hand-off-top
 hand-off-tile: $(tile_hand_off)
 hand-off-top: $(top_hand_off)
+
+# Hand-off SDC
+# Each mode's SDC is read on the final database and written back with every
+# port budget resolved to a delay from the clock edge: once at the slow
+# corner, then at the fast one, which keeps the slow corner's -max delays.
+# $(1) level, $(2) mode, $(3) corner, $(4) database, $(5) extra Liberty
+handoff_sdc = mkdir -p $(VIEWS)/logs && \
+	HANDOFF_ODB=$(4) HANDOFF_SDC=flow/constraints/$(1).$(2).sdc HANDOFF_CORNER=$(3) \
+	HANDOFF_SPEF=$(VIEWS)/$(1)/$(1)_$(3).spef HANDOFF_LIBS="$(call view_libs,$(3)) $(5)" \
+	$(if $(filter fast,$(3)),HANDOFF_MAX_FROM=$(VIEWS)/logs/$(1).$(2).slow.sdc HANDOFF_OUT=$(VIEWS)/$(1)/$(1).$(2).sdc, \
+		HANDOFF_OUT=$(VIEWS)/logs/$(1).$(2).slow.sdc) \
+	$(OPENROAD_VIEWS) flow/lib/handoff_sdc.tcl > $(VIEWS)/logs/$(1).$(2).$(3).sdc.log 2>&1 \
+	|| { tail -n 20 $(VIEWS)/logs/$(1).$(2).$(3).sdc.log; exit 1; }
+
+# The slow corner's files stay in logs, beside the sessions' logs
+.SECONDARY: $(foreach level,sa_tile sa_top,$(foreach mode,func shift,$(VIEWS)/logs/$(level).$(mode).slow.sdc))
+
+# Both levels' SDC timed from the hand-off folder alone, against sign-off
+views-check:
+	flow/checks/handoff_sdc.sh $(VIEWS) $(TILE_SIGNOFF) $(TOP_SIGNOFF) $(CHECKS)/handoff_sdc
+
+views-check-demo:
+	flow/checks/handoff_sdc.sh --demo $(VIEWS) $(TILE_SIGNOFF) $(TOP_SIGNOFF) $(CHECKS)/handoff_sdc_demo
 
 # Tile
 # The layout, abstract, netlist and timing models are the ones that the top
@@ -35,6 +58,14 @@ hand-off-top: $(top_hand_off)
 $(VIEWS)/sa_tile/sa_tile.%: $(BUILD)/sa_tile/views/sa_tile.%
 	mkdir -p $(@D)
 	cp $< $@
+
+# The netlist keeps the antenna diodes, which the flow's own netlist leaves
+# out, so that it matches the SPEF
+$(VIEWS)/sa_tile/sa_tile.v: $(sa_tile_results)/6_final.odb flow/sa_top/views.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=netlist \
+		$(OPENROAD_VIEWS) flow/sa_top/views.tcl > $(VIEWS)/logs/sa_tile.v.log 2>&1 \
+		|| { tail -n 20 $(VIEWS)/logs/sa_tile.v.log; exit 1; }
 
 $(VIEWS)/sa_tile/sa_tile_%.lib: $(BUILD)/sa_tile/views/sa_tile_%.lib
 	mkdir -p $(@D)
@@ -46,18 +77,23 @@ $(VIEWS)/sa_tile/sa_tile_%.spef: $(sa_tile_results)/6_final.odb flow/sa_top/view
 		$(OPENROAD_VIEWS) flow/sa_top/views.tcl > $(VIEWS)/logs/sa_tile_$*.spef.log 2>&1 \
 		|| { tail -n 20 $(VIEWS)/logs/sa_tile_$*.spef.log; exit 1; }
 
-$(VIEWS)/sa_tile/sa_tile.%.sdc: flow/constraints/sa_tile.%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/logs/sa_tile.%.slow.sdc: flow/constraints/sa_tile.%.sdc $(sa_tile_results)/6_final.odb \
+	$(VIEWS)/sa_tile/sa_tile_slow.spef flow/lib/handoff_sdc.tcl
+	$(call handoff_sdc,sa_tile,$*,slow,$(sa_tile_results)/6_final.odb)
+
+$(VIEWS)/sa_tile/sa_tile.%.sdc: $(VIEWS)/logs/sa_tile.%.slow.sdc $(VIEWS)/sa_tile/sa_tile_fast.spef
+	$(call handoff_sdc,sa_tile,$*,fast,$(sa_tile_results)/6_final.odb)
 
 # Top
 $(VIEWS)/sa_top/sa_top.gds: $(TOP_VIEW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/sa_top/sa_top.v: $(TOP_VIEW_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(TOP_VIEW_RESULTS)/6_final.v $@
+$(VIEWS)/sa_top/sa_top.v: $(TOP_VIEW_RESULTS)/6_final.odb flow/sa_top/views.tcl
+	mkdir -p $(@D) $(VIEWS)/logs
+	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=netlist \
+		$(OPENROAD_VIEWS) flow/sa_top/views.tcl > $(VIEWS)/logs/sa_top.v.log 2>&1 \
+		|| { tail -n 20 $(VIEWS)/logs/sa_top.v.log; exit 1; }
 
 $(VIEWS)/sa_top/sa_top.lef: $(TOP_VIEW_RESULTS)/6_final.odb flow/sa_top/views.tcl
 	mkdir -p $(@D) $(VIEWS)/logs
@@ -83,6 +119,10 @@ $(VIEWS)/sa_top/sa_top_%.lib: $(VIEWS)/sa_top/sa_top_%.spef $(BUILD)/sa_tile/vie
 		$(OPENROAD_VIEWS) flow/sa_top/views.tcl > $(VIEWS)/logs/sa_top_$*.lib.log 2>&1 \
 		|| { tail -n 20 $(VIEWS)/logs/sa_top_$*.lib.log; exit 1; }
 
-$(VIEWS)/sa_top/sa_top.%.sdc: flow/constraints/sa_top.%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/logs/sa_top.%.slow.sdc: flow/constraints/sa_top.%.sdc $(TOP_VIEW_RESULTS)/6_final.odb \
+	$(VIEWS)/sa_top/sa_top_slow.spef $(BUILD)/sa_tile/views/sa_tile_slow.lib flow/lib/handoff_sdc.tcl
+	$(call handoff_sdc,sa_top,$*,slow,$(TOP_VIEW_RESULTS)/6_final.odb,$(BUILD)/sa_tile/views/sa_tile_slow.lib)
+
+$(VIEWS)/sa_top/sa_top.%.sdc: $(VIEWS)/logs/sa_top.%.slow.sdc $(VIEWS)/sa_top/sa_top_fast.spef \
+	$(BUILD)/sa_tile/views/sa_tile_fast.lib
+	$(call handoff_sdc,sa_top,$*,fast,$(TOP_VIEW_RESULTS)/6_final.odb,$(BUILD)/sa_tile/views/sa_tile_fast.lib)

@@ -13,6 +13,8 @@ lane step signoff-tile make signoff-tile
 step signoff-top make signoff-top
 wait
 step views make views
+step hand-off-sdc make views-check
+step hand-off-sdc-fails make views-check-demo
 
 # Own checks of the results
 step flat-timing make checks-flat-timing

@@ -44,6 +44,28 @@ if {$kind eq "abstract"} {
     exit 0
 }
 
+# Netlist
+# Every cell with a signal pin is kept, antenna diodes too, so that the
+# netlist matches the SPEF. ORFS's own netlist leaves out the diodes.
+if {$kind eq "netlist"} {
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signals 0
+            foreach terminal [$master getMTerms] {
+                if {[$terminal getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {$signals == 0} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical [file join $::env(VIEW_OUT) $design.v]
+    exit 0
+}
+
 # Parasitics of one corner
 # The kit has one set of extraction rules. The slow and fast corners take the
 # capacitance 12% above and below it, as sign-off's timing does, and keep its
@@ -64,7 +86,7 @@ if {$kind eq "spef"} {
 # because the model would add its delay to every arc, and no derate, because
 # the chip derates the model's arcs itself.
 if {$kind ne "liberty"} {
-    error "VIEW_KIND must be abstract, spef or liberty, not $kind"
+    error "VIEW_KIND must be abstract, netlist, spef or liberty, not $kind"
 }
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
