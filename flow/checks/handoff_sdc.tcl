@@ -1,42 +1,6 @@
 # Hand-off SDC of one level and mode, timed from the hand-off views alone and held to sign-off's slacks
 
-proc check_error {message} {
-    puts "ERROR: $message"
-    exit 2
-}
-
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        check_error "$name is not set"
-    }
-    return $default
-}
-
-proc readable {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        check_error "missing or empty file $path"
-    }
-    return $path
-}
-
-# Every warning or error while the views are read is a miss: a pin or object
-# that is not found is a path that is not timed, or a constraint that is lost.
-proc quiet_read {label script} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel 1 $script} result]
-    set text [sta::redirect_string_end]
-    set problems [regexp -all -line {^(Warning|Error|\[WARNING|\[ERROR)} $text]
-    if {$failed || $problems} {
-        puts $text
-        if {$failed} {
-            puts $result
-        }
-        check_error "$label: [expr {$failed ? "failed" : "$problems warnings"}]"
-    }
-}
+source [file join [file dirname [info script]] sta_common.tcl]
 
 set views [setting CHECK_VIEWS]
 set level [setting CHECK_LEVEL]
