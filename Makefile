@@ -9,7 +9,7 @@ BUILD := build
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 OPENROAD_TOP := openroad -exit -no_init -no_splash -threads $(TOP_CORES)
 
-.PHONY: drc-extra-top ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
+.PHONY: checks-view-vs-flat checks-view-vs-flat-demo drc-extra-top ci-flow tile-synth tile-floorplan tile-place tile-check tile-check-demo tile-picture tile-views \
         tile-cts tile-grt tile-route tile-final tile-gds tile-scan-demo top-scan-demo top-cts top-grt top-route top-final top-gds \
         top-synth top-floorplan top-place top-place-dp top-check top-check-demo top-picture top-timing tile-timing top-place-repair FORCE
 FORCE:
@@ -340,13 +340,22 @@ drc-extra-top: $(sa_top_final)/6_final.gds
 	grep -qx 'extra_rules = true' $(BUILD)/drc_extra/sa_top.toml
 	signoff run $(BUILD)/drc_extra/sa_top.toml --only drc -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)
 
-checks: checks-flat-timing checks-clock-tree checks-floorplan checks-tm2
+checks: checks-flat-timing checks-clock-tree checks-view-vs-flat checks-floorplan checks-tm2
 
 checks-flat-timing:
 	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh timing $(CHECKS)/flat_timing
 
 checks-clock-tree:
 	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh tree $(CHECKS)/clock_tree
+
+# The tile views that the top was built and signed off with, against flat timing
+checks-view-vs-flat:
+	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) TILE_VIEWS=$(BUILD)/sa_tile/views \
+		flow/checks/view_vs_flat.sh $(CHECKS)/view_vs_flat
+
+checks-view-vs-flat-demo:
+	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) TILE_VIEWS=$(BUILD)/sa_tile/views \
+		flow/checks/view_vs_flat_demo.sh $(CHECKS)/view_vs_flat_demo
 
 checks-floorplan: $(sa_tile_results)/6_final.odb $(sa_top_final)/6_final.odb
 	mkdir -p $(CHECKS)

@@ -859,7 +859,16 @@ against a sharp edge, 0.4 ns adds 0.14 to 0.20 ns to the slow view's setup
 arcs (0.14 ns on ``col_bypass`` and ``col_enable``, 0.16 on ``drain_shift``,
 up to 0.20 on the hop inputs), which the top's paths into the tiles have
 to absorb; probe top-route-21, the whole top with such views, still met setup
-by 0.101 ns (runs/top_vote.rst). Hold arcs are unchanged.
+by 0.101 ns (runs/top_vote.rst). Hold arcs are unchanged by the edge.
+
+The check arcs must also carry the tile's own 5% on-chip variation, because
+the top derates a view's delay arcs but not its setup and hold arcs, and
+``write_timing_model`` ignores derates. Each data pin's setup arc therefore
+grows by what the derates take from the pin's worst slack inside the tile,
+and its hold arc likewise: at the slow corner 0.04 ns on ``col_enable`` up to
+0.21 ns on ``drain_shift`` for setup, and 0.03 to 0.14 ns for hold. Without
+this the views were up to 0.23 ns more optimistic than flat timing
+(runs/view_vs_flat.rst).
 
 Top
 ---

@@ -19,6 +19,8 @@ step hand-off-sdc-fails make views-check-demo
 # Own checks of the results
 step flat-timing make checks-flat-timing
 step clock-tree make checks-clock-tree
+step view-vs-flat make checks-view-vs-flat
+step view-vs-flat-fails make checks-view-vs-flat-demo
 step floorplan make checks-floorplan
 step tm2-spacing make checks-tm2
 step checks-fail-on-bad-input make checks-demo

@@ -81,6 +81,11 @@ read_sdc $view_sdc
 if {$built} {
     set_propagated_clock [all_clocks]
 }
+# Checks as sign-off times them
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
 set clock_sources {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -112,12 +117,91 @@ set_clock_latency -source 0 [all_clocks]
 set file [file join $::env(VIEW_OUT) ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner $file
 
-# Supply pins
-# The model lists VDD and VSS as signal inputs, which the top would then see
-# as unconnected logic pins. They become supply pins at the corner's voltage.
+# Checks with on-chip variation
+# The top derates the model's delay arcs, but not its setup and hold arcs,
+# which stand for the tile's own data and clock paths, and write_timing_model
+# ignores derates. Each data input's check arcs therefore grow by what the
+# tile's derates take from its worst slack, timed from a plain input delay
+# so that no reference register's arrival is derated too. Without this the
+# views were up to 0.23 ns optimistic against flat timing at the slow corner.
+set_input_delay 0 -clock [lindex [all_clocks] 0] $data_inputs
+proc port_slacks {ports} {
+    set slacks {}
+    foreach port $ports {
+        dict set slacks [get_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    }
+    return $slacks
+}
+set plain_slacks [port_slacks $data_inputs]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+set derated_slacks [port_slacks $data_inputs]
+set check_growth {}
+dict for {name plain} $plain_slacks {
+    set growth {}
+    foreach before $plain after [dict get $derated_slacks $name] {
+        if {[string is double -strict $before] && [string is double -strict $after]
+            && abs($before) < 1e6 && abs($after) < 1e6} {
+            lappend growth [expr {max(0.0, $before - $after)}]
+        } else {
+            lappend growth 0.0
+        }
+    }
+    dict set check_growth $name $growth
+}
+
 set channel [open $file]
 set text [read $channel]
 close $channel
+
+# Each pin's setup arcs grow by its late loss and its hold arcs by its early one
+proc timing_groups {text} {
+    set groups {}
+    set at 0
+    while {[set start [string first "timing() \{" $text $at]] >= 0} {
+        set depth 0
+        for {set end $start} {$end < [string length $text]} {incr end} {
+            set character [string index $text $end]
+            if {$character eq "\{"} { incr depth }
+            if {$character eq "\}"} {
+                incr depth -1
+                if {$depth == 0} break
+            }
+        }
+        lappend groups [list $start $end]
+        set at $end
+    }
+    return $groups
+}
+
+set grown 0
+foreach group [lreverse [timing_groups $text]] {
+    lassign $group start end
+    set body [string range $text $start $end]
+    if {![regexp {timing_type : (setup|hold)_[a-z]+;} $body -> type]} continue
+    set pin_at [string last "pin(\"" $text $start]
+    if {$pin_at < 0 || ![regexp -start $pin_at {pin\("([^"]+)"\)} $text -> name]} {
+        error "$file: a $type arc outside a pin"
+    }
+    if {![dict exists $check_growth $name]} continue
+    set amount [lindex [dict get $check_growth $name] [expr {$type eq "setup" ? 0 : 1}]]
+    set updated ""
+    while {[regexp -indices {values\("([-0-9.]+)"\)} $body match value]} {
+        append updated [string range $body 0 [expr {[lindex $value 0] - 1}]]
+        append updated [format %.5f [expr {[string range $body {*}$value] + $amount}]]
+        set body [string range $body [expr {[lindex $value 1] + 1}] end]
+    }
+    append updated $body
+    set text [string replace $text $start $end $updated]
+    incr grown
+}
+if {$grown == 0} {
+    error "$file: no setup or hold arc of a data input"
+}
+
+# Supply pins
+# The model lists VDD and VSS as signal inputs, which the top would then see
+# as unconnected logic pins. They become supply pins at the corner's voltage.
 if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
     error "$file: no nominal voltage"
 }
