@@ -241,20 +241,10 @@ set text $limited_text
 # gated clock nets (several ns). The top subtracts it even from an ideal
 # clock, so it is dropped until the view comes from a database with a tree.
 if {!$built} {
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $type;" $text]
-        if {$at < 0} continue
-        set start [string last "timing() \{" $text $at]
-        set depth 0
-        for {set end $start} {$end < [string length $text]} {incr end} {
-            set character [string index $text $end]
-            if {$character eq "\{"} { incr depth }
-            if {$character eq "\}"} {
-                incr depth -1
-                if {$depth == 0} break
-            }
+    foreach group [lreverse [timing_groups $text]] {
+        if {[regexp {timing_type : (min|max)_clock_tree_path;} [string range $text {*}$group]]} {
+            set text [string replace $text {*}$group]
         }
-        set text [string replace $text $start $end]
     }
 }
 
