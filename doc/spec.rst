@@ -1071,6 +1071,12 @@ ns agrees with the flat figure to 20 ps, so the view is used as it is and the
 balance uses 1.24 ns. Delay cells and buffers go in front of each branch root
 until the middle of its sinks' range meets that target, and the early
 subtrees are then padded until every sink lies within 0.3 ns of the latest.
+The top of that window is held at most 0.15 ns above the target, because
+padding added at the clock stage cannot be removed later. A sink that stays
+above it on placement estimates is met after routing by the clock ECO, which
+delays the early sinks on extracted parasitics. The balance reads clock wires
+at 1.2 ohm/um and 0.165 fF/um instead of the platform's 2.49 ohm/um, because
+the router takes the long clock nets up to Metal3 and Metal4.
 A leaf whose sinks span more than 150 um (half perimeter), for example a
 cluster reaching around an SRAM, is cut at its widest gap, and every part gets
 its own copy of the leaf buffer. The cfg_clk tree gets the same treatment,

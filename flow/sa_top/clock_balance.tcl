@@ -166,6 +166,17 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay -net_delay 1.0
 set_timing_derate -late -cell_delay -net_delay 1.0
 
+# Clock wire RC
+# The platform's clock figure of 2.49 ohm/um fits short nets on Metal2, but
+# the router takes the top's long clock nets up to Metal3 and Metal4. In
+# top-route-21 it put one north leaf, behind a 2 mm and a 1.1 mm net, 0.85 ns
+# later than routed. These values leave the least spread of routed less
+# estimated arrival over the sinks of top-route-21 and release run 3 (a
+# standard deviation of 46 and 34 ps, against 122 and 64 ps). The next stage
+# loads the platform's figures again.
+set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.65e-4
+estimate_parasitics -placement
+
 # Wide clock leaves
 # The tree builder's clusters can reach across a macro: a cfg_clk leaf of
 # top-route-6 spanned 620 um around an activation macro, and its routed wire
@@ -468,14 +479,25 @@ puts "registers on inner clock nets: [llength $inner_registers], $shallow_regist
 estimate_parasitics -placement
 
 # Early subtrees
-# The window ends at the latest sink after the steps above. Three passes
-# catch subtrees that the rounding of a chain left short.
+# The window ends at the latest sink, but at most half a window above the
+# tiles' registers. Padding cannot be taken back after routing, and the latest
+# sink on placement estimates may be an outlier: in top-route-21 every other
+# subtree was padded up to the north leaf above, 0.63 ns over the target, and
+# the padded west branch came out latest once routed. A sink that is late on
+# the routed wires is met by the clock ECO, which delays the early ones. Three
+# passes catch subtrees that the rounding of a chain left short.
 set clock_net [[$block findBTerm clk] getNet]
 for {set pass 0} {$pass < 3} {incr pass} {
     array unset ::net_ranges
     sink_arrivals
-    set window_high [lindex [net_range $clock_net] 1]
+    set latest_arrival [lindex [net_range $clock_net] 1]
+    set window_high [expr {min($latest_arrival, [tile_target] + $::window / 2)}]
     set window_low [expr {$window_high - $::window}]
+    set late_sinks [dict filter $::sink_high script {iterm arrival} {expr {$arrival > $window_high}}]
+    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $::sink_high] 0]
+    puts [format "early subtrees pass %d: window %.3f to %.3f ns, %d sinks above it up to %.3f ns (%s/%s)" \
+        $pass $window_low $window_high [dict size $late_sinks] $latest_arrival \
+        [[$latest getInst] getName] [[$latest getMTerm] getName]]
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
