@@ -51,7 +51,7 @@ sa_top_synth = $(sa_top_rtl) flow/constraints/sa_top.func.sdc flow/constraints/s
 	$(BUILD)/sa_tile/views/sa_tile_typ.lib $(BUILD)/sa_tile/views/sa_tile.lef
 sa_top_floorplan := flow/sa_top/config.mk flow/sa_top/floorplan.tcl flow/sa_top/pdn.tcl \
 	flow/sa_top/tapcell.tcl flow/sa_top/tracks.tcl flow/lib/flow.tcl flow/lib/scan_replace.tcl \
-	flow/sa_top/fastroute.tcl
+	flow/sa_top/fastroute.tcl flow/lib/set_rc.tcl
 sa_top_place := flow/sa_top/config.mk flow/sa_top/post_detail_place.tcl $(BUILD)/sa_tile/views/sa_tile_slow.lib \
 	$(BUILD)/sa_tile/views/sa_tile_fast.lib $(BUILD)/sa_tile/views/sa_tile_typ.lib \
 	flow/lib/scan_stitch.tcl flow/lib/tie_share.tcl flow/sa_top/post_global_place.tcl flow/sa_top/channel_pull.tcl flow/sa_top/column_map_place.tcl \

@@ -1182,6 +1182,111 @@ a port register may sit up to 0.35 ns (half the skew window) from the mean.
 Counted from the ``clk`` pin instead, an output would start 3.5 ns late and
 have only 3.78 - 3.5 = 0.28 ns for the register and the wire to the pin.
 
+Wire parasitics
+---------------
+
+Until detailed routing, the flow times and repairs on estimated wires. At
+placement each net is a Steiner tree with one resistance and capacitance per
+um (``set_wire_rc``). After global routing each route segment takes the
+figures of its layer and each via its cut resistance (``set_layer_rc``). The
+project's figures are in ``flow/lib/set_rc.tcl``. They are fitted by least
+squares to the kit's extraction of the routed top of release 1.1, on 3,785
+signal nets drawn evenly from seven length classes between a few um and over
+1 mm, with the routed length of each net taken layer by layer from its wires.
+Like sign-off, the slow corner takes 1.12 times the capacitance and the fast
+corner 0.88 times.
+
+.. list-table:: Layer figures at nominal capacitance
+   :header-rows: 1
+
+   * - Layer
+     - C (fF/um)
+     - R (ohm/um)
+     - Platform C, R
+   * - Metal2
+     - 0.133
+     - 0.44
+     - 0.169, 2.54
+   * - Metal3
+     - 0.172
+     - 0.44
+     - 0.183, 1.54
+   * - Metal4
+     - 0.130
+     - 0.44
+     - 0.166, 0.63
+   * - Metal5
+     - 0.197
+     - 0.44
+     - 0.086, 0.68
+   * - Via1 to Via4
+     -
+     - 20 per cut
+     - 2 per cut
+
+The resistance is exactly the extraction rules' 0.44 ohm/um, so the fit
+only confirms it. Vias matter: a net over 1 mm has about 1.7 cuts per 100
+um, which adds 0.34 ohm/um to the 0.44 of its wire. Metal5 is the layer
+that the platform's figures get most wrong, and it carries 46% of the length
+of the top's nets over 1 mm. Single nets still scatter around the fit, by
+0.78 to 1.33 (10th to 90th percentile) in capacitance, because coupling
+depends on the neighbours.
+
+The placement figures come from the same nets, per um of the estimate's own
+Steiner length. The repair decides on long nets, so each level takes the fit
+over its nets longer than 200 um. In the top these detour by 5% in the median
+and reach 1.56 times their Steiner length at the 90th percentile, which the
+figure absorbs. The tile routes on Metal2 to Metal4 and its long nets lie
+77% on Metal3, so it gets its own figures. Only the top's flow reads the
+file (ORFS's ``LAYER_PARASITICS_FILE``), since the tile's layout was not run
+again with it. ORFS's detailed placement step, which only reports, and the
+post-route ECO, which times on extraction except for the nets that it
+touches, still load the platform's figures.
+
+.. list-table:: Placement figures at nominal capacitance
+   :header-rows: 1
+
+   * - Nets
+     - C (fF/um)
+     - R (ohm/um)
+   * - top, signal
+     - 0.187
+     - 0.87
+   * - top, clock
+     - 0.151
+     - 1.69
+   * - tile, signal
+     - 0.166
+     - 1.51
+   * - tile, clock
+     - 0.137
+     - 2.42
+   * - platform, signal
+     - 0.173
+     - 2.07
+   * - platform, clock
+     - 0.145
+     - 2.49
+
+A 1 mm net of the top thus reads 209 fF and 0.87 kohm at the slow corner,
+where the platform's figures gave 173 fF and 2.07 kohm. At the loads of the
+top's nets over 500 um the slew on the placement estimate is now 0.97 of the
+extracted one in the median, against 0.92 before, and 0.98 on the
+global-route estimate, against 0.77.
+
+Two errors remain that no figure per um can remove. A placement estimate
+cannot see a detour: the activation macros' address nets run round the macro
+stack at 2.5 times their Steiner length (1,061 um for 411 um), so they read
+0.25 ns of slew at placement where the routed wire gives 0.57 ns. The global
+route sees the detour and reads 0.50 ns. This is why the post-route ECO
+buffers every input pin that its routed report shows over the slew limit.
+Global routes of short nets, on the other hand, come out about twice as long
+as the routed wire, because they go from gcell to gcell, and a net under 25
+um reads 1.9 times its extracted capacitance. On the data paths to the top's
+156 endpoints within 0.5 ns of failing, the global-route estimate is 0.3 ns
+slower than extraction in the median, so the repair after global routing
+errs on the safe side there.
+
 
 Timing budget
 =============

@@ -251,9 +251,43 @@ foreach column [lsort -integer [dict keys $compare_registers]] {
 set column_x [lsort -integer $column_x]
 set middle_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]
 set middle_y [expr {$bottom + $height / 2}]
+
+# Candidate between TopMetal1 pairs
+# Each TopMetal1 stripe reaches the Metal1 rails through a via stack at
+# every second row, which costs the global router about two of the 22
+# horizontal tracks in each cell of its column. The candidate's busiest cut
+# lies some 20 um west of its centre, where the signature read's nets join,
+# and centred on the middle it met the pair at x = 2,018 um: 27 overflow in
+# that column (release run 3). The candidate goes 20 um east of the middle
+# of the span between pairs that holds the middle, so that this cut falls
+# halfway between two pairs. The signature read keeps its place west of the
+# middle.
+set stripes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            if {[$box yMin] > $bottom || [$box yMax] < $bottom + $height} continue
+            lappend stripes [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+set span_west {}
+set span_east {}
+foreach stripe $stripes {
+    lassign $stripe west east
+    if {$east <= $middle_x && ($span_west eq "" || $east > $span_west)} { set span_west $east }
+    if {$west > $middle_x && ($span_east eq "" || $west < $span_east)} { set span_east $west }
+}
+if {$span_west eq "" || $span_east eq ""} {
+    error "channel pull: no TopMetal1 stripes on both sides of x = [expr {double($middle_x) / $units}] um"
+}
+set candidate_x [expr {($span_west + $span_east) / 2 + round(20.0 * $units)}]
+
 set ::vote_pitch 6.0
 set candidate_cells [concat $candidates [vote_cone $candidates]]
-vote_place $candidate_cells $middle_x $middle_y $units
+vote_place $candidate_cells $candidate_x $middle_y $units
 
 # The signature read
 # The register block reads one column's signature through a second 9:1
@@ -329,5 +363,5 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts [format "channel pull: vote compares %d cells at their columns, candidate %d cells at x = %.1f um,\
     signature read %d cells at x = %.1f um, %d shared gates at their loads" $compare_cells \
-    [llength $candidate_cells] [expr {double($middle_x) / $units}] [llength $readout_cells] \
+    [llength $candidate_cells] [expr {double($candidate_x) / $units}] [llength $readout_cells] \
     [expr {double($readout_x) / $units}] $shared_cells]

@@ -60,6 +60,7 @@ export DIE_AREA = 0 0 3289.92 2566.62
 export CORE_AREA = 20.16 18.9 3269.76 2547.72
 export MAKE_TRACKS = $(SA_TOP_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(SA_TOP_DIR)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(YASAWA_ROOT)/flow/lib/set_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(SA_TOP_DIR)/floorplan.tcl
