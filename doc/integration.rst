@@ -9,18 +9,32 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-Both levels are signed off. Release 1.1 (commit a79999a, Yasawa-SA
-release notes) builds the views from its release run, release run 3, in
-which ``sa_tile`` and ``sa_top`` each print SIGNOFF PASS with the release
-bars. The tile's routed database repeats run tile-route-2. The top's layout
-is the placement of run top-route-20 (commit aa2ac6b), which the release run
-repeated up to the routed database, and the views come from the second of
-the two ECO passes of a79999a. The project's own checks pass on the same
-databases, among them flat timing across both levels (setup +0.061 ns at
-the slow corner, hold +0.034 ns at the fast corner) and the flat clock
-tree. Every figure below names its run, and the runs are listed in the run
-table (Runs). Figures from earlier runs stand where the release run did not
-measure them.
+The figures below come from release run 4 at commit b5978ff, the attempt
+at release 1.2, a ``make signoff`` with the release bars from a clean
+checkout. A chip team that needs a signed-off block takes release 1.1
+(commit a79999a), whose figures are in the release notes and in the
+history of this document. The tile's routed database is release 1.1's, which repeats run
+tile-route-2, and ``sa_tile`` prints SIGNOFF PASS. Its timing models are new
+(see Hand-off views). The top's layout repeats probe top-route-21 up to
+routing, since the new tile models moved its placement, and the views come
+from the second pass of its post-route timing and electrical ECO. The ECO's
+clock step now repeats its balancing passes. In release run 4 it ran three
+of them in the ECO's first pass, which added 9 delay chains, and two in the
+second, which added one.
+
+``sa_top`` passes 30 of its sign-off checks with the release bars, among
+them slack in both modes at every corner, clocks, electrical, drc, lvs, ir
+and power, and prints SIGNOFF FAIL on the record check alone. Its worst
+setup slack (+0.023 ns at the slow corner) and its count of excepted
+endpoints (260) have moved from the recorded figures of an earlier layout
+(+0.173 ns and 262) by more than the record allows. Release run 4's top is
+therefore not signed off, and release 1.1 stays the signed-off release
+(Yasawa-SA release notes). The other 13 steps of the run pass, among them
+the project's own checks on the same databases: flat timing across both
+levels (setup +0.023 ns at the slow corner, hold +0.089 ns at the fast
+corner), the flat clock tree and both scan flushes. Every figure below names
+its run, and the runs are listed in the run table (Runs). Figures from
+earlier runs stand where the release run did not measure them.
 
 Outline and pins
 ================
@@ -28,7 +42,7 @@ Outline and pins
 Every figure that depends on the outline and the pin positions is kept in
 this one table, taken from the database that the views come from.
 
-.. list-table:: Outline of ``sa_top`` (release 1.1's run)
+.. list-table:: Outline of ``sa_top`` (release run 4)
    :header-rows: 1
    :widths: 40 60
 
@@ -121,14 +135,14 @@ straps comes on top of them.
      - VDD drop
      - VSS drop
      - Power
-   * - ``sa_tile`` (release 1.1's run)
+   * - ``sa_tile`` (release run 4)
      - 0.074%
      - 0.087%
      - 29.3 mW
-   * - ``sa_top`` (release 1.1's run)
-     - 0.152% (1.83 mV)
-     - 0.138% (1.66 mV)
-     - 322.7 mW, of which 223.0 mW in the macros
+   * - ``sa_top`` (release run 4)
+     - 0.122% (1.46 mV)
+     - 0.130% (1.56 mV)
+     - 321.8 mW, of which 223.0 mW in the macros
 
 Power is sign-off's power check on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
@@ -159,7 +173,7 @@ Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
 
-.. list-table:: Clock arrival at the port registers (release 1.1's run, functional mode)
+.. list-table:: Clock arrival at the port registers (release run 4, functional mode)
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -170,37 +184,37 @@ distance of one register from that mean.
      - Port registers
    * - ``clk``
      - slow
-     - 3.162 ns
-     - 0.177 ns
-     - 402
+     - 3.938 ns
+     - 0.147 ns
+     - 401
    * - ``clk``
      - fast
-     - 1.384 ns
-     - 0.085 ns
-     - 402
+     - 1.701 ns
+     - 0.048 ns
+     - 401
    * - ``cfg_clk``
      - slow
-     - 0.915 ns
-     - 0.047 ns
+     - 1.120 ns
+     - 0.085 ns
      - 76
    * - ``cfg_clk``
      - fast
-     - 0.389 ns
-     - 0.016 ns
+     - 0.478 ns
+     - 0.028 ns
      - 76
 
-In shift mode sign-off counts 1,442 port registers on ``clk`` and 106 on
+In shift mode sign-off counts 1,440 port registers on ``clk`` and 106 on
 ``cfg_clk``, with the same means. The farthest of them,
-``u_pass_seq/window_chain_q[3]`` on ``clk``, sits 0.196 ns from the mean at
+``u_wgt_feeder/flag_skew_q[11]`` on ``clk``, sits 0.325 ns from the mean at
 the slow corner, where sign-off allows 1.2 ns.
 
-The Liberty models of release 1.1's run give the tree as a clock tree path
-on ``clk`` of 2.71 to 3.19 ns at the slow corner and 1.19 to 1.43 ns at the
+The Liberty models of release run 4 give the tree as a clock tree path on
+``clk`` of 3.36 to 3.97 ns at the slow corner and 1.50 to 1.80 ns at the
 fast corner for a rising edge. Over both levels, counting every
 compute-clock register and macro clock pin (15,924 sinks), the flat check
-read an insertion delay of 3.358 ns and a skew of 0.481 ns at the slow
-corner, and 1.482 ns and 0.241 ns at the fast corner (release 1.1's run).
-The specification caps them at 5.1 ns and 0.7 ns.
+read an insertion delay of 4.221 ns and a skew of 0.616 ns at the slow
+corner, and 1.876 ns and 0.306 ns at the fast corner (release run 4). The
+specification caps them at 5.1 ns and 0.7 ns.
 
 Port budgets
 ============
@@ -208,10 +222,10 @@ Port budgets
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin, because the chip's bus fabric is balanced to that
 arrival. An input must therefore be valid at most the outside delay after the
-clock edge as the port registers see it, which comes 3.162 ns after the edge
-at the ``clk`` pin at the slow corner (release 1.1's run). Counted from the
-pin instead, an output would have only 3.78 - 3.16 = 0.62 ns for its register
-and wire.
+clock edge as the port registers see it, which comes 3.938 ns after the edge
+at the ``clk`` pin at the slow corner (release run 4). Counted from the pin
+instead, the inside share of 3.78 ns would not even cover the clock tree,
+and no output could meet its budget.
 
 .. list-table::
    :header-rows: 1
@@ -251,14 +265,16 @@ and wire.
 The inside share is the period less the outside delay and the 0.22 ns setup
 uncertainty. The flow's SDC of each mode sets these delays with
 ``at_mean_arrival``, which the installed ``signoff`` command provides and
-which takes the register nearest the mean arrival as the reference pin. The
-hand-off SDC holds them as plain delays from the clock edge at the port (see
-Hand-off SDC below). The Liberty models state the same
-checks from the clock pin. For example ``s_axis_tvalid`` needs -1.83 ns of
-setup and 2.31 ns of hold against a rising ``clk`` at the slow corner, for
-the worse of its two edges (release 1.1's run), so the chip must hold it for
-2.31 ns after the edge at the pin unless its launching register is clocked
-as late as the block's.
+which takes the register nearest the mean arrival as the reference pin.
+Release 1.2's views carry that SDC as it is, so the chip must read it with
+the ``signoff`` command's SDC procedures in place or replace each reference
+pin by the mean arrival above. The hand-off SDC of later builds holds the
+budgets as plain delays from the clock edge at the port (see Hand-off SDC
+below). The Liberty models state the same checks from the clock pin. For
+example ``s_axis_tvalid`` needs -2.37 ns of setup and 2.83 ns of hold
+against a rising ``clk`` at the slow corner, for the worse of its two edges
+(release run 4), so the chip must hold it for 2.83 ns after the edge at the
+pin unless its launching register is clocked as late as the block's.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no port budget. The
 SDC bounds only their spread across the die, to one compute period (7.2 ns).
@@ -306,7 +322,7 @@ The block has 16 chains, each within one clock domain. A chain that passes a
 tile runs through that tile's own chain (four per tile, 402 flops each), so
 the lengths count the tiles' flops.
 
-.. list-table:: Scan chains (release 1.1's run)
+.. list-table:: Scan chains (release run 4)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -334,10 +350,10 @@ logic. The exact order of each chain is in the flow's chain report
 42.4 us at 25 MHz. The top's scan flush simulation shifts a pattern through
 every chain of the final netlist with the tiles' netlists inside and checks
 that it comes out after exactly the chain's length (``make top-scan-flush``).
-All 16 chains flush on the release's netlist view (release 1.1's run).
+All 16 chains flush on the release's netlist view (release run 4).
 Release 1.0's netlist view joined the scan ports of chains 12 to 15 to the
-outputs of their port buffers. Commit aaf6e68 mended the flow, and release
-1.1 carries the fix.
+outputs of their port buffers. Commit aaf6e68 mended the flow before release
+1.1.
 
 Interfaces
 ==========
@@ -350,34 +366,111 @@ interrupt ports are registered at the pins.
 Known limits
 ============
 
-These stand for release 1.1's top, which passes every sign-off check.
+These stand for release 1.2's top.
 
-- The tile's Liberty models are written with no driving cell, so every arc
-  assumes a sharp edge at the tile's input. The top drives some tile inputs
-  with slow edges. At the slow corner a probe on top-route-20's layout,
-  with the earlier ECO of commit c843963, read up to 1.20 ns on ``act_in``
-  and ``act_skip_in``, 1.26 ns on ``drain_shift`` and ``test_mode`` and
-  1.35 ns on ``col_bypass``. The release run does not measure these edges.
-  An edge of 0.4 ns already makes the tile's setup arcs 0.14 to 0.20 ns
-  longer. Flat timing, which reads the netlists and parasitics of both
-  levels, passes these paths on the released layout, but timing the top
-  with the tile's models alone is optimistic for them.
+- The tile's Liberty models leave out the tile's own on-chip variation,
+  because the timing-model writer ignores derates and the top derates only
+  their delay arcs, not their setup and hold arcs. Timed through the models,
+  the worst path into several tile input buses therefore shows more slack
+  than flat timing, which reads the netlists and parasitics of both levels,
+  finds on the same layout. On release run 4's layout the comparison of the
+  two (``make checks-view-vs-flat``, added after release 1.2) finds 7 buses
+  more than 10 ps optimistic for setup at the slow corner, by up to
+  0.233 ns, and 10 for hold at the fast corner, by up to 0.089 ns:
+
+  .. list-table:: Tile models against flat timing (release run 4, functional mode)
+     :header-rows: 1
+     :widths: 20 20 20 20 20
+
+     * - Bus
+       - Setup, slow, models less flat
+       - Flat setup slack
+       - Hold, fast, models less flat
+       - Flat hold slack
+     * - ``act_in``
+       - +0.117 ns
+       - 3.073 ns
+       - +0.023 ns
+       - 0.240 ns
+     * - ``act_skip_in``
+       - +0.131 ns
+       - 3.594 ns
+       - +0.039 ns
+       - 0.829 ns
+     * - ``col_bypass``
+       - +0.225 ns
+       - 0.570 ns
+       - +0.050 ns
+       - 0.677 ns
+     * - ``col_enable``
+       - +0.004 ns
+       - 1.787 ns
+       - +0.016 ns
+       - 0.741 ns
+     * - ``drain_shift``
+       - +0.207 ns
+       - 0.264 ns
+       - +0.052 ns
+       - 0.461 ns
+     * - ``rst_n``
+       - +0.233 ns
+       - 1.792 ns
+       - +0.089 ns
+       - 0.949 ns
+     * - ``scan_in``
+       - +0.042 ns
+       - 0.546 ns
+       - +0.021 ns
+       - 0.487 ns
+     * - ``sum_in``
+       - +0.075 ns
+       - 3.807 ns
+       - +0.050 ns
+       - 0.442 ns
+     * - ``wgt_ctl_in``
+       - -0.018 ns
+       - 4.356 ns
+       - +0.021 ns
+       - 0.311 ns
+     * - ``wgt_in``
+       - -0.034 ns
+       - 4.316 ns
+       - +0.019 ns
+       - 0.319 ns
+
+  Flat timing is the reference for these paths, and the release's own
+  checks run it. On the released layout it passes every one of them, as
+  the flat slacks above show. Timing the top with the tile's models
+  alone, as the top's sign-off does, is optimistic by the differences
+  above. The top's Liberty models are written with the tile's models too,
+  so their arcs at ``scan_in[0]`` to ``scan_in[11]``, which lead straight
+  into the tiles, should share that optimism. This follows from how the
+  models are built and was not measured.
+- Commit 97610a2, which comes after release 1.2, grows each data pin's
+  setup and hold arcs by what the tile's derates take from the pin's worst
+  slack. On release run 4's layout its models leave three buses optimistic,
+  for a cause not yet found: ``rst_n`` by 0.071 ns for setup and 0.035 ns
+  for hold, and ``col_bypass`` by 0.016 ns for setup. No top has been built
+  with these models yet.
 - The Liberty models are of the functional mode, with ``scan_en`` and
   ``test_mode`` at 0. Scan shift is timed with the netlist, the SPEF and the
   shift SDC.
-- In release 1.1's run, as in tile-route-2, the tile's Liberty models were
+- In release run 4, as in tile-route-2, the tile's Liberty models were
   written with its nominal extraction at every corner, and the top was built
   with them.
+- Release 1.2's netlists are the flow's own, which leave out the antenna
+  diodes that the SPEF names, and its SDC is the flow's, which needs the
+  ``signoff`` command's procedures (see Hand-off SDC).
 
 Hand-off views
 ==============
 
 ``make views`` builds the views of both levels from their final databases
 into ``build/views/sa_tile`` and ``build/views/sa_top``. ``TOP_VIEW_RESULTS``
-names the top's results folder, by default the ECO stage's
-``build/sa_top/results/ihp-sg13g2/sa_top/eco2`` (its second pass), whose database sign-off
-judges. ``make signoff`` builds them
-too. None of them is committed.
+names the top's results folder, by default that of the second pass of the
+post-route timing and electrical ECO
+(``build/sa_top/results/ihp-sg13g2/sa_top/eco2``), whose database sign-off
+judges. ``make signoff`` builds them too. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +494,9 @@ too. None of them is committed.
        each corner in an OpenROAD session of its own
    * - Netlist
      - ``sa_top.v``
-     - copy of the flow's ``6_final.v``. The tiles are instances of
-       ``sa_tile``, whose netlist is in the tile's folder.
+     - ``flow/sa_top/views.tcl`` from ``6_final.odb``, with the antenna
+       diodes. The tiles are instances of ``sa_tile``, whose netlist is in
+       the tile's folder.
    * - Parasitics
      - ``sa_top_slow.spef``, ``sa_top_typ.spef``, ``sa_top_fast.spef``
      - ``flow/sa_top/views.tcl`` from ``6_final.odb``, extracted with the
@@ -415,24 +509,41 @@ too. None of them is committed.
      - ``sa_tile.gds``, ``.lef``, ``.v``, ``sa_tile_*.lib``,
        ``sa_tile_*.spef``, ``sa_tile.func.sdc``, ``sa_tile.shift.sdc``
      - the tile's views for the top (``make tile-views``, from the tile's
-       ``6_final.odb``), its SPEF per corner extracted again from that
-       database, and its SDC written as the top's
+       ``6_final.odb``), its netlist, SPEF per corner and SDC written from
+       that database as the top's
 
 The kit has one set of extraction rules. The slow and fast SPEF scale its
 capacitance by 1.12 and 0.88, as sign-off's timing does, and keep its
 resistance. Each timing model loads only its own corner's Liberty, because
 with several corners loaded every model would take the slow corner's delays
-and the fast one would hide hold misses. The models carry no driving cell and no derate, so the
-chip applies its own 5% on-chip variation to their arcs.
+and the fast one would hide hold misses. The models carry no driving cell
+and no derate, so the chip applies its own 5% on-chip variation to their
+arcs.
+
+Release 1.2's own ``make views`` still copied the flow's SDC of each mode and
+the flow's ``6_final.v`` at both levels. The SDC writer and the netlists with
+antenna diodes came after it (commit 4db46d6), and the next subsection
+describes them.
+
+The tile's Liberty models take the late arcs of every data input at a
+0.4 ns edge, and they give each data pin a ``max_transition`` of 0.4 ns, so
+that the top's repair and sign-off hold every tile input to the edge that
+the arcs assume. The figure is derived in the specification (Yasawa-SA
+specification, Floorplan and clocking, Tile). Against a sharp edge it adds
+0.14 to 0.20 ns to the setup arcs at the slow corner. In release run 4 the
+slowest edge at a tile pin was 0.355 ns (``u_tile_r0_c1/act_skip_in[45]``,
+slow corner), and a chip timer that reads the top's netlist with the tile's
+models checks the same limit.
 
 Hand-off SDC
 ------------
 
-The flow's SDC cannot go to the chip as it is, because it sources
-``/opt/signoff/sdc.tcl`` and chooses its reference registers with OpenSTA
-queries. ``make views`` therefore reads each mode's SDC on the final
-database, as sign-off does (clocks propagated, ``clock_tree_built`` set, the
-views' SPEF read before and after the SDC), and writes it back with
+The flow's SDC cannot go to the chip as it is, because it sources the SDC
+procedures of the installed ``signoff`` command and chooses its reference
+registers with OpenSTA queries. ``make views`` therefore reads each mode's
+SDC on the final database, as sign-off does (clocks propagated,
+``clock_tree_built`` set, the views' SPEF read before and after the SDC),
+and writes it back with
 OpenSTA's ``write_sdc``. The clocks, uncertainties, propagated clocks, case
 analysis, derates, driving cells, loads and exceptions come through
 unchanged, and they name only ports and clocks. ``flow/lib/handoff_sdc.tcl``
@@ -448,9 +559,9 @@ checks that sign-off judges, so its ``-max`` delays take the late arrival at
 the slow corner and its ``-min`` delays the early arrival at the fast
 corner. The make rule runs one OpenROAD session at each corner, because
 sign-off chooses the reference register at each corner separately. For
-example, at the top:
+example, at the top on release run 4's databases:
 
-.. list-table:: Port delays of the top's functional SDC
+.. list-table:: Port delays of the top's functional SDC (release run 4)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -462,30 +573,31 @@ example, at the top:
    * - ``s_axis_tdata[0]``
      - input -max
      - 3.2 ns
-     - 3.3202 ns
-     - 6.5202 ns
+     - 4.1346 ns
+     - 7.3346 ns
    * - ``s_axis_tdata[0]``
      - input -min
      - 0 ns
-     - 1.3145 ns
-     - 1.3145 ns
+     - 1.6158 ns
+     - 1.6158 ns
    * - ``m_axis_tdata[0]``
      - output -max
      - 3.2 ns
-     - 3.3202 ns
-     - -0.1202 ns
+     - 4.1346 ns
+     - -0.9346 ns
    * - ``reg_rdata[0]``
      - output -max
      - 9 ns
-     - 0.9611 ns
-     - 8.0389 ns
+     - 1.1759 ns
+     - 7.8241 ns
 
 The header of each file lists the arrivals at both corners. A setup check
 at the fast corner, or a hold check at the slow one, must move each delay by
 the difference between them, because the clock tree is much faster at the
 fast corner. Left as they are, such checks find the outputs optimistic and
-the inputs pessimistic by that difference, for example 1.87 ns on the top's
-``clk`` ports and 0.82 ns on the tile's for setup at the fast corner. The
+the inputs pessimistic by that difference, for example 2.35 ns on the top's
+``clk`` ports and 0.82 ns on the tile's for setup at the fast corner
+(release run 4's databases). The
 SDC cannot carry two timer settings that sign-off turns on, so the chip's
 timer must check recovery and removal at the asynchronous resets and setup
 and hold at clock gates.
@@ -508,16 +620,19 @@ that counts from the wrong arrival, moves slacks by tens of picoseconds at
 least. A group whose ports never give an endpoint its worst path has no
 figure in sign-off's list, so only its port delays are compared.
 
-Release 1.1's hand-off netlists were copies of the flow's ``6_final.v``,
-which leaves out the antenna diodes that the layout and the SPEF contain, so
-the check stopped at the SPEF on them (2,245 warnings at the tile and 8,404
-at the top), and slacks timed from them regardless differed from sign-off's
-by up to 0.98 ns. The netlists are now written from the final database with
-every cell that has a signal pin (``VIEW_KIND=netlist`` of
-``flow/sa_top/views.tcl``). With netlists written that way from release
-1.1's databases, every mode and corner agreed with sign-off:
+The hand-off netlists of releases 1.1 and 1.2 are copies of the flow's
+``6_final.v``, which leaves out the antenna diodes that the layout and the
+SPEF contain. On release 1.1's views the check stopped at the SPEF (2,245
+warnings at the tile and 8,404 at the top), and slacks timed from them
+regardless differed from sign-off's by up to 0.98 ns. The netlists are now
+written from the final database with every cell that has a signal pin
+(``VIEW_KIND=netlist`` of ``flow/sa_top/views.tcl``). With netlists and SDC
+written that way, every mode and corner agreed with sign-off within 0.04 ps
+on release 1.1's databases and within 0.06 ps on release run 4's. Release
+1.2's own views, the copies, were not put through the check. The figures on
+release run 4's databases:
 
-.. list-table:: Hand-off SDC against sign-off, release 1.1
+.. list-table:: Hand-off SDC against sign-off, release run 4
    :header-rows: 1
    :widths: 24 16 16 22 22
 
@@ -548,22 +663,21 @@ every cell that has a signal pin (``VIEW_KIND=netlist`` of
      - 484
    * - sa_top func
      - setup, slow
-     - 16,330
-     - 0.04 ps
+     - 16,329
+     - 0.06 ps
      - 383
    * - sa_top func
      - hold, fast
      - 16,320
-     - 0.04 ps
+     - 0.05 ps
      - 383
    * - sa_top shift
      - setup, slow
      - 16,326
-     - 0.04 ps
+     - 0.06 ps
      - 385
    * - sa_top shift
      - hold, fast
      - 16,324
-     - 0.04 ps
+     - 0.05 ps
      - 385
-

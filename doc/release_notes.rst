@@ -2,6 +2,21 @@
 Yasawa-SA release notes
 ========================
 
+Release 1.2, not signed off
+===========================
+
+Release 1.2 was tried at commit b5978ff (runs/release.rst, release run 4),
+whose tile views take every data input's late arcs at a 0.4 ns edge and
+give each data pin that edge as its ``max_transition``. ``sa_tile`` printed
+SIGNOFF PASS with the release bars. ``sa_top`` passed 30 checks, among them
+slack in both modes at every corner (setup +0.023 ns, hold +0.089 ns),
+electrical, routing, antenna, drc and lvs, and failed ``record``, because
+runs/signoff.csv still held top-route-20's figures: setup +0.023 against
+the recorded +0.173 ns, and 260 excepted endpoints against 262. The record
+has since been written from that run's build. Release 1.1 stays the
+signed-off release. The README's Status lists the flow changes made after
+b5978ff, which the next release run carries.
+
 Release 1.1
 ===========
 

@@ -491,6 +491,36 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 61
      - every tile input within 0.4 ns; flat clock skew 0.625 (slow)
      - SIGNOFF FAIL, 27 passed: electrical (1 activation-macro address pin, 0.661 ns against 0.595); lvs and levels on the missing tile sign-off of that checkout; record on power (no tile power without it) and excepted endpoints (260 against 262)
+   * - release run 4
+     - b5978ff
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout; tile views at a 0.4 ns input edge; the top gave top-route-21's clock stage and global route (61 overflow), then both ECO passes of b5978ff (43 routed-slew buffers in the first, none in the second)
+     - tile +0.064; top +0.023 (sign-off and flat timing)
+     - 0
+     - tile +0.053; top +0.089 (shift, fast), recovery +0.747, removal +0.146
+     - 61 (the base route's)
+     - 0 router markers; signoff routing, drc, lvs, antenna and electrical clean; flat clock skew 0.616 (slow)
+     - tile SIGNOFF PASS (29); top SIGNOFF FAIL, 30 passed, failed: record (setup 0.023 against 0.173, excepted endpoints 260 against 262)
+   * - top-route-22 (probe)
+     - b5978ff's placement (release run 4) with the clock balance of fe1c2f8
+     - sa_top
+     - clock stage, routing and the ECO's first figures at 4 threads; stopped in the ECO
+     - -1.520 before the ECO (its pessimistic figure)
+     - not measured
+     - 179 hold buffers at the tree (303)
+     - 63
+     - 0 router markers; routed skew before the clock ECO 0.503 (ECO's figure), no chain needed
+     - no sign-off
+   * - top-route-23 (probe)
+     - b5978ff's floorplan (release run 4) with the flow of d74f075 (wire estimates fitted to extraction, clock balance, candidate between TopMetal1 pairs)
+     - sa_top
+     - placement, clock stage, routing and the ECO's first figures at 4 threads; stopped in the ECO
+     - -0.110 before the ECO, 3 endpoints (release run 4: -1.850, 235)
+     - not measured
+     - 43 hold endpoints repaired after global route (142)
+     - 46
+     - 0 router markers; no slew miss before the ECO (45); skew before the clock ECO 0.569 (ECO's figure), no chain needed
+     - no sign-off
 
 Records:
 
@@ -510,7 +540,16 @@ Records:
 * ``top_vote.rst``: the self-test's vote and signature clusters in the
   channel, top-route-16 onwards.
 * ``release.rst``: the release runs (release 1.0's, release run 2, the
-  stopped ones, and release run 3 of release 1.1), their steps, times and
-  verdicts.
+  stopped ones, release run 3 of release 1.1 and release run 4 at
+  b5978ff), their steps, times and verdicts.
+* ``view_vs_flat.rst``: the tile views against flat timing at every tile
+  input bus, and the views' on-chip variation.
+* ``top_clock_balance.rst``: the late west branch of top-route-21 and the
+  clock balance's fix (top-route-22).
+* ``wire_rc.rst``: the wire estimates against extraction, and probe
+  top-route-23.
+* ``top_overflow.rst``: the top's global-route overflow, its groups and
+  causes.
+* ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

@@ -23,60 +23,82 @@ made by `make top-routed-picture` from the flow's own image.
 
 ## Status
 
-Release 1.1 is commit a79999a, tagged `release-1.1` (doc/release_notes.rst,
-runs/release.rst, release run 3): `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout with an empty build folder printed SIGNOFF PASS for
-`sa_tile` (29 checks) and for `sa_top` (31 checks), both with the release
-bars, and every own check of `tests/signoff.sh` passed (14 of 14 steps).
-The run took 4 hours 9 minutes (14,917 s). Both levels are signed off at
-that commit.
+Release 1.1 is commit a79999a (doc/release_notes.rst, runs/release.rst,
+release run 3): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with an empty build folder printed SIGNOFF PASS for `sa_tile`
+(29 checks) and for `sa_top` (31 checks), both with the release bars, and
+every own check of `tests/signoff.sh` passed (14 of 14 steps). It is the
+latest signed-off release. Release 1.0 (b0568d2) signed off the tile only.
+The repository holds no tags, so releases are named by their commits.
 
-Release 1.0 (b0568d2, tagged `release-1.0`) signed off the tile only.
+Release run 4 tried release 1.2 at commit b5978ff, whose tile views take
+every data input at a 0.4 ns edge and hold each tile pin to it (runs/release.rst).
+`sa_tile` printed SIGNOFF PASS (29 checks). `sa_top` passed 30 checks and
+failed only `record`, so release 1.2 is not signed off: two of its figures
+moved from runs/signoff.csv, which was taken on top-route-20 with an
+earlier ECO. Setup slack is +0.023 ns against the recorded +0.173 ns (2% of
+the period allows 0.144 ns), and the excepted endpoints are 260 against
+262, because one antenna diode fewer sits on the reset ports' nets (the
+count takes no tolerance). Every other check passed, among them slack in
+both modes at every corner, electrical (every tile input pin within its
+0.4 ns limit), routing, antenna, drc (main rules) and lvs, and the other
+13 steps of `tests/signoff.sh` passed (flat timing +0.023 ns, flat skew
+0.616 ns). The run took 4 hours 52 minutes beside probe runs. The record was
+then written again from that build in a run of its own, so it now
+describes release run 4's layout.
 
-The released top is top-route-20's placement (aa2ac6b, the column map
-placed beside its sources), which the release run repeated up to the
-routed database, with the two-pass ECO stage of a79999a (runs/top_vote.rst):
-a skew step on routed parasitics, repair with pessimistic estimates for the
-nets that it touches, a buf_8 at each tile's reset pin, antenna and marker
-rounds through its own route, and a second pass on the first pass's
-extraction. The own checks on it: flat timing +0.061 ns (slow corner,
-function mode), hold +0.034 ns (fast corner); the flat clock tree's skew
-0.481 ns at the slow corner, 0.241 ns at the fast one, insertion 3.358 ns.
+Flow changes after b5978ff, not yet in a release run:
 
-Two flow changes after the release are not yet in a release run. e367fcb
-mends the clock ECO's pass loop, which ended after its first pass (on the
-released layout that pass adds no chain). The ECO now also puts a buf_4
-beside each input pin that its routed, corner-scaled report shows over the
-slew limit, which its repair, judging on placement estimates, cannot see
-(runs/top_vote.rst). Release run 3's first pass read 34 such pins before
-its repair, so a new run's layout will differ from the release's.
+- The tile views' setup and hold arcs carry the tile's own 5% on-chip
+  variation (97610a2). With release run 4's views, `make
+  checks-view-vs-flat` finds 7 tile input buses whose view-based setup
+  slack is above the flat one by more than 10 ps (up to 0.233 ns on
+  `rst_n`) and 10 at the fast corner's hold (up to 0.089 ns); with the
+  corrected views, timed on the same layout, 2 and 1 remain
+  (runs/view_vs_flat.rst).
+- The clock balance reads clock wires at a routed figure and caps its
+  padding window (fe1c2f8): on release run 4's placement the routed skew
+  before the clock ECO fell from 1.363 to 0.503 ns (probe top-route-22,
+  runs/top_clock_balance.rst).
+- The top's wire estimates are fitted to the extraction, and the
+  self-test candidate sits between TopMetal1 pairs (d74f075): on the same
+  floorplan, probe top-route-23 had no slew miss before the ECO (45 in
+  release run 4), setup -0.110 ns there (-1.850) and 46 global-route
+  overflow (61) (runs/wire_rc.rst, runs/top_overflow.rst).
+- The hand-off SDC is written as plain SDC from the final database, and
+  the hand-off netlists keep the antenna diodes that the SPEF holds
+  (4db46d6, doc/integration.rst).
+- `make drc-extra-top` runs the kit's extra DRC rules on the top's GDS
+  (runs/drc_extra.rst).
+
+A full run of the current flow (`make signoff`, without the release bars)
+was started from a clean checkout of d74f075 after release run 4; the next
+release takes its record from that run.
 
 Open and known limits:
 
-- Margins of the release: setup +0.061 ns and hold +0.034 ns at the top,
-  setup +0.064 ns and hold +0.053 ns in the tile (release run 3). The
-  recorded row in runs/signoff.csv was taken on top-route-20 with an ECO
-  first pass of a65e870 (setup +0.174 ns); the release's figures lie
-  within the record check's 2% of it.
-- Global route of the top ends with 67 overflow (25 in one column beside
-  the candidate cluster, the rest single nets over the tiles); detailed
-  routing and the ECO then end with no marker, and sign-off's routing, drc
-  and lvs pass.
-- Tile input edges (a probe on top-route-20 with the ECO of c843963, slow
-  corner): the top drives many tile input pins with slow edges, up to
-  1.20 ns on `act_in` and `act_skip_in` (384 `act_skip_in` pins over
-  0.15 ns; the feeder's last flops, sdfrbpq_1, drive the first tile column's pins
-  straight), 1.35 ns on `col_bypass`, 1.26 ns on `drain_shift` and
-  `test_mode`, 0.69 ns on `rst_n`. The tile's Liberty views of the release
-  are written with no driving cell, so every arc assumes a sharp edge; a
-  0.4 ns edge makes the tile's setup arcs 0.14 to 0.20 ns longer. Flat
-  timing passes all of these paths on the released layout; the views alone
-  are optimistic for them and cannot be relied on there. Probe
-  top-route-21 (runs/top_vote.rst) ran the whole top with views that take
-  a 0.4 ns edge and hold each tile input to it: every tile pin met 0.4 ns
-  and flat timing passed (+0.101 ns), but one activation macro's address
-  pin kept a slew miss and the flat skew rose to 0.625 ns. The change is
-  not in the flow yet.
+- Margins of release 1.1: setup +0.061 ns and hold +0.034 ns at the top,
+  setup +0.064 ns and hold +0.053 ns in the tile (release run 3). Release
+  run 4's top had setup +0.023 ns and hold +0.089 ns.
+- Release 1.1's tile views assume sharp input edges, while its top drives
+  some tile inputs with edges up to 1.35 ns (`col_bypass`) at the slow
+  corner. Flat timing passes those paths on its layout, but the views
+  alone are optimistic for them. Release run 4's views take a 0.4 ns edge
+  and every tile pin met it, yet they still leave out the tile's own
+  on-chip variation (above, fixed after b5978ff). With the fix, `rst_n`
+  stays 71 ps optimistic for setup and 35 ps for hold and `col_bypass`
+  16 ps for setup, for a cause not yet found (runs/view_vs_flat.rst).
+- Global route of the top ends with overflow: 67 in release run 3, 61 in
+  release run 4 (3 in the partial-sum channel, the rest over the tiles of
+  column c0), 46 in probe top-route-23. The cause of the part over the
+  tiles is in runs/top_overflow.rst and stays open. Detailed routing and
+  the ECO end with no marker, and sign-off's routing, drc and lvs pass.
+- Flat clock skew at the slow corner: 0.481 ns in release run 3, 0.616 ns
+  in release run 4 (limit 0.7, target about 0.55). The clock balance fix
+  after b5978ff is judged only up to the ECO's own figure (0.503 ns).
+- The kit's extra DRC rules: the tile's GDS of release run 4 is clean
+  with them (862 rules, runs/drc_extra.rst). The top's GDS has not
+  finished a run with them (see runs/drc_extra.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -128,19 +150,23 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14) | release run 3, a79999a | met |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.1: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14). Release 1.2's attempt: tile SIGNOFF PASS, top SIGNOFF FAIL on `record` alone (setup +0.023 against the recorded +0.173 ns; excepted endpoints 260 against 262) | release run 3, a79999a; release run 4, b5978ff | met at 1.1; 1.2 open |
 | Release run's time | about six hours | 4 hours 9 minutes (14,917 s), two probe runs of the top beside it for part of the time (runs/release.rst) | release run 3, a79999a | met |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 3, a79999a (tile-route-2 repeated) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 3, a79999a | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack +0.061 ns, `u_host/u_regs/inject_lane[1]` to `g_drain[3].u_drain_column/port_b_data_q[21]` | release run 3, a79999a (top-route-20 with its ECO) | met |
 | Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.603 ns (slow), removal +0.218 ns (shift, fast) | release run 3, a79999a | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns) | release run 3, a79999a, `make checks-clock-tree` | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns). Release run 4: insertion 4.221 ns, skew 0.616 ns at the slow corner and 0.306 ns at the fast one | release run 3, a79999a; release run 4, b5978ff, `make checks-clock-tree` | met; 0.55 ns open |
 | Register clock-pin slew, typical | 150 ps | top 72 ps, tile 32 ps (signoff clocks check) | release run 3, a79999a | met |
 | Port skew | signoff's bars | worst 0.177 ns in function mode (at most 0.5), 0.196 ns in shift mode (at most 1.2) | release run 3, a79999a | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.061 ns (func, slow), +17.247 ns (shift, slow), +2.365 ns (func, fast); hold +0.202 ns (slow), +0.034 ns (fast) | release run 3, a79999a, `make checks-flat-timing` | met |
-| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker | top-route-20, aa2ac6b, repeated by release run 3, a79999a | 67 overflow |
+| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker. Release run 4: 61 (59 over the tiles); probe top-route-23: 46 | top-route-20, aa2ac6b, repeated by release run 3, a79999a; release run 4, b5978ff; top-route-23, d74f075 | overflow open |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 3, a79999a | met |
-| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a | met |
+| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a; release run 4, b5978ff | met |
+| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS); top: no finished run | runs/drc_extra.rst | tile met; top open |
+| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes on release run 4's databases with the writer and netlists of 4db46d6: largest difference 0.06 ps (`make views-check`) | release run 4's build, 4db46d6 | met after the release commit |
+| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold) | release run 4, b5978ff; 97610a2, `make checks-view-vs-flat` (runs/view_vs_flat.rst) | open |
+| Routed-slew pins that the ECO's backstop buffers | none | release run 4: 43 in the first pass, none in the second; probe top-route-23 (estimates fitted to extraction): no slew miss before the ECO | release run 4, b5978ff; top-route-23, d74f075 | open until a release run |
 | LVS | match | both levels match, no short | release run 3, a79999a | met |
 | Antenna | no violation | none | release run 3, a79999a | met |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | release run 3, a79999a | met |
