@@ -521,6 +521,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 46
      - 0 router markers; no slew miss before the ECO (45); skew before the clock ECO 0.569 (ECO's figure), no chain needed
      - no sign-off
+   * - top-route-24 (full run, in progress at the stop)
+     - d74f075
+     - both
+     - make signoff without the release bars from a clean checkout, at the pinned thread counts, at low priority after release run 4; tile signed off, top in the ECO's first pass at 00:30 UTC
+     - -0.390 before the ECO, 11 endpoints (its pessimistic figure)
+     - not measured
+     - no hold miss before the ECO
+     - 17
+     - 0 router markers; 1 slew miss before the ECO; skew before the clock ECO 0.751, after its 2 chains 0.526 (ECO's figures)
+     - not finished
 
 Records:
 

@@ -72,8 +72,12 @@ Flow changes after b5978ff, not yet in a release run:
   (runs/drc_extra.rst).
 
 A full run of the current flow (`make signoff`, without the release bars)
-was started from a clean checkout of d74f075 after release run 4; the next
-release takes its record from that run.
+was started from a clean checkout of d74f075 after release run 4 (top-route-24
+in runs/README.rst). At 00:30 UTC it had signed off the tile and
+reached the top's ECO: 17 global-route overflow, no router marker, one
+slew miss on the routed wires before the ECO, and a skew of 0.526 ns by the
+clock ECO's own figure after two chains. The next release takes its record
+from that run.
 
 Open and known limits:
 
