@@ -231,7 +231,7 @@ $(BUILD)/sa_tile/views/sa_tile.lef: $(tile_view_odb) flow/sa_tile/views.tcl
 
 $(BUILD)/sa_tile/views/sa_tile_%.lib: $(tile_view_odb) flow/sa_tile/views.tcl flow/constraints/sa_tile.func.sdc
 	mkdir -p $(@D)
-	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=$* VIEW_LIBS="$(corner_libs_$*)" \
+	VIEW_ODB=$< VIEW_OUT=$(@D) VIEW_KIND=$* VIEW_LIBS="$(corner_libs_$*)" VIEW_RULES=$(view_rules) \
 		VIEW_SDC=flow/constraints/sa_tile.func.sdc $(OPENROAD) flow/sa_tile/views.tcl
 
 # Top

@@ -1,6 +1,7 @@
 # Abstract and timing views of the tile for the top
 # VIEW_ODB database, VIEW_OUT output folder, VIEW_KIND abstract or a corner
-# name, VIEW_LIBS that corner's Liberty, VIEW_SDC the functional constraints.
+# name, VIEW_LIBS that corner's Liberty, VIEW_SDC the functional constraints,
+# VIEW_RULES the extraction rules.
 
 read_db $::env(VIEW_ODB)
 set design [[ord::get_db_block] getName]
@@ -104,11 +105,27 @@ if {[llength $data_inputs] == 0} {
 set_input_transition -max $input_slew $data_inputs
 set_input_transition -min 0 $data_inputs
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set spef [file rootname $::env(VIEW_ODB)].spef
-if {[file exists $spef]} {
+# Parasitics
+# A routed tile is extracted in this session as sign-off extracts it: the
+# kit's rules, the cut resistances of the technology LEF, and the corner's
+# capacitance at 1.12 (slow) or 0.88 (fast) times the rules' nominal figure.
+# The routed flow's own SPEF holds the nominal figure at every corner, and a
+# slow view made from it was 71 ps optimistic for recovery at rst_n against
+# flat timing (a reset net's edge of 1.29 ns where sign-off's parasitics give
+# 1.41 ns, and a recovery time 64 ps shorter). Before routing the placement
+# estimate stands in.
+if {$built && [regexp {^[56]_} [file tail $::env(VIEW_ODB)]]} {
+    set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(VIEW_RULES)
+    adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+    set spef_channel [file tempfile spef ${design}_$corner.spef]
+    close $spef_channel
+    write_spef $spef
     read_spef $spef
+    file delete $spef
 } else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
 }
 
