@@ -521,16 +521,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 46
      - 0 router markers; no slew miss before the ECO (45); skew before the clock ECO 0.569 (ECO's figure), no chain needed
      - no sign-off
-   * - top-route-24 (full run, in progress at the stop)
+   * - top-route-24 (full run, stopped)
      - d74f075
      - both
-     - make signoff without the release bars from a clean checkout, at the pinned thread counts, at low priority after release run 4; tile signed off, top in the ECO's first pass at 00:30 UTC
+     - make signoff without the release bars from a clean checkout, at the pinned thread counts, at low priority after release run 4; tile signed off; the session's stop ended the top's ECO, which was begun again from the routed base and then stopped for top-route-25, whose tile views differ
      - -0.390 before the ECO, 11 endpoints (its pessimistic figure)
      - not measured
      - no hold miss before the ECO
      - 17
      - 0 router markers; 1 slew miss before the ECO; skew before the clock ECO 0.751, after its 2 chains 0.526 (ECO's figures)
-     - not finished
+     - tile SIGNOFF PASS; top not signed off
+   * - top-route-25 (full run, in progress)
+     - 37aa335 (tile views extracted as sign-off extracts)
+     - both
+     - tests/signoff.sh without the release bars, at the pinned thread counts, on top-route-24's routed tile (the tile's flow is unchanged, so only its views were made again); the top from synthesis
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
 
 Records:
 

@@ -95,18 +95,98 @@ same check found ten faults at the slow corner (up to +0.696 ns on
 ``drain_shift``) and seven at the fast one. The shift mode gives the same
 differences as the functional one.
 
+Extraction
+==========
+
+The faults at ``rst_n`` (+0.071 ns setup, +0.035 ns hold) and
+``col_bypass`` (+0.016 ns setup) that stayed with the derate growth had a
+second cause: the view session read the routed flow's own SPEF, which holds
+the extraction rules' nominal capacitance at every corner, while sign-off
+(and so the flat check) extracts with the kit's rules, the cut resistances
+of the technology LEF, and the capacitance at 1.12 times nominal at the slow
+corner and 0.88 times at the fast one. On the worst ``rst_n`` path (a
+recovery check at an element's ``valid`` flop, behind two ``buf_1`` fanout
+buffers) the view session gave the reset net an edge of 1.29 ns and sign-off
+1.41 ns, which made the library's recovery time 0.636 ns in the view and
+0.700 ns flat, and the data path 38 ps shorter. Since commit 37aa335 the
+view session extracts the routed tile itself, as sign-off does
+(``flow/sa_tile/views.tcl``); the model's ``rst_n`` setup arc at the slow
+corner went from 1.680 to 1.903 ns, of which about 0.13 ns is the 0.4 ns
+input edge that the top's reset driver does not use (its edge at the pin is
+0.03 ns).
+
+Timed on release run 4's routed top and tile (functional mode), with the
+tile views of 97610a2 (derate growth) and of 37aa335 (derate growth and
+sign-off's extraction), difference view minus flat in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Setup, slow, 97610a2
+     - Setup, slow, 37aa335
+     - Hold, fast, 97610a2
+     - Hold, fast, 37aa335
+   * - ``act_in``
+     - -0.037
+     - -0.104
+     - -0.014
+     - -0.016
+   * - ``act_skip_in``
+     - -0.013
+     - -0.043
+     - -0.017
+     - -0.031
+   * - ``col_bypass``
+     - +0.016 fault
+     - -0.121
+     - +0.005
+     - -0.011
+   * - ``col_enable``
+     - -0.032
+     - -0.088
+     - +0.002
+     - -0.013
+   * - ``drain_shift``
+     - -0.005
+     - -0.145
+     - +0.008
+     - -0.004
+   * - ``rst_n``
+     - +0.071 fault
+     - -0.150
+     - +0.035 fault
+     - -0.000
+   * - ``scan_in``
+     - -0.065
+     - -0.080
+     - -0.020
+     - -0.013
+   * - ``sum_in``
+     - -0.050
+     - -0.106
+     - +0.009
+     - -0.008
+   * - ``wgt_ctl_in``
+     - -0.124
+     - -0.156
+     - -0.021
+     - -0.014
+   * - ``wgt_in``
+     - -0.139
+     - -0.170
+     - -0.022
+     - -0.015
+
+No bus is over the 10 ps limit at either corner with the views of 37aa335.
+The shift mode was not timed in this comparison. The views of 37aa335 are
+pessimistic at the slow corner by 0.04 to 0.17 ns, mostly the stated input
+edge; the top's repair must meet that.
+
 What stays open
 ===============
 
-* ``rst_n`` is still 71 ps optimistic for setup (recovery at an element's
-  ``valid`` flop) and 35 ps for hold, and ``col_bypass`` 16 ps for setup.
-  Their cause was not found. The tile's reset arcs do hold the recovery
-  check (the arc equals the worst recovery slack of the tile alone), and
-  the derate growth matches the expected 5% of the reset tree's delay and
-  the tile's clock latency.
-* The views with derates have not been through a top flow: the top of
-  release run 4 was built and signed off with the views of b5978ff. Their
-  setup arcs are 0.04 to 0.21 ns longer at the slow corner, which the next
-  run's repair will see.
+* The views of 37aa335 have not yet been through a release run; the full
+  run top-route-25 builds the top with them.
 * Only the worst path of each bus is compared, so an optimistic arc on a
   pin that is not its bus's worst is not seen.

@@ -50,12 +50,13 @@ describes release run 4's layout.
 Flow changes after b5978ff, not yet in a release run:
 
 - The tile views' setup and hold arcs carry the tile's own 5% on-chip
-  variation (97610a2). With release run 4's views, `make
-  checks-view-vs-flat` finds 7 tile input buses whose view-based setup
-  slack is above the flat one by more than 10 ps (up to 0.233 ns on
+  variation (97610a2), and the view session extracts the routed tile as
+  sign-off does, with the capacitance at 1.12 times nominal at the slow
+  corner and 0.88 at the fast one (37aa335). With release run 4's views,
+  `make checks-view-vs-flat` finds 7 tile input buses whose view-based
+  setup slack is above the flat one by more than 10 ps (up to 0.233 ns on
   `rst_n`) and 10 at the fast corner's hold (up to 0.089 ns); with the
-  corrected views, timed on the same layout, 2 and 1 remain
-  (runs/view_vs_flat.rst).
+  views of 37aa335, timed on the same layout, none (runs/view_vs_flat.rst).
 - The clock balance reads clock wires at a routed figure and caps its
   padding window (fe1c2f8): on release run 4's placement the routed skew
   before the clock ECO fell from 1.363 to 0.503 ns (probe top-route-22,
@@ -71,13 +72,13 @@ Flow changes after b5978ff, not yet in a release run:
 - `make drc-extra-top` runs the kit's extra DRC rules on the top's GDS
   (runs/drc_extra.rst).
 
-A full run of the current flow (`make signoff`, without the release bars)
-was started from a clean checkout of d74f075 after release run 4 (top-route-24
-in runs/README.rst). At 00:30 UTC it had signed off the tile and
-reached the top's ECO: 17 global-route overflow, no router marker, one
-slew miss on the routed wires before the ECO, and a skew of 0.526 ns by the
-clock ECO's own figure after two chains. The next release takes its record
-from that run.
+A full run of d74f075's flow (top-route-24 in runs/README.rst) signed off
+the tile and reached the top's ECO (17 global-route overflow, no router
+marker, one slew miss on the routed wires before the ECO) before a
+session's stop ended it. It was then stopped for good, since its tile views
+lack the extraction fix. A full run of 37aa335 (`tests/signoff.sh` without
+the release bars, top-route-25) was started on its routed tile; the next
+release takes its record from that run.
 
 Open and known limits:
 
@@ -89,9 +90,10 @@ Open and known limits:
   corner. Flat timing passes those paths on its layout, but the views
   alone are optimistic for them. Release run 4's views take a 0.4 ns edge
   and every tile pin met it, yet they still leave out the tile's own
-  on-chip variation (above, fixed after b5978ff). With the fix, `rst_n`
-  stays 71 ps optimistic for setup and 35 ps for hold and `col_bypass`
-  16 ps for setup, for a cause not yet found (runs/view_vs_flat.rst).
+  on-chip variation and read the flow's nominal parasitics (above, both
+  fixed after b5978ff; with them no bus is optimistic on release run 4's
+  layout, runs/view_vs_flat.rst). No top has yet been built and signed off
+  with the fixed views.
 - Global route of the top ends with overflow: 67 in release run 3, 61 in
   release run 4 (3 in the partial-sum channel, the rest over the tiles of
   column c0), 46 in probe top-route-23. The cause of the part over the
@@ -169,7 +171,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a; release run 4, b5978ff | met |
 | DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS); top: no finished run | runs/drc_extra.rst | tile met; top open |
 | Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes on release run 4's databases with the writer and netlists of 4db46d6: largest difference 0.06 ps (`make views-check`) | release run 4's build, 4db46d6 | met after the release commit |
-| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold) | release run 4, b5978ff; 97610a2, `make checks-view-vs-flat` (runs/view_vs_flat.rst) | open |
+| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold); the views of 37aa335 on the same layout (functional mode): none over, worst -0.043 ns (setup) and -0.000 ns (hold) | release run 4, b5978ff; 97610a2 and 37aa335, `flow/checks/view_vs_flat.sh` (runs/view_vs_flat.rst) | met on release run 4's layout; open until a release run |
 | Routed-slew pins that the ECO's backstop buffers | none | release run 4: 43 in the first pass, none in the second; probe top-route-23 (estimates fitted to extraction): no slew miss before the ECO | release run 4, b5978ff; top-route-23, d74f075 | open until a release run |
 | LVS | match | both levels match, no short | release run 3, a79999a | met |
 | Antenna | no violation | none | release run 3, a79999a | met |
