@@ -531,10 +531,20 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 17
      - 0 router markers; 1 slew miss before the ECO; skew before the clock ECO 0.751, after its 2 chains 0.526 (ECO's figures)
      - tile SIGNOFF PASS; top not signed off
-   * - top-route-25 (full run, in progress)
+   * - top-route-25 (full run)
      - 37aa335 (tile views extracted as sign-off extracts)
      - both
-     - tests/signoff.sh without the release bars, at the pinned thread counts, on top-route-24's routed tile (the tile's flow is unchanged, so only its views were made again); the top from synthesis
+     - tests/signoff.sh without the release bars, at the pinned thread counts, on top-route-24's routed tile (the tile's flow is unchanged, so only its views were made again); the top from synthesis through both ECO passes (no routed-slew pin before either; the clock ECO added no chain, skew 0.445 ns by its figure; the first pass's repair added 200 buffers on 551 nets and 33 hold buffers, the second 90 buffers on 378 nets and resized 13 cells), sign-off and the own checks
+     - tile +0.064; top +0.140 (sign-off and flat timing)
+     - 0
+     - tile +0.053; top +0.083 (func, fast), recovery +0.931, removal +0.146
+     - 44 (the base route's; Metal5 38)
+     - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean (worst tile pin slew 0.390, at most 0.4); flat clock skew 0.451 (slow) and 0.262 (fast), insertion 3.387; view-vs-flat: no bus over 10 ps in either mode at either corner
+     - tile SIGNOFF PASS (29, without the release bars); top SIGNOFF PASS (31, its record check against release run 4's row); 18 of 18 steps of tests/signoff.sh (15 own checks) in 16,622 s; its --record runs wrote runs/signoff.csv (b83f2c0)
+   * - release run 5 (in progress)
+     - b83f2c0
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder, started 04:35 UTC; the tile's views took 2,950 s beside top-route-25's own checks, and the top was in placement at 05:45 UTC
      - in progress
      - in progress
      - in progress
@@ -571,5 +581,7 @@ Records:
 * ``top_overflow.rst``: the top's global-route overflow, its groups and
   causes.
 * ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
+* ``sa_top_top_route_25_routed.png``: the routed top of top-route-25,
+  scaled from the flow's own image of the ECO's second pass.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

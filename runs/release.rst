@@ -412,3 +412,14 @@ A run of its own on the same build (``signoff run signoff/sa_top.toml
 --record``) then wrote runs/signoff.csv again, so that the record
 describes this layout. The tile's row was written the same way from its
 build and moved only in power (29.272 to 29.275 mW).
+
+Release run 5
+=============
+
+Commit b83f2c0 carries the flow of 37aa335 and the record that top-route-25
+wrote. ``make signoff SIGNOFF_FLAGS=--release`` was started from a clean
+checkout of it with an empty build folder at 04:35 UTC, beside the end of
+top-route-25's own checks. Its tile and views step passed in 2,950 s, and
+the top was in placement at 05:45 UTC. The steps that follow took 4 h 10 min
+in top-route-25 (flow, both ECO passes and sign-off of the top), so the run
+was still going when this record was written; its result is not part of it.

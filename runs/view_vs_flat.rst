@@ -183,10 +183,58 @@ The shift mode was not timed in this comparison. The views of 37aa335 are
 pessimistic at the slow corner by 0.04 to 0.17 ns, mostly the stated input
 edge; the top's repair must meet that.
 
+Top-route-25
+============
+
+Top-route-25 built the top with the views of 37aa335 and signed it off
+(runs/README.rst). ``make checks-view-vs-flat`` on its own layout, as its
+``tests/signoff.sh`` ran it, difference view minus flat in ns (setup at the
+slow corner, hold at the fast one; the shift mode gave the same
+differences, ``rst_n``'s after its port arrival is taken out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Setup, slow
+     - Hold, fast
+   * - ``act_in``
+     - -0.102
+     - -0.014
+   * - ``act_skip_in``
+     - -0.042
+     - -0.033
+   * - ``col_bypass``
+     - -0.120
+     - -0.017
+   * - ``col_enable``
+     - -0.107
+     - -0.010
+   * - ``drain_shift``
+     - -0.160
+     - -0.005
+   * - ``rst_n``
+     - -0.152
+     - -0.000
+   * - ``scan_in``
+     - -0.130
+     - -0.016
+   * - ``sum_in``
+     - -0.106
+     - -0.008
+   * - ``wgt_ctl_in``
+     - -0.157
+     - -0.015
+   * - ``wgt_in``
+     - -0.171
+     - -0.022
+
+No bus is optimistic in either mode at either corner, and the failing
+demonstration (``make checks-view-vs-flat-demo``) ran in the same run.
+
 What stays open
 ===============
 
-* The views of 37aa335 have not yet been through a release run; the full
-  run top-route-25 builds the top with them.
+* The views of 37aa335 have not yet been through a release run.
 * Only the worst path of each bus is compared, so an optimistic arc on a
   pin that is not its bus's worst is not seen.

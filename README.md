@@ -47,7 +47,8 @@ both modes at every corner, electrical (every tile input pin within its
 then written again from that build in a run of its own, so it now
 describes release run 4's layout.
 
-Flow changes after b5978ff, not yet in a release run:
+Flow changes after b5978ff, all in the full run top-route-25 (commit
+37aa335, runs/README.rst) but not yet in a release run:
 
 - The tile views' setup and hold arcs carry the tile's own 5% on-chip
   variation (97610a2), and the view session extracts the routed tile as
@@ -72,19 +73,31 @@ Flow changes after b5978ff, not yet in a release run:
 - `make drc-extra-top` runs the kit's extra DRC rules on the top's GDS
   (runs/drc_extra.rst).
 
-A full run of d74f075's flow (top-route-24 in runs/README.rst) signed off
-the tile and reached the top's ECO (17 global-route overflow, no router
-marker, one slew miss on the routed wires before the ECO) before a
-session's stop ended it. It was then stopped for good, since its tile views
-lack the extraction fix. A full run of 37aa335 (`tests/signoff.sh` without
-the release bars, top-route-25) was started on its routed tile; the next
-release takes its record from that run.
+Top-route-25 ran `tests/signoff.sh` without the release bars at the pinned
+thread counts, on the routed tile of an earlier run of the same tile flow
+(only the tile's views were made again), and the top from synthesis. Both
+levels printed SIGNOFF PASS (`sa_tile` 29 checks, `sa_top` 31 checks,
+`record` compared with release run 4's row and within it) and all 15 own
+checks passed. Top: setup +0.140 ns, hold +0.083 ns, recovery +0.931 ns, 320.2 mW,
+every tile input pin within 0.4 ns (worst 0.390 ns), flat clock skew
+0.451 ns at the slow corner and 0.262 ns at the fast one (insertion
+3.387 ns), 44 global-route overflow and no router marker. Its ECO's
+routed-slew backstop found no pin in either pass, and its clock ECO added
+no chain. The view-vs-flat check on its own layout found no bus more than
+10 ps optimistic in either mode at either corner, and the hand-off SDC of
+every mode and corner timed within 0.05 ps of sign-off. runs/signoff.csv
+was written from its build (b83f2c0). Release 1.2 is the release run of
+that commit; it is not signed off until that run passes. Release run 5,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of b83f2c0,
+was started at 04:35 UTC and was in the top's placement when this README
+was written (runs/release.rst).
 
 Open and known limits:
 
 - Margins of release 1.1: setup +0.061 ns and hold +0.034 ns at the top,
   setup +0.064 ns and hold +0.053 ns in the tile (release run 3). Release
-  run 4's top had setup +0.023 ns and hold +0.089 ns.
+  run 4's top had setup +0.023 ns and hold +0.089 ns, top-route-25's
+  +0.140 ns and +0.083 ns.
 - Release 1.1's tile views assume sharp input edges, while its top drives
   some tile inputs with edges up to 1.35 ns (`col_bypass`) at the slow
   corner. Flat timing passes those paths on its layout, but the views
@@ -92,16 +105,17 @@ Open and known limits:
   and every tile pin met it, yet they still leave out the tile's own
   on-chip variation and read the flow's nominal parasitics (above, both
   fixed after b5978ff; with them no bus is optimistic on release run 4's
-  layout, runs/view_vs_flat.rst). No top has yet been built and signed off
-  with the fixed views.
+  layout, runs/view_vs_flat.rst). Top-route-25 built and signed off a top
+  with the fixed views, and its own view-vs-flat check found no optimistic
+  bus; no release run has carried them yet.
 - Global route of the top ends with overflow: 67 in release run 3, 61 in
   release run 4 (3 in the partial-sum channel, the rest over the tiles of
-  column c0), 46 in probe top-route-23. The cause of the part over the
+  column c0), 46 in probe top-route-23, 44 in top-route-25. The cause of the part over the
   tiles is in runs/top_overflow.rst and stays open. Detailed routing and
   the ECO end with no marker, and sign-off's routing, drc and lvs pass.
 - Flat clock skew at the slow corner: 0.481 ns in release run 3, 0.616 ns
-  in release run 4 (limit 0.7, target about 0.55). The clock balance fix
-  after b5978ff is judged only up to the ECO's own figure (0.503 ns).
+  in release run 4 (limit 0.7, target about 0.55), 0.451 ns in top-route-25
+  with the clock balance fix of fe1c2f8; not yet shown in a release run.
 - The kit's extra DRC rules: the tile's GDS of release run 4 is clean
   with them (862 rules, runs/drc_extra.rst). The top's GDS has not
   finished a run with them (see runs/drc_extra.rst).
@@ -156,23 +170,23 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.1: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14). Release 1.2's attempt: tile SIGNOFF PASS, top SIGNOFF FAIL on `record` alone (setup +0.023 against the recorded +0.173 ns; excepted endpoints 260 against 262) | release run 3, a79999a; release run 4, b5978ff | met at 1.1; 1.2 open |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.1: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14). Release 1.2's attempt: tile SIGNOFF PASS, top SIGNOFF FAIL on `record` alone (setup +0.023 against the recorded +0.173 ns; excepted endpoints 260 against 262). Top-route-25 (37aa335, no release bars): tile and top SIGNOFF PASS (29 and 31 checks), 15 of 15 own checks | release run 3, a79999a; release run 4, b5978ff; top-route-25, 37aa335 | met at 1.1; 1.2 open until its release run |
 | Release run's time | about six hours | 4 hours 9 minutes (14,917 s), two probe runs of the top beside it for part of the time (runs/release.rst) | release run 3, a79999a | met |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 3, a79999a (tile-route-2 repeated) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 3, a79999a | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack +0.061 ns, `u_host/u_regs/inject_lane[1]` to `g_drain[3].u_drain_column/port_b_data_q[21]` | release run 3, a79999a (top-route-20 with its ECO) | met |
 | Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.603 ns (slow), removal +0.218 ns (shift, fast) | release run 3, a79999a | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns). Release run 4: insertion 4.221 ns, skew 0.616 ns at the slow corner and 0.306 ns at the fast one | release run 3, a79999a; release run 4, b5978ff, `make checks-clock-tree` | met; 0.55 ns open |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns). Release run 4: insertion 4.221 ns, skew 0.616 ns at the slow corner and 0.306 ns at the fast one. Top-route-25: insertion 3.387 ns, skew 0.451 ns (slow) and 0.262 ns (fast) | release run 3, a79999a; release run 4, b5978ff; top-route-25, 37aa335, `make checks-clock-tree` | met; 0.55 ns met in top-route-25, open until a release run |
 | Register clock-pin slew, typical | 150 ps | top 72 ps, tile 32 ps (signoff clocks check) | release run 3, a79999a | met |
 | Port skew | signoff's bars | worst 0.177 ns in function mode (at most 0.5), 0.196 ns in shift mode (at most 1.2) | release run 3, a79999a | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.061 ns (func, slow), +17.247 ns (shift, slow), +2.365 ns (func, fast); hold +0.202 ns (slow), +0.034 ns (fast) | release run 3, a79999a, `make checks-flat-timing` | met |
-| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker. Release run 4: 61 (59 over the tiles); probe top-route-23: 46 | top-route-20, aa2ac6b, repeated by release run 3, a79999a; release run 4, b5978ff; top-route-23, d74f075 | overflow open |
+| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker. Release run 4: 61 (59 over the tiles); probe top-route-23: 46; top-route-25: 44 (Metal5 38), no router marker | top-route-20, aa2ac6b, repeated by release run 3, a79999a; release run 4, b5978ff; top-route-23, d74f075; top-route-25, 37aa335 | overflow open |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 3, a79999a | met |
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a; release run 4, b5978ff | met |
 | DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS); top: no finished run | runs/drc_extra.rst | tile met; top open |
-| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes on release run 4's databases with the writer and netlists of 4db46d6: largest difference 0.06 ps (`make views-check`) | release run 4's build, 4db46d6 | met after the release commit |
-| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold); the views of 37aa335 on the same layout (functional mode): none over, worst -0.043 ns (setup) and -0.000 ns (hold) | release run 4, b5978ff; 97610a2 and 37aa335, `flow/checks/view_vs_flat.sh` (runs/view_vs_flat.rst) | met on release run 4's layout; open until a release run |
-| Routed-slew pins that the ECO's backstop buffers | none | release run 4: 43 in the first pass, none in the second; probe top-route-23 (estimates fitted to extraction): no slew miss before the ECO | release run 4, b5978ff; top-route-23, d74f075 | open until a release run |
+| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes on release run 4's databases with the writer and netlists of 4db46d6: largest difference 0.06 ps (`make views-check`); top-route-25's databases: every mode and corner passes, largest difference 0.05 ps | release run 4's build, 4db46d6; top-route-25, 37aa335 | met after the release commit; open until a release run |
+| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold); the views of 37aa335 on the same layout (functional mode): none over, worst -0.043 ns (setup) and -0.000 ns (hold); top-route-25, built with those views, on its own layout in both modes: none over, worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast) | release run 4, b5978ff; 97610a2 and 37aa335, `flow/checks/view_vs_flat.sh`; top-route-25, 37aa335, `make checks-view-vs-flat` (runs/view_vs_flat.rst) | met in top-route-25; open until a release run |
+| Routed-slew pins that the ECO's backstop buffers | none | release run 4: 43 in the first pass, none in the second; probe top-route-23 (estimates fitted to extraction): no slew miss before the ECO; top-route-25: none in either pass | release run 4, b5978ff; top-route-23, d74f075; top-route-25, 37aa335 | met in top-route-25; open until a release run |
 | LVS | match | both levels match, no short | release run 3, a79999a | met |
 | Antenna | no violation | none | release run 3, a79999a | met |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | release run 3, a79999a | met |
