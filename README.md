@@ -116,6 +116,12 @@ Open and known limits:
 - Flat clock skew at the slow corner: 0.481 ns in release run 3, 0.616 ns
   in release run 4 (limit 0.7, target about 0.55), 0.451 ns in top-route-25
   with the clock balance fix of fe1c2f8; not yet shown in a release run.
+- The ECO's own reports time the flow's SDC, in which `scan_en` is free.
+  After top-route-25's second pass they showed eight scan-enable pins of
+  self-test registers at up to -0.13 ns (the `scan_en` tree, which
+  sign-off holds constant in each mode, so sign-off did not time it); the
+  ECO's fanout report also counts antenna diodes. Neither report decides
+  sign-off, but both read worse than the layout is.
 - The kit's extra DRC rules: the tile's GDS of release run 4 is clean
   with them (862 rules, runs/drc_extra.rst). The top's GDS has not
   finished a run with them (see runs/drc_extra.rst).
