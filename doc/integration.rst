@@ -9,32 +9,16 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-The figures below come from release run 4 at commit b5978ff, the attempt
-at release 1.2, a ``make signoff`` with the release bars from a clean
-checkout. A chip team that needs a signed-off block takes release 1.1
-(commit a79999a), whose figures are in the release notes and in the
-history of this document. The tile's routed database is release 1.1's, which repeats run
-tile-route-2, and ``sa_tile`` prints SIGNOFF PASS. Its timing models are new
-(see Hand-off views). The top's layout repeats probe top-route-21 up to
-routing, since the new tile models moved its placement, and the views come
-from the second pass of its post-route timing and electrical ECO. The ECO's
-clock step now repeats its balancing passes. In release run 4 it ran three
-of them in the ECO's first pass, which added 9 delay chains, and two in the
-second, which added one.
-
-``sa_top`` passes 30 of its sign-off checks with the release bars, among
-them slack in both modes at every corner, clocks, electrical, drc, lvs, ir
-and power, and prints SIGNOFF FAIL on the record check alone. Its worst
-setup slack (+0.023 ns at the slow corner) and its count of excepted
-endpoints (260) have moved from the recorded figures of an earlier layout
-(+0.173 ns and 262) by more than the record allows. Release run 4's top is
-therefore not signed off, and release 1.1 stays the signed-off release
-(Yasawa-SA release notes). The other 13 steps of the run pass, among them
-the project's own checks on the same databases: flat timing across both
-levels (setup +0.023 ns at the slow corner, hold +0.089 ns at the fast
-corner), the flat clock tree and both scan flushes. Every figure below names
-its run, and the runs are listed in the run table (Runs). Figures from
-earlier runs stand where the release run did not measure them.
+Release 1.2 is commit 45a33d4 (Yasawa-SA release notes). The figures
+below come from its release run (release run 6), a ``make signoff`` with the
+release bars from a clean checkout with an empty build folder, in which
+``sa_tile`` and ``sa_top`` each print SIGNOFF PASS and every own check of
+the project passes. The views come from the final databases of that run:
+the tile's routed database, and the top's after the second pass of its
+post-route timing and electrical ECO. The run repeats top-route-25 (commit
+37aa335) at the same thread counts. Every figure below names its run, and
+the runs are listed in the run table (Runs). Release 1.1 (commit a79999a)
+is described in the history of this document.
 
 Outline and pins
 ================
@@ -42,7 +26,7 @@ Outline and pins
 Every figure that depends on the outline and the pin positions is kept in
 this one table, taken from the database that the views come from.
 
-.. list-table:: Outline of ``sa_top`` (release run 4)
+.. list-table:: Outline of ``sa_top`` (release run 6)
    :header-rows: 1
    :widths: 40 60
 
@@ -135,14 +119,14 @@ straps comes on top of them.
      - VDD drop
      - VSS drop
      - Power
-   * - ``sa_tile`` (release run 4)
+   * - ``sa_tile`` (release run 6)
      - 0.074%
      - 0.087%
      - 29.3 mW
-   * - ``sa_top`` (release run 4)
-     - 0.122% (1.46 mV)
-     - 0.130% (1.56 mV)
-     - 321.8 mW, of which 223.0 mW in the macros
+   * - ``sa_top`` (release run 6)
+     - 0.225% (2.70 mV)
+     - 0.138% (1.65 mV)
+     - 320.2 mW, of which 223.0 mW in the macros
 
 Power is sign-off's power check on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
@@ -173,7 +157,7 @@ Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
 
-.. list-table:: Clock arrival at the port registers (release run 4, functional mode)
+.. list-table:: Clock arrival at the port registers (release run 6, functional mode)
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -184,36 +168,37 @@ distance of one register from that mean.
      - Port registers
    * - ``clk``
      - slow
-     - 3.938 ns
-     - 0.147 ns
-     - 401
+     - 3.185 ns
+     - 0.199 ns
+     - 403
    * - ``clk``
      - fast
-     - 1.701 ns
-     - 0.048 ns
-     - 401
+     - 1.391 ns
+     - 0.131 ns
+     - 403
    * - ``cfg_clk``
      - slow
-     - 1.120 ns
-     - 0.085 ns
+     - 1.274 ns
+     - 0.079 ns
      - 76
    * - ``cfg_clk``
      - fast
-     - 0.478 ns
-     - 0.028 ns
+     - 0.545 ns
+     - 0.017 ns
      - 76
 
-In shift mode sign-off counts 1,440 port registers on ``clk`` and 106 on
-``cfg_clk``, with the same means. The farthest of them,
-``u_wgt_feeder/flag_skew_q[11]`` on ``clk``, sits 0.325 ns from the mean at
-the slow corner, where sign-off allows 1.2 ns.
+In shift mode sign-off counts 1,442 port registers on ``clk`` and 106 on
+``cfg_clk``, with the same means. The farthest of them on ``clk`` is the
+same register as in the functional mode, 0.199 ns from the mean at the slow
+corner, and on ``cfg_clk`` the reset synchronizer's first stage
+(``u_cfg_rst_sync/sync_meta_q``), 0.174 ns from it; sign-off allows 1.2 ns.
 
-The Liberty models of release run 4 give the tree as a clock tree path on
-``clk`` of 3.36 to 3.97 ns at the slow corner and 1.50 to 1.80 ns at the
+The Liberty models of release run 6 give the tree as a clock tree path on
+``clk`` of 2.77 to 3.23 ns at the slow corner and 1.21 to 1.47 ns at the
 fast corner for a rising edge. Over both levels, counting every
 compute-clock register and macro clock pin (15,924 sinks), the flat check
-read an insertion delay of 4.221 ns and a skew of 0.616 ns at the slow
-corner, and 1.876 ns and 0.306 ns at the fast corner (release run 4). The
+read an insertion delay of 3.387 ns and a skew of 0.451 ns at the slow
+corner, and 1.522 ns and 0.262 ns at the fast corner (release run 6). The
 specification caps them at 5.1 ns and 0.7 ns.
 
 Port budgets
@@ -222,10 +207,11 @@ Port budgets
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin, because the chip's bus fabric is balanced to that
 arrival. An input must therefore be valid at most the outside delay after the
-clock edge as the port registers see it, which comes 3.938 ns after the edge
-at the ``clk`` pin at the slow corner (release run 4). Counted from the pin
-instead, the inside share of 3.78 ns would not even cover the clock tree,
-and no output could meet its budget.
+clock edge as the port registers see it, which comes 3.185 ns after the edge
+at the ``clk`` pin at the slow corner (release run 6). Counted from the pin
+instead, the clock tree would take all but 0.6 ns of the inside share of
+3.78 ns, and no output could meet its budget: the slow model's clock to
+``irq`` alone is 3.78 ns at the smallest load.
 
 .. list-table::
    :header-rows: 1
@@ -266,15 +252,14 @@ The inside share is the period less the outside delay and the 0.22 ns setup
 uncertainty. The flow's SDC of each mode sets these delays with
 ``at_mean_arrival``, which the installed ``signoff`` command provides and
 which takes the register nearest the mean arrival as the reference pin.
-Release 1.2's views carry that SDC as it is, so the chip must read it with
-the ``signoff`` command's SDC procedures in place or replace each reference
-pin by the mean arrival above. The hand-off SDC of later builds holds the
-budgets as plain delays from the clock edge at the port (see Hand-off SDC
-below). The Liberty models state the same checks from the clock pin. For
-example ``s_axis_tvalid`` needs -2.37 ns of setup and 2.83 ns of hold
-against a rising ``clk`` at the slow corner, for the worse of its two edges
-(release run 4), so the chip must hold it for 2.83 ns after the edge at the
-pin unless its launching register is clocked as late as the block's.
+The hand-off SDC holds the same budgets as plain delays from the clock edge
+at the port, with every reference arrival resolved (see Hand-off SDC
+below), so the chip reads it without those procedures. The Liberty models
+state the same checks from the clock pin. For example ``s_axis_tvalid``
+needs -1.43 ns of setup and 2.01 ns of hold against a rising ``clk`` at the
+slow corner, for the worse of its two edges (release run 6), so the chip
+must hold it for 2.01 ns after the edge at the pin unless its launching
+register is clocked as late as the block's.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no port budget. The
 SDC bounds only their spread across the die, to one compute period (7.2 ns).
@@ -322,7 +307,7 @@ The block has 16 chains, each within one clock domain. A chain that passes a
 tile runs through that tile's own chain (four per tile, 402 flops each), so
 the lengths count the tiles' flops.
 
-.. list-table:: Scan chains (release run 4)
+.. list-table:: Scan chains (release run 6)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -350,7 +335,7 @@ logic. The exact order of each chain is in the flow's chain report
 42.4 us at 25 MHz. The top's scan flush simulation shifts a pattern through
 every chain of the final netlist with the tiles' netlists inside and checks
 that it comes out after exactly the chain's length (``make top-scan-flush``).
-All 16 chains flush on the release's netlist view (release run 4).
+All 16 chains flush on the release's netlist view (release run 6).
 Release 1.0's netlist view joined the scan ports of chains 12 to 15 to the
 outputs of their port buffers. Commit aaf6e68 mended the flow before release
 1.1.
@@ -368,99 +353,21 @@ Known limits
 
 These stand for release 1.2's top.
 
-- The tile's Liberty models leave out the tile's own on-chip variation,
-  because the timing-model writer ignores derates and the top derates only
-  their delay arcs, not their setup and hold arcs. Timed through the models,
-  the worst path into several tile input buses therefore shows more slack
-  than flat timing, which reads the netlists and parasitics of both levels,
-  finds on the same layout. On release run 4's layout the comparison of the
-  two (``make checks-view-vs-flat``, added after release 1.2) finds 7 buses
-  more than 10 ps optimistic for setup at the slow corner, by up to
-  0.233 ns, and 10 for hold at the fast corner, by up to 0.089 ns:
-
-  .. list-table:: Tile models against flat timing (release run 4, functional mode)
-     :header-rows: 1
-     :widths: 20 20 20 20 20
-
-     * - Bus
-       - Setup, slow, models less flat
-       - Flat setup slack
-       - Hold, fast, models less flat
-       - Flat hold slack
-     * - ``act_in``
-       - +0.117 ns
-       - 3.073 ns
-       - +0.023 ns
-       - 0.240 ns
-     * - ``act_skip_in``
-       - +0.131 ns
-       - 3.594 ns
-       - +0.039 ns
-       - 0.829 ns
-     * - ``col_bypass``
-       - +0.225 ns
-       - 0.570 ns
-       - +0.050 ns
-       - 0.677 ns
-     * - ``col_enable``
-       - +0.004 ns
-       - 1.787 ns
-       - +0.016 ns
-       - 0.741 ns
-     * - ``drain_shift``
-       - +0.207 ns
-       - 0.264 ns
-       - +0.052 ns
-       - 0.461 ns
-     * - ``rst_n``
-       - +0.233 ns
-       - 1.792 ns
-       - +0.089 ns
-       - 0.949 ns
-     * - ``scan_in``
-       - +0.042 ns
-       - 0.546 ns
-       - +0.021 ns
-       - 0.487 ns
-     * - ``sum_in``
-       - +0.075 ns
-       - 3.807 ns
-       - +0.050 ns
-       - 0.442 ns
-     * - ``wgt_ctl_in``
-       - -0.018 ns
-       - 4.356 ns
-       - +0.021 ns
-       - 0.311 ns
-     * - ``wgt_in``
-       - -0.034 ns
-       - 4.316 ns
-       - +0.019 ns
-       - 0.319 ns
-
-  Flat timing is the reference for these paths, and the release's own
-  checks run it. On the released layout it passes every one of them, as
-  the flat slacks above show. Timing the top with the tile's models
-  alone, as the top's sign-off does, is optimistic by the differences
-  above. The top's Liberty models are written with the tile's models too,
-  so their arcs at ``scan_in[0]`` to ``scan_in[11]``, which lead straight
-  into the tiles, should share that optimism. This follows from how the
-  models are built and was not measured.
-- Commit 97610a2, which comes after release 1.2, grows each data pin's
-  setup and hold arcs by what the tile's derates take from the pin's worst
-  slack. On release run 4's layout its models leave three buses optimistic,
-  for a cause not yet found: ``rst_n`` by 0.071 ns for setup and 0.035 ns
-  for hold, and ``col_bypass`` by 0.016 ns for setup. No top has been built
-  with these models yet.
+- The tile's Liberty models are the top's own estimate of the tiles. On
+  release run 6's layout, the worst path into each tile input bus timed
+  through them has no more slack than flat timing, which reads the
+  netlists and parasitics of both levels, finds for the same path: in both
+  modes at both corners the models come out between 0.000 and 0.171 ns
+  below flat timing (``make checks-view-vs-flat``; the table of each bus is
+  in runs/view_vs_flat.rst). The check compares the worst path into each
+  bus, not every path, and a chip timer that reads the top's models reads
+  the tiles through the same models.
 - The Liberty models are of the functional mode, with ``scan_en`` and
   ``test_mode`` at 0. Scan shift is timed with the netlist, the SPEF and the
   shift SDC.
-- In release run 4, as in tile-route-2, the tile's Liberty models were
-  written with its nominal extraction at every corner, and the top was built
-  with them.
-- Release 1.2's netlists are the flow's own, which leave out the antenna
-  diodes that the SPEF names, and its SDC is the flow's, which needs the
-  ``signoff`` command's procedures (see Hand-off SDC).
+- The models carry no derate and no driving cell (see Hand-off views), and
+  the hand-off SDC leaves out two timer settings that sign-off turns on
+  (see Hand-off SDC).
 
 Hand-off views
 ==============
@@ -520,18 +427,13 @@ and the fast one would hide hold misses. The models carry no driving cell
 and no derate, so the chip applies its own 5% on-chip variation to their
 arcs.
 
-Release 1.2's own ``make views`` still copied the flow's SDC of each mode and
-the flow's ``6_final.v`` at both levels. The SDC writer and the netlists with
-antenna diodes came after it (commit 4db46d6), and the next subsection
-describes them.
-
 The tile's Liberty models take the late arcs of every data input at a
 0.4 ns edge, and they give each data pin a ``max_transition`` of 0.4 ns, so
 that the top's repair and sign-off hold every tile input to the edge that
 the arcs assume. The figure is derived in the specification (Yasawa-SA
 specification, Floorplan and clocking, Tile). Against a sharp edge it adds
-0.14 to 0.20 ns to the setup arcs at the slow corner. In release run 4 the
-slowest edge at a tile pin was 0.355 ns (``u_tile_r0_c1/act_skip_in[45]``,
+0.14 to 0.20 ns to the setup arcs at the slow corner. In release run 6 the
+slowest edge at a tile pin was 0.390 ns (``u_tile_r0_c1/act_skip_in[30]``,
 slow corner), and a chip timer that reads the top's netlist with the tile's
 models checks the same limit.
 
@@ -559,9 +461,9 @@ checks that sign-off judges, so its ``-max`` delays take the late arrival at
 the slow corner and its ``-min`` delays the early arrival at the fast
 corner. The make rule runs one OpenROAD session at each corner, because
 sign-off chooses the reference register at each corner separately. For
-example, at the top on release run 4's databases:
+example, at the top in release run 6:
 
-.. list-table:: Port delays of the top's functional SDC (release run 4)
+.. list-table:: Port delays of the top's functional SDC (release run 6)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -573,31 +475,31 @@ example, at the top on release run 4's databases:
    * - ``s_axis_tdata[0]``
      - input -max
      - 3.2 ns
-     - 4.1346 ns
-     - 7.3346 ns
+     - 3.3447 ns
+     - 6.5447 ns
    * - ``s_axis_tdata[0]``
      - input -min
      - 0 ns
-     - 1.6158 ns
-     - 1.6158 ns
+     - 1.3219 ns
+     - 1.3219 ns
    * - ``m_axis_tdata[0]``
      - output -max
      - 3.2 ns
-     - 4.1346 ns
-     - -0.9346 ns
+     - 3.3447 ns
+     - -0.1447 ns
    * - ``reg_rdata[0]``
      - output -max
      - 9 ns
-     - 1.1759 ns
-     - 7.8241 ns
+     - 1.3371 ns
+     - 7.6629 ns
 
 The header of each file lists the arrivals at both corners. A setup check
 at the fast corner, or a hold check at the slow one, must move each delay by
 the difference between them, because the clock tree is much faster at the
 fast corner. Left as they are, such checks find the outputs optimistic and
-the inputs pessimistic by that difference, for example 2.35 ns on the top's
+the inputs pessimistic by that difference, for example 1.88 ns on the top's
 ``clk`` ports and 0.82 ns on the tile's for setup at the fast corner
-(release run 4's databases). The
+(release run 6). The
 SDC cannot carry two timer settings that sign-off turns on, so the chip's
 timer must check recovery and removal at the asynchronous resets and setup
 and hold at clock gates.
@@ -620,8 +522,8 @@ that counts from the wrong arrival, moves slacks by tens of picoseconds at
 least. A group whose ports never give an endpoint its worst path has no
 figure in sign-off's list, so only its port delays are compared.
 
-The hand-off netlists of releases 1.1 and 1.2 are copies of the flow's
-``6_final.v``, which leaves out the antenna diodes that the layout and the
+The hand-off netlists of release 1.1 and of release run 4 were copies of
+the flow's ``6_final.v``, which leaves out the antenna diodes that the layout and the
 SPEF contain. On release 1.1's views the check stopped at the SPEF (2,245
 warnings at the tile and 8,404 at the top), and slacks timed from them
 regardless differed from sign-off's by up to 0.98 ns. The netlists are now
@@ -629,10 +531,10 @@ written from the final database with every cell that has a signal pin
 (``VIEW_KIND=netlist`` of ``flow/sa_top/views.tcl``). With netlists and SDC
 written that way, every mode and corner agreed with sign-off within 0.04 ps
 on release 1.1's databases and within 0.06 ps on release run 4's. Release
-1.2's own views, the copies, were not put through the check. The figures on
-release run 4's databases:
+1.2's own views are written that way, and its release run puts them
+through the check. The figures of release run 6:
 
-.. list-table:: Hand-off SDC against sign-off, release run 4
+.. list-table:: Hand-off SDC against sign-off, release run 6
    :header-rows: 1
    :widths: 24 16 16 22 22
 
@@ -664,20 +566,20 @@ release run 4's databases:
    * - sa_top func
      - setup, slow
      - 16,329
-     - 0.06 ps
+     - 0.05 ps
      - 383
    * - sa_top func
      - hold, fast
      - 16,320
-     - 0.05 ps
+     - 0.04 ps
      - 383
    * - sa_top shift
      - setup, slow
      - 16,326
-     - 0.06 ps
+     - 0.05 ps
      - 385
    * - sa_top shift
      - hold, fast
      - 16,324
-     - 0.05 ps
+     - 0.04 ps
      - 385

@@ -2,20 +2,102 @@
 Yasawa-SA release notes
 ========================
 
-Release 1.2, not signed off
-===========================
+Release 1.2
+===========
 
-Release 1.2 was tried at commit b5978ff (runs/release.rst, release run 4),
-whose tile views take every data input's late arcs at a 0.4 ns edge and
-give each data pin that edge as its ``max_transition``. ``sa_tile`` printed
-SIGNOFF PASS with the release bars. ``sa_top`` passed 30 checks, among them
-slack in both modes at every corner (setup +0.023 ns, hold +0.089 ns),
-electrical, routing, antenna, drc and lvs, and failed ``record``, because
-runs/signoff.csv still held top-route-20's figures: setup +0.023 against
-the recorded +0.173 ns, and 260 excepted endpoints against 262. The record
-has since been written from that run's build. Release 1.1 stays the
-signed-off release. The README's Status lists the flow changes made after
-b5978ff, which the next release run carries.
+Release 1.2 hands ``sa_top`` to chip integration with tile views that hold
+the edges at the tile inputs, hand-off SDC in plain SDC, and the flow
+changes made since release 1.1. Both levels print SIGNOFF PASS with the
+release bars in one ``make signoff SIGNOFF_FLAGS=--release`` run from a
+clean checkout of the release commit with an empty build folder
+(runs/release.rst, release run 6), and every own check of
+``tests/signoff.sh`` passes on its results. The views of both levels are
+built by ``make views`` in the same run, and the integration notes
+(Yasawa-SA integration) give their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release run
+   * - Commit
+     - 45a33d4
+   * - Time
+     - 5 hours 52 minutes (21,091 s), with the extra-rules DRC and a probe of the top beside it for most of the time
+   * - ``sa_tile`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 29 checks: setup +0.064 ns, hold +0.053 ns, mutants
+       93.3% / 75%, coverage 100% / 100%
+   * - ``sa_top`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 31 checks: setup +0.140 ns, hold +0.083 ns, recovery
+       +0.931 ns, removal +0.146 ns at every corner in both modes; no
+       slew, capacitance or fanout miss (every tile input within its
+       0.4 ns limit, worst 0.390 ns); routing, antenna, drc (main rules)
+       and lvs clean; IR drop 0.225% (VDD) and 0.138% (VSS); 320.2 mW at
+       the workload; mutants 90.0% / 80% and coverage 99.5% / 99.3% by ``sa_top_tb``
+       alone; the record check within runs/signoff.csv
+   * - Project's own checks (``tests/signoff.sh``)
+     - 18 of 18 steps pass, among them flat timing (setup +0.140 ns, hold
+       +0.083 ns), the flat clock tree (skew 0.451 ns at the slow corner,
+       0.262 ns at the fast one, insertion 3.387 ns), the tile views
+       against flat timing (no bus more than 10 ps optimistic), the
+       hand-off SDC read alone (within 0.05 ps of sign-off), both scan
+       flushes and each check's failing demonstration
+   * - Stuck-column regression
+     - runs/stuck_column.txt: 30 of 30 cases pass, with the nine
+       one-per-physical-column cases marked (run at efacbf2, whose RTL the
+       release carries unchanged)
+   * - Databases of the views
+     - ``sa_tile``: build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final;
+       ``sa_top``: build/sa_top/results/ihp-sg13g2/sa_top/eco2/6_final, the
+       second pass of the post-route timing and electrical ECO
+
+Changes since release 1.1
+-------------------------
+
+The RTL and the testbenches are those of release 1.1.
+
+* Tile views: the late arcs of every data input are taken at a 0.4 ns
+  edge, which each data pin also carries as its ``max_transition``
+  (b5978ff); the setup and hold arcs carry the tile's own 5% on-chip
+  variation (97610a2); and the view session extracts the routed tile as
+  sign-off does, at 1.12 and 0.88 times the nominal capacitance at the
+  slow and fast corners (37aa335). ``make checks-view-vs-flat`` compares
+  the worst path into each tile input bus through the views with flat
+  timing, and ``tests/signoff.sh`` runs it.
+* Hand-off views: each mode's SDC is written from the final database in
+  plain SDC, with every port budget resolved to a delay from the clock
+  edge, and the netlists keep the antenna diodes that the SPEF names
+  (4db46d6). ``make views-check`` reads them alone in OpenSTA and compares
+  with sign-off.
+* Clock: the clock balance reads clock wires at a routed figure and caps
+  its padding window (fe1c2f8), and the clock ECO repeats its balancing
+  passes (e367fcb).
+* Wire estimates: the top's placement and repair estimates are fitted to
+  the kit's extraction (d74f075), and the self-test's candidate sits
+  between TopMetal1 pairs.
+* ECO: a buffer at each input pin whose routed slew is over its limit
+  (c40cb88). The stage is named the post-route timing and electrical ECO
+  (b5978ff), since it adds, resizes and moves cells.
+* Record: runs/signoff.csv is written from top-route-25, the full run of
+  the release's flow (b83f2c0).
+
+Known limits
+------------
+
+* Global route of the top ends with 44 overflow, 38 of it on Metal5 over
+  the tiles of column c0 (runs/top_overflow.rst). Detailed routing and the
+  ECO end with no marker, and sign-off's routing, drc and lvs pass.
+* The kit's extra DRC rules are left out of the release run at both
+  levels, as the ``signoff`` command does at this size. The tile's GDS is
+  clean with them. On the top's GDS, four of their six parts ended with no
+  marker, and two (LU.c and LU.c1 in one, 179 rules in the other) had not
+  ended after 5.6 hours at the time of writing (runs/drc_extra.rst).
+* The ECO's own reports time ``scan_en`` as a free input and count antenna
+  diodes as fanout, so they read worse than the layout is. Sign-off, which
+  holds ``scan_en`` constant in each mode and counts diodes as load,
+  passes.
+* Mutants and coverage exclusions as listed in the README.
 
 Release 1.1
 ===========

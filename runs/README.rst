@@ -541,16 +541,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 44 (the base route's; Metal5 38)
      - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean (worst tile pin slew 0.390, at most 0.4); flat clock skew 0.451 (slow) and 0.262 (fast), insertion 3.387; view-vs-flat: no bus over 10 ps in either mode at either corner
      - tile SIGNOFF PASS (29, without the release bars); top SIGNOFF PASS (31, its record check against release run 4's row); 18 of 18 steps of tests/signoff.sh (15 own checks) in 16,622 s; its --record runs wrote runs/signoff.csv (b83f2c0)
-   * - release run 5 (in progress)
+   * - release run 5
      - b83f2c0
      - both
-     - make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder, started 04:35 UTC; the tile's views took 2,950 s beside top-route-25's own checks, and the top was in placement at 05:45 UTC
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder, started 04:35 UTC; tile views 2,950 s and tile sign-off 863 s; the top repeated top-route-25 through global route (44 overflow); a stop of the machine ended it in the top's detailed routing
+     - tile +0.064
+     - 0
+     - tile +0.053
+     - 44 (the base route's)
+     - not reached
+     - tile SIGNOFF PASS (29, release bars); top no verdict
+   * - release run 6
+     - 45a33d4
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder at the pinned thread counts; the top repeated top-route-25 exactly (the same clock-stage database byte for byte, the same global route, the same ECO logs, the same GDS with its dates set aside)
+     - tile +0.064; top +0.140 (sign-off and flat timing)
+     - 0
+     - tile +0.053; top +0.083 (func, fast), recovery +0.931, removal +0.146
+     - 44 (the base route's; Metal5 38)
+     - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean (worst tile pin slew 0.390, at most 0.4); flat clock skew 0.451 (slow) and 0.262 (fast), insertion 3.387; view-vs-flat: no bus over 10 ps
+     - tile SIGNOFF PASS (29, release bars); top SIGNOFF PASS (31, release bars, record equal to its row); 18 of 18 steps of tests/signoff.sh in 21,091 s; release 1.2
 
 Records:
 
@@ -570,8 +580,8 @@ Records:
 * ``top_vote.rst``: the self-test's vote and signature clusters in the
   channel, top-route-16 onwards.
 * ``release.rst``: the release runs (release 1.0's, release run 2, the
-  stopped ones, release run 3 of release 1.1 and release run 4 at
-  b5978ff), their steps, times and verdicts.
+  stopped ones, release run 3 of release 1.1, release run 4 at b5978ff
+  and release run 6 of release 1.2), their steps, times and verdicts.
 * ``view_vs_flat.rst``: the tile views against flat timing at every tile
   input bus, and the views' on-chip variation.
 * ``top_clock_balance.rst``: the late west branch of top-route-21 and the
@@ -581,7 +591,8 @@ Records:
 * ``top_overflow.rst``: the top's global-route overflow, its groups and
   causes.
 * ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
-* ``sa_top_top_route_25_routed.png``: the routed top of top-route-25,
-  scaled from the flow's own image of the ECO's second pass.
+* ``sa_top_routed.png``: the routed top of release run 6 (release 1.2),
+  scaled from the flow's own image of the ECO's second pass; it is the same
+  layout as top-route-25's.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

@@ -36,6 +36,59 @@ Two such runs were started in this way, neither with a result yet:
   writing its log, which KLayout writes at the end.
 * on release run 4's top GDS, at 22:44 UTC at the lowest priority.
 
-The top's result with the extra rules is therefore open. The earlier
-record of top-route-3 (3.6 hours of 3.9 for the whole deck) is the only
-finished run on a top; its layout is long gone.
+Neither reached a result, and a stop of the machine ended the second.
+
+Release 1.2's top
+-----------------
+
+The run on release 1.2's top GDS took top-route-25's, which release run 6
+repeats: the two GDS files have the same contents once the dates in their
+library and cell headers are set aside, and so do the files that sign-off
+checks (``drc/checked.gds``). It was started at 06:50 UTC beside release
+run 6, at normal priority, with 4 jobs::
+
+    signoff run sa_top.toml --only drc -D results=build/sa_top/results/ihp-sg13g2/sa_top/eco2 -j 4
+
+The installed command now splits the extra rules into six parts, each a
+single-threaded flat KLayout run. The main rule sets (590 rules) ended
+clean, and so did four extra parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Markers
+     - Time (s)
+   * - extra1
+     - LU.a
+     - 0
+     - 4,013
+   * - extra2
+     - LU.d
+     - 0
+     - 1,893
+   * - extra3
+     - LU.d1
+     - 0
+     - 2,065
+   * - extra5
+     - 88 metal, via, fill and slot rules (M1.c to M5.d, V1.b1 to V4.c1, the
+       fill and slot rules)
+     - 0
+     - 1,219
+   * - extra4
+     - LU.c, LU.c1
+     - not ended
+     - over 20,000
+   * - extra0
+     - the other 179 rules (seal ring, implants, contacts, wells, devices,
+       pads and the rest)
+     - not ended
+     - over 20,000
+
+The two parts that had not ended were still running, each on one core, at
+12:40 UTC, 5 h 40 min after they started; KLayout writes its log and
+report only at the end. The top's result with the extra rules is therefore
+still open for LU.c, LU.c1 and the 179 rules of the first part. A marker
+found there would be fixed in the layout, since IHP allows no waiver.

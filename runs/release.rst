@@ -419,7 +419,131 @@ Release run 5
 Commit b83f2c0 carries the flow of 37aa335 and the record that top-route-25
 wrote. ``make signoff SIGNOFF_FLAGS=--release`` was started from a clean
 checkout of it with an empty build folder at 04:35 UTC, beside the end of
-top-route-25's own checks. Its tile and views step passed in 2,950 s, and
-the top was in placement at 05:45 UTC. The steps that follow took 4 h 10 min
-in top-route-25 (flow, both ECO passes and sign-off of the top), so the run
-was still going when this record was written; its result is not part of it.
+top-route-25's own checks. Its tile and views step passed in 2,950 s and the
+tile's sign-off in 863 s. The top repeated top-route-25 through global
+route (44 overflow) and was in detailed routing at 06:33 UTC, when a stop of
+the machine ended the run. It has no verdict for the top.
+
+Release run 6: release 1.2
+==========================
+
+Release 1.2 is commit 45a33d4, which carries the flow of 37aa335 and the
+record of b83f2c0 (only the README changed after b83f2c0).
+``make signoff SIGNOFF_FLAGS=--release`` was started from a clean clone of
+it with an empty build folder at 06:45 UTC, at the pinned thread counts.
+The kit's extra DRC rules on top-route-25's top GDS, and from 07:35 UTC a
+probe of the top (top-route-26), ran beside it, so its times are longer
+than the machine alone would give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-views
+     - pass
+     - 2,705
+   * - signoff-tile (beside the top's flow)
+     - SIGNOFF PASS, 29 checks, release bars
+     - 896
+   * - signoff-top (flow, both ECO passes, sign-off)
+     - SIGNOFF PASS, 31 checks, release bars
+     - 15,244
+   * - checks-fail-on-bad-input
+     - pass
+     - 568
+   * - tile-scan-flush
+     - pass
+     - 95
+   * - tile-scan-flush-fails
+     - pass
+     - 96
+   * - views
+     - pass
+     - 792
+   * - flat-timing
+     - pass (setup +0.140 ns, hold +0.083 ns)
+     - 825
+   * - hand-off-sdc
+     - pass (within 0.05 ps of sign-off)
+     - 182
+   * - hand-off-sdc-fails
+     - pass
+     - 36
+   * - floorplan
+     - pass
+     - 11
+   * - tm2-spacing
+     - pass
+     - 9
+   * - xprop
+     - pass
+     - 5
+   * - top-scan-flush
+     - pass
+     - 633
+   * - clock-tree
+     - pass (skew 0.451 ns slow, 0.262 ns fast, insertion 3.387 ns)
+     - 751
+   * - top-scan-flush-fails
+     - pass
+     - 651
+   * - view-vs-flat
+     - pass (no bus more than 10 ps optimistic)
+     - 1,060
+   * - view-vs-flat-fails
+     - pass
+     - 506
+
+``tests/signoff.sh`` printed ``signoff: 18 passed, 0 failed`` and
+"signoff took 21091 s" (5 h 52 min); the make ended with exit 0 at 12:37 UTC.
+
+Both levels repeated top-route-25. The top's clock-stage database
+``4_cts.odb`` has the same bytes as top-route-25's, global route gave the
+same 44 overflow and 5,308,876 um, the second ECO pass wrote the same log
+(run times aside), and the final GDS has the same contents once the dates
+in its library and cell headers are set aside. The tile's GDS is that of
+release run 4 in the same sense.
+
+The tile
+--------
+
+``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Setup +0.064 ns, hold +0.053 ns, 23,315 placed cells, mutants 93.3% / 75%,
+coverage 100% / 100%.
+
+The top
+-------
+
+The ECO's first pass started with no setup, hold or slew miss on the
+routed database and one capacitance miss at the slow corner. Its clock step
+found a skew of 0.445 ns over 6,282 sinks and added no chain, and its
+antenna rounds cleared 48 nets in four rounds. The second pass ended with no
+setup, hold, slew, capacitance or antenna miss by its own figures (its
+fanout report, which counts antenna diodes, showed one pin). ``signoff run
+--release`` printed::
+
+    SIGNOFF PASS sa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+* slack: setup +0.140 ns at the slow corner
+  (``u_host/u_regs/inject_bit_a_q[2]`` to
+  ``g_drain[2].u_drain_column/port_b_data_q[29]``), hold +0.083 ns
+  (function mode, fast corner, ``reg_wdata[5]``), recovery +0.931 ns,
+  removal +0.146 ns (shift, fast).
+* electrical: no miss; the worst slew at the slow corner is 0.390 ns at
+  ``u_tile_r0_c1/act_skip_in[30]`` (at most 0.4).
+* clocks: port skew 0.199 ns in function mode, 0.199 ns (``clk``) and
+  0.174 ns (``cfg_clk``) in shift mode; register clock-pin slew 86 ps at
+  the typical corner.
+* routing, antenna, drc (main rules, 590), lvs: no violation, marker, open
+  or short. ir: VDD 0.225%, VSS 0.138%. Power 320.2 mW at the typical
+  corner.
+* record: every figure equal to its row in runs/signoff.csv (setup
+  0.13979 ns, hold 0.083471 ns, 260 excepted endpoints, 4.429 m of wire).
+* mutants 90.0% / 80% and coverage 99.5% / 99.3%, by ``sa_top_tb`` alone.
+  The draw's survivors are listed in the README; ``u_selftest.seeding_q``
+  never reset, set aside in release run 4, survived here.

@@ -187,9 +187,10 @@ diodes and raised the markers from 2,611 to 4,966; they did not come down in
 its iterations.
 
 The flow's final report (flow SDC, with scan_en and test_mode free) read a
-worst setup slack of -3.84 ns, hold -0.245 ns. The picture
-(runs/sa_top_routed.png) marks the routing violations over the upper
-partial-sum row and the top activation pair.
+worst setup slack of -3.84 ns, hold -0.245 ns. Its picture, which marked
+the routing violations over the upper partial-sum row and the top
+activation pair, was committed as runs/sa_top_routed.png, which now holds
+the latest release's routed top (the earlier picture is in the history).
 
 Run top-route-5: repair after global routing
 ============================================
@@ -240,7 +241,8 @@ of hold by its own parasitics. Detailed routing ended at 2,141 markers
 (1,874 Metal4 shorts, 140 Metal4 and 60 Metal5 spacing, 48 Metal5 shorts,
 19 Via4 cut spacing), 2,063 of them in the partial-sum band, against 4,966
 in top-route-3. The flow's final report reads -1.24 ns of setup and -0.139
-ns of hold. Its picture is runs/sa_top_routed.png.
+ns of hold. Its picture was committed as runs/sa_top_routed.png and has
+since been replaced.
 
 A partial signoff run of top-route-6's GDS read setup -1.75 ns at the slow
 corner (241 endpoints, led by a self-test signature into the register

@@ -183,11 +183,13 @@ The shift mode was not timed in this comparison. The views of 37aa335 are
 pessimistic at the slow corner by 0.04 to 0.17 ns, mostly the stated input
 edge; the top's repair must meet that.
 
-Top-route-25
-============
+Top-route-25 and release 1.2
+============================
 
 Top-route-25 built the top with the views of 37aa335 and signed it off
-(runs/README.rst). ``make checks-view-vs-flat`` on its own layout, as its
+(runs/README.rst). Release run 6, the release run of release 1.2, repeated
+its layout, and its ``make checks-view-vs-flat`` gave the same table to the
+last digit. ``make checks-view-vs-flat`` on that layout, as
 ``tests/signoff.sh`` ran it, difference view minus flat in ns (setup at the
 slow corner, hold at the fast one; the shift mode gave the same
 differences, ``rst_n``'s after its port arrival is taken out):
@@ -235,6 +237,5 @@ demonstration (``make checks-view-vs-flat-demo``) ran in the same run.
 What stays open
 ===============
 
-* The views of 37aa335 have not yet been through a release run.
 * Only the worst path of each bus is compared, so an optimistic arc on a
   pin that is not its bus's worst is not seen.

@@ -13,118 +13,67 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of release 1.1](runs/sa_top_routed.png)
+![The routed sa_top of release 1.2](runs/sa_top_routed.png)
 
-The picture shows the routed top of release run 3 (commit a79999a:
-top-route-20's placement after the ECO stage's two passes): the activation
+The picture shows the routed top of release run 6 (commit 45a33d4, the
+second pass of the post-route timing and electrical ECO): the activation
 macros on the west edge, the weight row on the north edge, the six tiles,
 and the two partial-sum rows around their channel on the south edge. It is
 made by `make top-routed-picture` from the flow's own image.
 
 ## Status
 
-Release 1.1 is commit a79999a (doc/release_notes.rst, runs/release.rst,
-release run 3): `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout with an empty build folder printed SIGNOFF PASS for `sa_tile`
-(29 checks) and for `sa_top` (31 checks), both with the release bars, and
-every own check of `tests/signoff.sh` passed (14 of 14 steps). It is the
-latest signed-off release. Release 1.0 (b0568d2) signed off the tile only.
+Release 1.2 is commit 45a33d4 (doc/release_notes.rst, runs/release.rst,
+release run 6): `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+with an empty build folder printed SIGNOFF PASS for `sa_tile` (29 checks)
+and for `sa_top` (31 checks), both with the release bars, and every step of
+`tests/signoff.sh` passed (18 of 18, 15 own checks), in 5 hours 52 minutes
+(21,091 s), with the extra-rules DRC and a probe of the top beside it for
+most of the time. It is the latest signed-off release. Release 1.1 is
+a79999a (release run 3) and release 1.0 (b0568d2) signed off the tile only.
 The repository holds no tags, so releases are named by their commits.
 
-Release run 4 tried release 1.2 at commit b5978ff, whose tile views take
-every data input at a 0.4 ns edge and hold each tile pin to it (runs/release.rst).
-`sa_tile` printed SIGNOFF PASS (29 checks). `sa_top` passed 30 checks and
-failed only `record`, so release 1.2 is not signed off: two of its figures
-moved from runs/signoff.csv, which was taken on top-route-20 with an
-earlier ECO. Setup slack is +0.023 ns against the recorded +0.173 ns (2% of
-the period allows 0.144 ns), and the excepted endpoints are 260 against
-262, because one antenna diode fewer sits on the reset ports' nets (the
-count takes no tolerance). Every other check passed, among them slack in
-both modes at every corner, electrical (every tile input pin within its
-0.4 ns limit), routing, antenna, drc (main rules) and lvs, and the other
-13 steps of `tests/signoff.sh` passed (flat timing +0.023 ns, flat skew
-0.616 ns). The run took 4 hours 52 minutes beside probe runs. The record was
-then written again from that build in a run of its own, so it now
-describes release run 4's layout.
+Release 1.2 carries, against release 1.1:
 
-Flow changes after b5978ff, all in the full run top-route-25 (commit
-37aa335, runs/README.rst) but not yet in a release run:
-
-- The tile views' setup and hold arcs carry the tile's own 5% on-chip
-  variation (97610a2), and the view session extracts the routed tile as
-  sign-off does, with the capacitance at 1.12 times nominal at the slow
-  corner and 0.88 at the fast one (37aa335). With release run 4's views,
-  `make checks-view-vs-flat` finds 7 tile input buses whose view-based
-  setup slack is above the flat one by more than 10 ps (up to 0.233 ns on
-  `rst_n`) and 10 at the fast corner's hold (up to 0.089 ns); with the
-  views of 37aa335, timed on the same layout, none (runs/view_vs_flat.rst).
-- The clock balance reads clock wires at a routed figure and caps its
-  padding window (fe1c2f8): on release run 4's placement the routed skew
-  before the clock ECO fell from 1.363 to 0.503 ns (probe top-route-22,
-  runs/top_clock_balance.rst).
-- The top's wire estimates are fitted to the extraction, and the
-  self-test candidate sits between TopMetal1 pairs (d74f075): on the same
-  floorplan, probe top-route-23 had no slew miss before the ECO (45 in
-  release run 4), setup -0.110 ns there (-1.850) and 46 global-route
-  overflow (61) (runs/wire_rc.rst, runs/top_overflow.rst).
-- The hand-off SDC is written as plain SDC from the final database, and
-  the hand-off netlists keep the antenna diodes that the SPEF holds
-  (4db46d6, doc/integration.rst).
-- `make drc-extra-top` runs the kit's extra DRC rules on the top's GDS
-  (runs/drc_extra.rst).
-
-Top-route-25 ran `tests/signoff.sh` without the release bars at the pinned
-thread counts, on the routed tile of an earlier run of the same tile flow
-(only the tile's views were made again), and the top from synthesis. Both
-levels printed SIGNOFF PASS (`sa_tile` 29 checks, `sa_top` 31 checks,
-`record` compared with release run 4's row and within it) and all 15 own
-checks passed. Top: setup +0.140 ns, hold +0.083 ns, recovery +0.931 ns, 320.2 mW,
-every tile input pin within 0.4 ns (worst 0.390 ns), flat clock skew
-0.451 ns at the slow corner and 0.262 ns at the fast one (insertion
-3.387 ns), 44 global-route overflow and no router marker. Its ECO's
-routed-slew backstop found no pin in either pass, and its clock ECO added
-no chain. The view-vs-flat check on its own layout found no bus more than
-10 ps optimistic in either mode at either corner, and the hand-off SDC of
-every mode and corner timed within 0.05 ps of sign-off. runs/signoff.csv
-was written from its build (b83f2c0). Release 1.2 is the release run of
-that commit; it is not signed off until that run passes. Release run 5,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of b83f2c0,
-was started at 04:35 UTC and was in the top's placement when this README
-was written (runs/release.rst).
+- Tile views that take every data input at a 0.4 ns edge and hold each
+  tile pin to it, carry the tile's own 5% on-chip variation, and are
+  extracted as sign-off extracts. On the release's layout the worst path
+  into each tile input bus has no more slack through the views than in
+  flat timing, in both modes at both corners (worst -0.042 ns at slow
+  setup, -0.000 ns at fast hold; runs/view_vs_flat.rst).
+- Hand-off SDC in plain SDC and netlists with the antenna diodes: every
+  mode and corner of both levels reads alone in OpenSTA and times within
+  0.05 ps of sign-off (doc/integration.rst).
+- The clock balance of fe1c2f8: flat skew 0.451 ns at the slow corner and
+  0.262 ns at the fast one (0.481 and 0.241 ns in release 1.1), insertion
+  3.387 ns; the clock ECO added no chain.
+- Wire estimates fitted to the extraction: the ECO's routed-slew backstop
+  found no pin in either pass.
+- Top setup +0.140 ns and hold +0.083 ns (+0.061 and +0.034 ns in release
+  1.1), 320.2 mW at the workload.
 
 Open and known limits:
 
-- Margins of release 1.1: setup +0.061 ns and hold +0.034 ns at the top,
-  setup +0.064 ns and hold +0.053 ns in the tile (release run 3). Release
-  run 4's top had setup +0.023 ns and hold +0.089 ns, top-route-25's
-  +0.140 ns and +0.083 ns.
-- Release 1.1's tile views assume sharp input edges, while its top drives
-  some tile inputs with edges up to 1.35 ns (`col_bypass`) at the slow
-  corner. Flat timing passes those paths on its layout, but the views
-  alone are optimistic for them. Release run 4's views take a 0.4 ns edge
-  and every tile pin met it, yet they still leave out the tile's own
-  on-chip variation and read the flow's nominal parasitics (above, both
-  fixed after b5978ff; with them no bus is optimistic on release run 4's
-  layout, runs/view_vs_flat.rst). Top-route-25 built and signed off a top
-  with the fixed views, and its own view-vs-flat check found no optimistic
-  bus; no release run has carried them yet.
-- Global route of the top ends with overflow: 67 in release run 3, 61 in
-  release run 4 (3 in the partial-sum channel, the rest over the tiles of
-  column c0), 46 in probe top-route-23, 44 in top-route-25. The cause of the part over the
-  tiles is in runs/top_overflow.rst and stays open. Detailed routing and
-  the ECO end with no marker, and sign-off's routing, drc and lvs pass.
-- Flat clock skew at the slow corner: 0.481 ns in release run 3, 0.616 ns
-  in release run 4 (limit 0.7, target about 0.55), 0.451 ns in top-route-25
-  with the clock balance fix of fe1c2f8; not yet shown in a release run.
+- Margins: setup +0.140 ns and hold +0.083 ns at the top, setup
+  +0.064 ns and hold +0.053 ns in the tile (release run 6).
+- Global route of the top ends with 44 overflow (Metal5 38), almost all
+  over the tiles of column c0 (release run 6; 67 in release 1.1). Its
+  cause is in runs/top_overflow.rst and it stays open. Detailed routing
+  and the ECO end with no marker, and sign-off's routing, drc and lvs
+  pass.
 - The ECO's own reports time the flow's SDC, in which `scan_en` is free.
-  After top-route-25's second pass they showed eight scan-enable pins of
-  self-test registers at up to -0.13 ns (the `scan_en` tree, which
+  After the second pass they showed eight scan-enable pins of self-test
+  registers at up to -0.13 ns (release run 6; the `scan_en` tree, which
   sign-off holds constant in each mode, so sign-off did not time it); the
   ECO's fanout report also counts antenna diodes. Neither report decides
   sign-off, but both read worse than the layout is.
-- The kit's extra DRC rules: the tile's GDS of release run 4 is clean
-  with them (862 rules, runs/drc_extra.rst). The top's GDS has not
-  finished a run with them (see runs/drc_extra.rst).
+- The kit's extra DRC rules: the tile's GDS of release run 4, which the
+  release repeats, is clean with them (862 rules). On the top's GDS of
+  release 1.2 the main rules and four of the six parts of the extra rules
+  ended with no marker; the other two (LU.c and LU.c1 in one, 179 rules
+  in the other) had not ended after 5.6 hours when this README was
+  written, so the top's result with the extra rules is open
+  (runs/drc_extra.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -135,7 +84,15 @@ Open and known limits:
   and mutants but not at a release, where `sa_top_tb` alone still clears the
   bars. The top's release draw also leaves the SRAM model's write term in
   one read path (proved equivalent in an earlier draw, time-out in this
-  one).
+  one), and `u_selftest.seeding_q` never reset, which release run 4 set
+  aside and which release run 6 and top-route-25 found surviving with
+  either bench. We take it as equivalent, by reasoning and without a
+  proof: with the mutant, `seeding_q` can hold or take a 1 during a reset,
+  but it feeds only the pattern generators, whose clock gate stays closed
+  while `busy_q` is 0 (in reset and at the first edge after it), and the
+  seed register, which is held in reset and takes its idle value at that
+  first edge ahead of the seeding branch. From then on the register's next
+  value does not depend on its own. No test was added for it.
 - The tile's survivors are reachable at the tile's own ports but, by the
   arguments below, not from the top's ports, which are the only ones that
   its bench (`sa_top_tb`) drives. No test was added for them. A directed
@@ -176,40 +133,40 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.1: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; every own check passes (14 of 14). Release 1.2's attempt: tile SIGNOFF PASS, top SIGNOFF FAIL on `record` alone (setup +0.023 against the recorded +0.173 ns; excepted endpoints 260 against 262). Top-route-25 (37aa335, no release bars): tile and top SIGNOFF PASS (29 and 31 checks), 15 of 15 own checks | release run 3, a79999a; release run 4, b5978ff; top-route-25, 37aa335 | met at 1.1; 1.2 open until its release run |
-| Release run's time | about six hours | 4 hours 9 minutes (14,917 s), two probe runs of the top beside it for part of the time (runs/release.rst) | release run 3, a79999a | met |
-| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 3, a79999a (tile-route-2 repeated) | met |
-| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 3, a79999a | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack +0.061 ns, `u_host/u_regs/inject_lane[1]` to `g_drain[3].u_drain_column/port_b_data_q[21]` | release run 3, a79999a (top-route-20 with its ECO) | met |
-| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.034 ns (fast), recovery +0.603 ns (slow), removal +0.218 ns (shift, fast) | release run 3, a79999a | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.358 ns; skew 0.481 ns at the slow corner, 0.241 ns at the fast corner (release run 2: 1.280 ns). Release run 4: insertion 4.221 ns, skew 0.616 ns at the slow corner and 0.306 ns at the fast one. Top-route-25: insertion 3.387 ns, skew 0.451 ns (slow) and 0.262 ns (fast) | release run 3, a79999a; release run 4, b5978ff; top-route-25, 37aa335, `make checks-clock-tree` | met; 0.55 ns met in top-route-25, open until a release run |
-| Register clock-pin slew, typical | 150 ps | top 72 ps, tile 32 ps (signoff clocks check) | release run 3, a79999a | met |
-| Port skew | signoff's bars | worst 0.177 ns in function mode (at most 0.5), 0.196 ns in shift mode (at most 1.2) | release run 3, a79999a | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.061 ns (func, slow), +17.247 ns (shift, slow), +2.365 ns (func, fast); hold +0.202 ns (slow), +0.034 ns (fast) | release run 3, a79999a, `make checks-flat-timing` | met |
-| Top global route | no overflow | 67: 25 in one column of cells beside the candidate cluster, the rest single nets over the tiles west of x = 1,500 um; detailed routing then ends with no marker. Release run 4: 61 (59 over the tiles); probe top-route-23: 46; top-route-25: 44 (Metal5 38), no router marker | top-route-20, aa2ac6b, repeated by release run 3, a79999a; release run 4, b5978ff; top-route-23, d74f075; top-route-25, 37aa335 | overflow open |
-| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 3, a79999a | met |
-| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 3, a79999a; release run 4, b5978ff | met |
-| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS); top: no finished run | runs/drc_extra.rst | tile met; top open |
-| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes on release run 4's databases with the writer and netlists of 4db46d6: largest difference 0.06 ps (`make views-check`); top-route-25's databases: every mode and corner passes, largest difference 0.05 ps | release run 4's build, 4db46d6; top-route-25, 37aa335 | met after the release commit; open until a release run |
-| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns); the views of 97610a2 on the same layout: `rst_n` +0.071 and `col_bypass` +0.016 ns (setup), `rst_n` +0.035 ns (hold); the views of 37aa335 on the same layout (functional mode): none over, worst -0.043 ns (setup) and -0.000 ns (hold); top-route-25, built with those views, on its own layout in both modes: none over, worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast) | release run 4, b5978ff; 97610a2 and 37aa335, `flow/checks/view_vs_flat.sh`; top-route-25, 37aa335, `make checks-view-vs-flat` (runs/view_vs_flat.rst) | met in top-route-25; open until a release run |
-| Routed-slew pins that the ECO's backstop buffers | none | release run 4: 43 in the first pass, none in the second; probe top-route-23 (estimates fitted to extraction): no slew miss before the ECO; top-route-25: none in either pass | release run 4, b5978ff; top-route-23, d74f075; top-route-25, 37aa335 | met in top-route-25; open until a release run |
-| LVS | match | both levels match, no short | release run 3, a79999a | met |
-| Antenna | no violation | none | release run 3, a79999a | met |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner (worst slew 0.568 ns at an activation macro's address pin, at most 0.595) | release run 3, a79999a | met |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.2: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; 18 of 18 steps of `tests/signoff.sh` pass (15 own checks). Release 1.1: the same at both levels, 14 of 14 steps | release run 6, 45a33d4; release run 3, a79999a | met |
+| Release run's time | about six hours | 5 hours 52 minutes (21,091 s), with the extra-rules DRC and a probe of the top beside it for most of the time (runs/release.rst) | release run 6, 45a33d4 | met |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 6, 45a33d4 (tile-route-2 repeated) | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 6, 45a33d4 | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack +0.140 ns, `u_host/u_regs/inject_bit_a_q[2]` to `g_drain[2].u_drain_column/port_b_data_q[29]` (release 1.1: +0.061 ns) | release run 6, 45a33d4 | met |
+| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.083 ns (fast), recovery +0.931 ns (slow), removal +0.146 ns (shift, fast) | release run 6, 45a33d4 | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.387 ns; skew 0.451 ns at the slow corner, 0.262 ns at the fast corner over 15,924 sinks (release run 3: 0.481 ns and 0.241 ns; release run 4: 0.616 ns and 0.306 ns) | release run 6, 45a33d4, `make checks-clock-tree` | met |
+| Register clock-pin slew, typical | 150 ps | top 86 ps, tile 32 ps (signoff clocks check) | release run 6, 45a33d4 | met |
+| Port skew | signoff's bars | worst 0.199 ns in function mode (at most 0.5), 0.199 ns on `clk` and 0.174 ns on `cfg_clk` in shift mode (at most 1.2) | release run 6, 45a33d4 | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.140 ns (func, slow), +17.656 ns (shift, slow), +2.429 ns (func, fast); hold +0.295 ns (slow), +0.083 ns (fast) | release run 6, 45a33d4, `make checks-flat-timing` | met |
+| Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61 | release run 6, 45a33d4; runs/top_overflow.rst | open |
+| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 6, 45a33d4 | met |
+| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 6, 45a33d4 | met |
+| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and four of six extra parts clean (LU.a, LU.d, LU.d1 and 88 metal, via, fill and slot rules); LU.c, LU.c1 and 179 other rules not ended after 5.6 hours | runs/drc_extra.rst | tile met; top open |
+| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.05 ps (`make views-check`) | release run 6, 45a33d4 | met |
+| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast). Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 6, 45a33d4, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
+| Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 6, 45a33d4; release run 4, b5978ff | met |
+| LVS | match | both levels match, no short | release run 6, 45a33d4 | met |
+| Antenna | no violation | none | release run 6, 45a33d4 | met |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst tile input slew 0.390 ns (at most 0.4), worst activation-macro address slew 0.371 ns at the typical corner (at most 0.476) | release run 6, 45a33d4 | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops with the tiles' segments wired in the RTL; equiv and structure pass | release run 3, a79999a | met |
-| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 3, a79999a, `make tile-scan-flush`, `make top-scan-flush` | met |
-| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 3, a79999a | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 3, a79999a | met |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run 3, a79999a, `make checks-tm2` | met |
-| Static IR drop | 1.0% per level | tile VDD 0.074%, VSS 0.087%; top VDD 0.152%, VSS 0.138% | release run 3, a79999a | met |
-| Power at the workload | reported | top 322.7 mW at the typical corner (each tile 29.3 mW of it) | release run 3, a79999a | reported |
-| Sustained throughput | 128 MACs per cycle | 128 (signoff bench and goals) | `sa_top_tb +test=workload`, release run 3, a79999a | met |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops (16,037 in all) with the tiles' segments wired in the RTL; equiv and structure pass | release run 6, 45a33d4 | met |
+| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 6, 45a33d4, `make tile-scan-flush`, `make top-scan-flush` | met |
+| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 6, 45a33d4 | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 6, 45a33d4 | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run 6, 45a33d4, `make checks-tm2` | met |
+| Static IR drop | 1.0% per level | tile VDD 0.074%, VSS 0.087%; top VDD 0.225%, VSS 0.138% | release run 6, 45a33d4 | met |
+| Power at the workload | reported | top 320.2 mW at the typical corner (each tile 29.3 mW of it) | release run 6, 45a33d4 | reported |
+| Sustained throughput | 128 MACs per cycle | 128 (signoff bench and goals) | `sa_top_tb +test=workload`, release run 6, 45a33d4 | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of release 1.0) and again at efacbf2 | met |
-| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release, tile 100% / 100% | release run 3, a79999a | met |
-| signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 3, a79999a | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 3, a79999a | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed (18,844 buffers and ties aside); top 30,552, buffers and ties aside (sign-off's count) | release run 3, a79999a | over the estimate |
+| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release, tile 100% / 100% | release run 6, 45a33d4 | met |
+| signoff mutants | 85% / 70% | top 90.0% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 6, 45a33d4 | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 6, 45a33d4 | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed (18,844 buffers and ties aside); top 30,552, buffers and ties aside (sign-off's count) | release run 6, 45a33d4 | over the estimate |
 
 ## RTL changes after the freeze
 
@@ -281,11 +238,13 @@ run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
 sign-off beside the top's flow, ECO and sign-off, then the views and the
-own checks. From a clean checkout of release 1.1 it took 4 hours 9 minutes
-(14,917 s, runs/release.rst): 27 minutes for the tile and its views, then
-2 hours 57 minutes for the top's flow, both ECO passes and sign-off with the
-tile's sign-off (9 minutes) beside them, and 45 minutes for the views and
-own checks. The drc decks run without the kit's extra rules, which a
-release of this size leaves out and which took 3.6 hours in top-route-3.
+own checks. From a clean checkout of release 1.2 it took 5 hours
+52 minutes (21,091 s, runs/release.rst) with an extra-rules DRC and a probe
+of the top beside it: 45 minutes for the tile and its views, then 4 hours
+14 minutes for the top's flow, both ECO passes and sign-off with the tile's
+sign-off (15 minutes) beside them, and 52 minutes for the views and own
+checks in their lanes. Release 1.1's run took 4 hours 9 minutes with less
+beside it. The drc decks run without the kit's extra rules, which a
+release of this size leaves out (runs/drc_extra.rst).
 `runs/signoff.csv` is written by a run of its own with `--record`, since
 the command refuses it at a release.
