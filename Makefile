@@ -62,7 +62,7 @@ sa_tile_route := flow/lib/pin_diodes.tcl
 sa_tile_placed := 3_5_place_dp
 sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl flow/sa_top/clock_balance.tcl flow/lib/clock_cells.tcl flow/sa_top/clock_trunk.tcl
 sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl flow/sa_top/route.mk flow/sa_top/pre_route.tcl \
-	flow/sa_top/sram_regions.tcl
+	flow/sa_top/sram_regions.tcl flow/sa_top/route_layers.tcl flow/sa_top/pre_detail_route.tcl
 sa_top_placed := 3_6_place_repair_timing
 
 sa_tile_cores = $(NUM_CORES)

@@ -90,9 +90,9 @@ Known limits
   ECO end with no marker, and sign-off's routing, drc and lvs pass.
 * The kit's extra DRC rules are left out of the release run at both
   levels, as the ``signoff`` command does at this size. The tile's GDS is
-  clean with them. On the top's GDS, four of their six parts ended with no
-  marker, and two (LU.c and LU.c1 in one, 179 rules in the other) had not
-  ended after 5.6 hours at the time of writing (runs/drc_extra.rst).
+  clean with them. On the top's GDS, five of their six parts ended with no
+  marker, and the part with LU.c and LU.c1 had not ended after 6.4 hours
+  at the time of writing (runs/drc_extra.rst).
 * The ECO's own reports time ``scan_en`` as a free input and count antenna
   diodes as fanout, so they read worse than the layout is. Sign-off, which
   holds ``scan_en`` constant in each mode and counts diodes as load,

@@ -562,6 +562,17 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean (worst tile pin slew 0.390, at most 0.4); flat clock skew 0.451 (slow) and 0.262 (fast), insertion 3.387; view-vs-flat: no bus over 10 ps
      - tile SIGNOFF PASS (29, release bars); top SIGNOFF PASS (31, release bars, record equal to its row); 18 of 18 steps of tests/signoff.sh in 21,091 s; release 1.2
 
+   * - top-route-26 (probe)
+     - after e8840e5 (global routing up to an empty TopMetal1, detailed routing at Metal5)
+     - sa_top
+     - from top-route-25's clock-stage database (release 1.2's), at the pinned thread counts: global route, detailed route, both ECO passes and sign-off without the release bars; the project's own checks had not ended at the record
+     - top +0.021 (sign-off, slow)
+     - 0
+     - top +0.082 (func, fast), recovery +0.872, removal +0.166
+     - 8 (Metal3 7, Metal5 1), all at x = 1,785.6 um in the partial-sum channel
+     - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean
+     - top SIGNOFF PASS (31, record within bounds); tile SIGNOFF PASS (29)
+
 Records:
 
 * ``tile_place.rst``: the tile through placement, and the column-control budget.

@@ -51,7 +51,7 @@ run 6, at normal priority, with 4 jobs::
 
 The installed command now splits the extra rules into six parts, each a
 single-threaded flat KLayout run. The main rule sets (590 rules) ended
-clean, and so did four extra parts:
+clean, and so did five of the extra parts:
 
 .. list-table::
    :header-rows: 1
@@ -80,15 +80,15 @@ clean, and so did four extra parts:
    * - extra4
      - LU.c, LU.c1
      - not ended
-     - over 20,000
+     - over 23,000
    * - extra0
      - the other 179 rules (seal ring, implants, contacts, wells, devices,
        pads and the rest)
-     - not ended
-     - over 20,000
+     - 0
+     - 20,481
 
-The two parts that had not ended were still running, each on one core, at
-12:40 UTC, 5 h 40 min after they started; KLayout writes its log and
-report only at the end. The top's result with the extra rules is therefore
-still open for LU.c, LU.c1 and the 179 rules of the first part. A marker
-found there would be fixed in the layout, since IHP allows no waiver.
+The part with LU.c and LU.c1 had not ended at 13:25 UTC, 6 h 25 min after
+it started; KLayout writes its log and report only at the end. The top's
+result with the extra rules is therefore open for those two latch-up rules
+alone. A marker found there would be fixed in the layout, since IHP allows
+no waiver.

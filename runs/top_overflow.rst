@@ -274,3 +274,161 @@ floorplan, so the effect of each cannot be told apart there. It ended with
 (placed at x = 1,988 um), and 31 over the tiles (counts of the congestion
 report's cells). Detailed routing ended with no marker in both. Group B
 stays open with its cause above.
+
+Metal5 over the tiles
+=====================
+
+The global router closes Metal5 in group B's cell columns because of a rule
+that it applies to the obstructions of macros (CLASS BLOCK) alone. Before
+it derates the layers, its top routing layer takes a copy of every macro
+obstruction on the layer below. With ``set_routing_layers -signal
+Metal2-Metal5``, every Metal4 rectangle of the tile abstract therefore also
+blocks Metal5. On a horizontal layer, a rectangle that spans a cell's
+height takes every track of the cell edge that crosses it, however narrow
+it is. The abstract's Metal4 supply stripes (5.8 um wide, since
+``write_abstract_lef`` merges each 1.8 um stripe with its vias and the
+wires beside it) run the tile's whole height every 50.4 um, so one cell
+column in seven has no Metal5 track. The router's grid in top-route-25's
+``5_1_grt.odb`` at y = 1,497.6 um, cells from x = 1,116.0 um (capacity and
+usage, where usage counts blocked tracks too)::
+
+    Metal4  15/10 15/9 15/14 15/5 15/6 15/4  15/5  15/11 15/15 ...
+    Metal5  17/5  17/7 17/18 17/7 17/6 17/14 17/17 17/14 17/17 ...
+
+The third cell, x = 1,130.4 um, is that of this line of the congestion
+report::
+
+    srcs: net:clktile_u_tile_r1_c0_1_net
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (1130.4000, 1497.6000) - (1137.6000, 1504.8000) on Layer -
+
+The router's source is not on the machine, so the rule was found from its
+behaviour: the six tiles were swapped in memory to masters read from edited
+copies of the abstract, four of group B's nets were routed on
+top-route-25's tree database, and the free tracks over ``u_tile_r0_c0``
+were summed from the router's grid (of 153,450 on Metal4 and 175,398 on
+Metal5). The earlier test found nothing because ``odb::dbBox_destroy`` on a
+master's obstruction returns without error and removes nothing: all 1,404
+Metal4 rectangles were still there after it.
+
+.. list-table:: Free tracks over ``u_tile_r0_c0``, four nets routed
+   :header-rows: 1
+
+   * - Abstract or setting
+     - Metal4
+     - Metal5
+     - Cell columns with no Metal5
+   * - the abstract as released
+     - 86,076
+     - 76,520
+     - 13
+   * - layer adjustments 0
+     - 107,790
+     - 93,853
+     - 13
+   * - no Metal1 to Metal3 obstructions
+     - 86,078
+     - 76,892
+     - 13
+   * - VDD and VSS pins cut to one 0.2 um square
+     - 86,075
+     - 96,745
+     - 13
+   * - no Metal4 obstructions
+     - 122,760
+     - 112,476
+     - 0
+   * - no Metal4 obstructions in the abstract, the same rectangles as route
+       obstructions of the top
+     - 89,548
+     - 112,476
+     - 0
+   * - the abstract as released, global routing up to TopMetal1 with no
+       TopMetal1 capacity
+     - 86,078
+     - 92,547
+     - 0
+
+Single rectangles over ``u_tile_r0_c2`` agree with the rule: a Metal4 strip
+1.8 um or 0.2 um wide leaves no Metal5 track on the edge that crosses it in
+every cell that it spans, so a narrower abstract would not help. Route
+obstructions of the top itself (``dbObstruction``) are not copied. The rule
+also closes Metal5 over the SRAMs, whose Metal4 obstructions cover their
+outlines: 40 of 21,074 Metal5 tracks were free over ``u_act_b0_m1``, though
+the SRAMs have no Metal5 obstruction.
+
+Fix
+---
+
+We give the global router TopMetal1 as its top layer, with an adjustment of
+1.0 so that it carries nothing, and keep the detailed router at Metal5
+(``flow/sa_top/route_layers.tcl``). Metal5 then lies between two layers and
+keeps its tracks. ``set_routing_layers`` also writes the range into the
+database, and the detailed router reads it from there (its own layer
+options are deprecated, DRT-0509), so the hook before global routing sets
+TopMetal1 and a hook before detailed routing sets Metal5 again.
+``fastroute.tcl`` stays as it was, so placement and the tree are unchanged,
+and the placed database still holds Metal5 as its top layer, which ``make
+top-check`` requires.
+
+The ECO keeps the single range of ``fastroute.tcl``. With the range
+switched before each of its routers, the second detailed route of the
+session (the first antenna round, 40 nets) stopped with
+``Error: eco.tcl, 515 vector<bool>::_M_fill_insert``, while the first one
+(1,319 nets) had routed. The ECO reroutes few nets, and its global routes
+had kept their overflow before as well.
+
+The alternative, the abstract's Metal4 rectangles moved into the top as
+route obstructions, gave the same overflow in a full global route of the
+netlist of top-route-25's ``5_1_grt.odb`` (13 against 45 unchanged, at 2
+threads without ORFS's pin-access step), but changes the tile's views and
+the top's floorplan.
+
+Top-route-26
+------------
+
+Probe top-route-26 ran the change on top-route-25's clock-stage database,
+which release run 6 repeated byte for byte, so its placement and tree are
+those of release 1.2, at the pinned thread counts. Global route, first
+pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (Metal3, Metal5)
+     - Wire (um)
+     - Metal5 resources
+   * - top-route-25 and release run 6
+     - 44 (6, 38)
+     - 5,308,876
+     - 1,428,650
+   * - top-route-26
+     - 8 (7, 1)
+     - 5,269,795
+     - 1,686,232
+
+The repair at global route inserted 154 buffers on 401 nets and 26 hold
+buffers (168, 414 and 30 in release run 6), and its setup slack by the
+flow's report was +0.117 ns (+0.115 ns). Detailed routing ended with no
+marker. The ECO's first pass started with no setup, hold, slew or
+capacitance miss, its clock step read a skew of 0.471 ns and added no
+chain, and its antenna rounds ended with one net, which the second pass
+cleared. The second pass ended with no miss by its own figures.
+
+``signoff run`` without the release bars printed SIGNOFF PASS for the top
+(31 checks, its record check against release 1.2's row within bounds):
+setup +0.021 ns at the slow corner (``u_out_engine/upper_q`` to
+``u_out_engine/beat_q[84]``, against +0.140 ns in release run 6), hold
++0.082 ns, recovery +0.872 ns, removal +0.166 ns, 320.1 mW, 4.398 m of
+wire, no electrical miss (worst tile pin slew 0.390 ns), and routing, drc
+(main rules), lvs and antenna clean. The tile, unchanged, signed off as
+before. The project's own checks on this build had not ended when this
+record was written, and no release run has carried the change.
+
+The setup margin fell by 0.119 ns, within the 0.144 ns that the record
+allows. The worst path lies in the output engine, not over the tiles, and
+we have not yet found whether the new routes or the detailed router's
+different choices elsewhere moved it. The 8 overflow left lie in one cell
+column of the partial-sum channel, x = 1,785.6 um, y = 172.8 to 396.0 um,
+where group A's kind of crowding remains.

@@ -14,6 +14,8 @@ puts "non-default rules removed from $cleared nets"
 
 source [file join [file dirname [file normalize [info script]]] .. lib pin_diodes.tcl]
 source [file join [file dirname [file normalize [info script]]] sram_regions.tcl]
+source [file join [file dirname [file normalize [info script]]] route_layers.tcl]
+global_route_layers
 
 # A first pass keeps global-routing overflow (flow/sa_top/route.mk). ORFS
 # passes -allow_congestion only to its first global_route call, and the

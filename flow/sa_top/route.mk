@@ -13,4 +13,4 @@
 # nets over the ratio. Detailed routing stops after 10 iterations.
 sa_top_route_settings = GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose" \
 	SKIP_INCREMENTAL_REPAIR=0 MAX_REPAIR_ANTENNAS_ITER_GRT= MAX_REPAIR_ANTENNAS_ITER_DRT= DETAILED_ROUTE_END_ITERATION=10 \
-	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sa_top/pre_route.tcl
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/sa_top/pre_route.tcl PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sa_top/pre_detail_route.tcl

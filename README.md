@@ -57,10 +57,17 @@ Open and known limits:
 - Margins: setup +0.140 ns and hold +0.083 ns at the top, setup
   +0.064 ns and hold +0.053 ns in the tile (release run 6).
 - Global route of the top ends with 44 overflow (Metal5 38), almost all
-  over the tiles of column c0 (release run 6; 67 in release 1.1). Its
-  cause is in runs/top_overflow.rst and it stays open. Detailed routing
-  and the ECO end with no marker, and sign-off's routing, drc and lvs
-  pass.
+  over the tiles of column c0 (release run 6; 67 in release 1.1). Detailed
+  routing and the ECO end with no marker, and sign-off's routing, drc and
+  lvs pass. The cause is the global router, which copies each macro
+  obstruction of the layer below its top layer onto the top layer, so the
+  tiles' Metal4 stripes closed Metal5 (runs/top_overflow.rst). The flow
+  after release 1.2 gives the global router an empty TopMetal1 as its top
+  layer: probe top-route-26, on release 1.2's clock-stage database, ended
+  its global route with 8 overflow, all in one column of the partial-sum
+  channel, and signed off without the release bars, with setup +0.021 ns
+  (+0.140 ns in release run 6). Its own checks had not ended when this
+  README was written, and no release run has carried the change.
 - The ECO's own reports time the flow's SDC, in which `scan_en` is free.
   After the second pass they showed eight scan-enable pins of self-test
   registers at up to -0.13 ns (release run 6; the `scan_en` tree, which
@@ -69,11 +76,10 @@ Open and known limits:
   sign-off, but both read worse than the layout is.
 - The kit's extra DRC rules: the tile's GDS of release run 4, which the
   release repeats, is clean with them (862 rules). On the top's GDS of
-  release 1.2 the main rules and four of the six parts of the extra rules
-  ended with no marker; the other two (LU.c and LU.c1 in one, 179 rules
-  in the other) had not ended after 5.6 hours when this README was
-  written, so the top's result with the extra rules is open
-  (runs/drc_extra.rst).
+  release 1.2 the main rules and five of the six parts of the extra rules
+  ended with no marker; the part with LU.c and LU.c1 had not ended after
+  6.4 hours when this README was written, so the top's result is open for
+  those two rules (runs/drc_extra.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -143,10 +149,10 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Register clock-pin slew, typical | 150 ps | top 86 ps, tile 32 ps (signoff clocks check) | release run 6, 45a33d4 | met |
 | Port skew | signoff's bars | worst 0.199 ns in function mode (at most 0.5), 0.199 ns on `clk` and 0.174 ns on `cfg_clk` in shift mode (at most 1.2) | release run 6, 45a33d4 | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.140 ns (func, slow), +17.656 ns (shift, slow), +2.429 ns (func, fast); hold +0.295 ns (slow), +0.083 ns (fast) | release run 6, 45a33d4, `make checks-flat-timing` | met |
-| Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61 | release run 6, 45a33d4; runs/top_overflow.rst | open |
+| Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61. The flow after release 1.2 (probe top-route-26, global routing up to an empty TopMetal1): 8, all in one column of the partial-sum channel | release run 6, 45a33d4; top-route-26; runs/top_overflow.rst | open; cause found, fix in the flow, not yet in a release |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 6, 45a33d4 | met |
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 6, 45a33d4 | met |
-| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and four of six extra parts clean (LU.a, LU.d, LU.d1 and 88 metal, via, fill and slot rules); LU.c, LU.c1 and 179 other rules not ended after 5.6 hours | runs/drc_extra.rst | tile met; top open |
+| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and five of six extra parts clean (every extra rule but LU.c and LU.c1, which had not ended after 6.4 hours) | runs/drc_extra.rst | tile met; top open |
 | Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.05 ps (`make views-check`) | release run 6, 45a33d4 | met |
 | Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast). Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 6, 45a33d4, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
 | Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 6, 45a33d4; release run 4, b5978ff | met |
