@@ -68,12 +68,19 @@ sa_top_placed := 3_6_place_repair_timing
 sa_tile_cores = $(NUM_CORES)
 sa_top_cores = $(TOP_CORES)
 
+# Layouts that a check run reads
+# With LAYOUT_BUILT=1, as tests/signoff.sh sets it for its check lanes, a
+# check reads the layouts that are there, and any flow stage that would run
+# stops make instead: lanes that run side by side must not each rebuild a
+# layout that the sign-off step left missing or out of date.
+layout_guard = $(if $(LAYOUT_BUILT),$(error $@: a flow stage would run, and LAYOUT_BUILT=1 reads the layouts that are there))
+
 # Flow through global placement
 # $(1) design
 define block_flow
 $(1)_work := $(CURDIR)/$(BUILD)/$(1)
 $(1)_results := $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
-$(1)_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_orfs = $$(layout_guard)$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) NUM_CORES=$$($(1)_cores) \
 	$$($(1)_settings)
 

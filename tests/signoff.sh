@@ -25,7 +25,10 @@ fi
 # Own checks of the results, in three lanes that write separate folders: the
 # hand-off views and their SDC check, the flat sta sessions, and the
 # bad-input demonstrations with the scan flushes. Each lane holds two or
-# three threads.
+# three threads. The lanes read the layouts that the steps above left and
+# build none (LAYOUT_BUILT, see the Makefile): after a failed flow each lane
+# would otherwise start the same flow stages at once, writing the same files.
+export LAYOUT_BUILT=1
 hand_off_lane() {
   step views make views
   step hand-off-sdc make views-check
