@@ -250,7 +250,9 @@ of the top beside it: 45 minutes for the tile and its views, then 4 hours
 14 minutes for the top's flow, both ECO passes and sign-off with the tile's
 sign-off (15 minutes) beside them, and 52 minutes for the views and own
 checks in their lanes. Release 1.1's run took 4 hours 9 minutes with less
-beside it. The drc decks run without the kit's extra rules, which a
+beside it. The lanes build no layout (`LAYOUT_BUILT=1`): where a flow stage
+failed, a check that needs its result fails instead of starting the stage
+again in each lane at once. The drc decks run without the kit's extra rules, which a
 release of this size leaves out (runs/drc_extra.rst).
 `runs/signoff.csv` is written by a run of its own with `--record`, since
 the command refuses it at a release.
