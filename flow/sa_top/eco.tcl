@@ -45,10 +45,59 @@ proc report_eco_figures {stage} {
             set report $::env(REPORTS_DIR)/eco_${stage}_${kind}_${corner}.rpt
             report_check_types -scenes $corner -max_$kind -violators > $report
             lassign [count_violators $report] count worst
-            puts [format "ECO %s %s %s: %d pins" $stage $kind $corner $count]
+            if {$kind eq "fanout"} {
+                set gates_over [llength [fanout_pins_over $report 1]]
+                puts [format "ECO %s %s %s: %d pins, %d with antenna diodes left out" \
+                    $stage $kind $corner $count $gates_over]
+            } else {
+                puts [format "ECO %s %s %s: %d pins" $stage $kind $corner $count]
+            }
         }
     }
     puts "ECO $stage antenna: [check_antennas -report_file $::env(REPORTS_DIR)/eco_${stage}_antenna.rpt] nets"
+}
+
+# Antenna diodes and the fanout limit
+# The tools count each antenna diode on a net as a load, and sign-off does
+# not. fanout_pins_over reads a fanout violator report and returns each
+# driver pin with its net and the report's limit; with gates_only set, only
+# the pins whose nets stay over the limit with the diodes left out.
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+proc gate_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [is_diode [$iterm getInst]]} continue
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc output_ports {net} {
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
+    }
+    return $ports
+}
+proc fanout_pins_over {report gates_only} {
+    set pins {}
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-[0-9]+ \(VIOLATED\)} $line -> name limit fanout]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            # A port drives the net: it counts as the report gives it
+            lappend pins [list $name NULL $limit]
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set gates [expr {[llength [gate_loads $net]] + [llength [output_ports $net]]}]
+        if {$gates_only && $gates <= $limit} continue
+        lappend pins [list $name $net $limit]
+    }
+    close $stream
+    return $pins
 }
 
 # Net snapshots
@@ -164,6 +213,49 @@ foreach name $routed_slew_pins {
     buffer_at_pin $pin sg13g2_buf_4 slew_edge
 }
 
+# Diodes out of the repair
+# After the first pass's antenna repair, top-route-26's second pass found 26
+# driver pins over the fanout limit of 8, none of them with the diodes left
+# out. Its fanout repair split u_out_engine/net23528 (seven gates and five
+# diodes over 700 um) into a buf_1 that drove four diodes alone and a buf_1
+# in series with all seven gates; sign-off's worst setup path (upper_q to
+# beat_q[84], +0.021 ns) ran through the latter at a 1.12 ns edge. The
+# diodes of each net that is over the limit only with them leave it while
+# the repair runs, and each returns to the net of the gate that it stood
+# nearest to, so that it protects the same gate. A diode whose gate the
+# repair removed is removed too; the antenna repair below judges every net
+# again.
+set detached {}
+set detached_nets 0
+foreach entry [fanout_pins_over $::env(REPORTS_DIR)/eco_before_fanout_slow.rpt 0] {
+    lassign $entry name net limit
+    if {$net eq "NULL"} continue
+    set gates [gate_loads $net]
+    if {[llength $gates] + [llength [output_ports $net]] > $limit} continue
+    if {[llength $gates] == 0} {
+        error "ECO: $name drives only antenna diodes"
+    }
+    incr detached_nets
+    foreach iterm [$net getITerms] {
+        set diode [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![is_diode $diode]} continue
+        lassign [$diode getLocation] x y
+        set nearest {}
+        set best 1e30
+        foreach gate $gates {
+            lassign [[$gate getInst] getLocation] gx gy
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest [list [[$gate getInst] getName] [[$gate getMTerm] getName]]
+            }
+        }
+        lappend detached [list [$diode getName] [[$iterm getMTerm] getName] {*}$nearest]
+        $iterm disconnect
+    }
+}
+puts "ECO antenna diodes: [llength $detached] left $detached_nets nets for the repair"
+
 # Electrical margins
 # Sign-off extracts the slow corner at maximum RC and reads slews and loads
 # above the flow's nominal figures: after top-route-9's ECO it found 33
@@ -211,6 +303,26 @@ set ::env(HOLD_SLACK_MARGIN) 0.12
 repair_timing_helper -hold
 set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper -setup
+
+# Diodes back beside their gates
+set returned 0
+set removed 0
+foreach entry $detached {
+    lassign $entry diode_name diode_pin gate_name gate_pin
+    set diode [$block findInst $diode_name]
+    set gate [$block findInst $gate_name]
+    if {$diode eq "NULL"} {
+        error "ECO: antenna diode $diode_name lost during the repair"
+    }
+    if {$gate eq "NULL" || [[$gate findITerm $gate_pin] getNet] eq "NULL"} {
+        odb::dbInst_destroy $diode
+        incr removed
+        continue
+    }
+    [$diode findITerm $diode_pin] connect [[$gate findITerm $gate_pin] getNet]
+    incr returned
+}
+puts "ECO antenna diodes: $returned returned beside their gates, $removed removed with their gates"
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
 # Reset synchronizers' removal
