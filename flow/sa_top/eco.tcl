@@ -17,14 +17,17 @@ set block [ord::get_db_block]
 
 # Figures before and after
 # Endpoints, slack and electrical misses are counted from the tool's own
-# violator reports, which are kept beside the log.
+# violator reports, which are kept beside the log. A fanout report leaves the
+# slack column blank where the fanout is one over the limit (a line such as
+# "place22407/X  8  9  (VIOLATED)"): such a line counts, with no slack.
 proc count_violators {report} {
     set count 0
     set worst 0.0
     set stream [open $report]
     while {[gets $stream line] >= 0} {
-        if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
-            incr count
+        if {![regexp {\(VIOLATED\)\s*$} $line]} continue
+        incr count
+        if {[regexp {\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
             set worst [expr {min($worst, $slack)}]
         }
     }
@@ -84,7 +87,7 @@ proc fanout_pins_over {report gates_only} {
     set pins {}
     set stream [open $report]
     while {[gets $stream line] >= 0} {
-        if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+-[0-9]+ \(VIOLATED\)} $line -> name limit fanout]} continue
+        if {![regexp {^(\S+)\s+([0-9]+)\s+([0-9]+)\s+(-[0-9]+\s+)?\(VIOLATED\)} $line -> name limit fanout]} continue
         set pin [get_pins -quiet $name]
         if {[llength $pin] != 1} {
             # A port drives the net: it counts as the report gives it
@@ -155,7 +158,7 @@ report_eco_figures before
 set routed_slew_pins {}
 set stream [open $::env(REPORTS_DIR)/eco_before_slew_slow.rpt]
 while {[gets $stream line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+\s+)?\(VIOLATED\)} $line -> name]} {
         lappend routed_slew_pins $name
     }
 }
