@@ -2,6 +2,28 @@
 Yasawa-SA release notes
 ========================
 
+Changes on main since release 1.2
+=================================
+
+These changes are on main and in no release yet. A release needs its own
+``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout.
+
+* Global routing of the top up to an empty TopMetal1, detailed routing
+  kept at Metal5 (cb62813): the global router copied each Metal4
+  obstruction of the tile abstract onto Metal5. Probe top-route-26 ended
+  its global route with 8 overflow instead of 44 (runs/top_overflow.rst).
+* The ECO's fanout repair no longer counts antenna diodes as loads
+  (deabee3, fd2a028). In release 1.2 and top-route-26 its second pass
+  split nets that were over the limit only with their diodes and put
+  buffers in series with their gates; release 1.2's worst setup path runs
+  through one. Probe top-route-28 (top-route-26's layout through the first
+  ECO pass, then the fixed second pass): setup +0.250 ns and hold
+  +0.081 ns at sign-off, against +0.021 and +0.082 ns in top-route-26 and
+  +0.140 and +0.083 ns in release 1.2 (runs/eco_diodes.rst).
+* ``make signoff``'s check lanes build no layout (54bd393): after a failed
+  flow stage, a check that needs its result fails instead of each lane
+  starting the stage again at once.
+
 Release 1.2
 ===========
 

@@ -565,13 +565,33 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
    * - top-route-26 (probe)
      - after e8840e5 (global routing up to an empty TopMetal1, detailed routing at Metal5)
      - sa_top
-     - from top-route-25's clock-stage database (release 1.2's), at the pinned thread counts: global route, detailed route, both ECO passes and sign-off without the release bars; the project's own checks had not ended at the record
+     - from top-route-25's clock-stage database (release 1.2's), at the pinned thread counts: global route, detailed route, both ECO passes and sign-off without the release bars; five own checks passed before a stop of the machine ended the others
      - top +0.021 (sign-off, slow)
      - 0
      - top +0.082 (func, fast), recovery +0.872, removal +0.166
      - 8 (Metal3 7, Metal5 1), all at x = 1,785.6 um in the partial-sum channel
      - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean
      - top SIGNOFF PASS (31, record within bounds); tile SIGNOFF PASS (29)
+   * - top-route-27 (probe)
+     - deabee3 (antenna diodes out of the ECO's repair)
+     - sa_top
+     - top-route-26's first ECO pass, then the second pass, final report and GDS, and sign-off's timing checks; the full sign-off was stopped for top-route-28
+     - top +0.245 (sign-off, slow)
+     - 0
+     - top +0.082 (func, fast)
+     - 8 (top-route-26's)
+     - not checked
+     - timing checks pass; 230 diodes out of 26 nets, 29 repair buffers (88 in top-route-26), 8 nets still split (runs/eco_diodes.rst)
+   * - top-route-28 (probe)
+     - fd2a028 (the ECO reads fanout lines with a blank slack)
+     - sa_top
+     - top-route-26's first ECO pass, then the second pass, final report and GDS, sign-off without the release bars and ``tests/signoff.sh --checks`` on its results
+     - top +0.250 (sign-off and flat timing)
+     - 0
+     - top +0.081 (func, fast), recovery +0.848, removal +0.164
+     - 8 (top-route-26's)
+     - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean; flat clock skew 0.428 (slow) and 0.245 (fast), insertion 3.403; view-vs-flat: no bus over 10 ps
+     - top SIGNOFF PASS (31, record within bounds); 15 of 15 own checks pass; 252 diodes out of 34 nets, 18 repair buffers (runs/eco_diodes.rst)
 
 Records:
 
@@ -602,6 +622,8 @@ Records:
 * ``top_overflow.rst``: the top's global-route overflow, its groups and
   causes.
 * ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
+* ``eco_diodes.rst``: antenna diodes in the ECO's fanout repair, the cause
+  of top-route-26's setup margin, and probes top-route-27 and -28.
 * ``sa_top_routed.png``: the routed top of release run 6 (release 1.2),
   scaled from the flow's own image of the ECO's second pass; it is the same
   layout as top-route-25's.

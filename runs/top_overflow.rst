@@ -423,12 +423,16 @@ setup +0.021 ns at the slow corner (``u_out_engine/upper_q`` to
 +0.082 ns, recovery +0.872 ns, removal +0.166 ns, 320.1 mW, 4.398 m of
 wire, no electrical miss (worst tile pin slew 0.390 ns), and routing, drc
 (main rules), lvs and antenna clean. The tile, unchanged, signed off as
-before. The project's own checks on this build had not ended when this
-record was written, and no release run has carried the change.
+before. Of the project's own checks on this build, five passed (flat
+timing, the hand-off views, the failing-input demonstrations, the tile's
+scan flush and its failing demonstration) before a stop of the machine
+ended the others. No release run has carried the change.
 
 The setup margin fell by 0.119 ns, within the 0.144 ns that the record
-allows. The worst path lies in the output engine, not over the tiles, and
-we have not yet found whether the new routes or the detailed router's
-different choices elsewhere moved it. The 8 overflow left lie in one cell
+allows. The cause was not the new routes but the ECO's second pass, whose
+fanout repair counted antenna diodes as loads and put a buf_1 in series
+on that path (runs/eco_diodes.rst). With the ECO's fix, probe
+top-route-28, from this run's first ECO pass, signed off at +0.250 ns.
+The 8 overflow left lie in one cell
 column of the partial-sum channel, x = 1,785.6 um, y = 172.8 to 396.0 um,
 where group A's kind of crowding remains.

@@ -65,15 +65,26 @@ Open and known limits:
   after release 1.2 gives the global router an empty TopMetal1 as its top
   layer: probe top-route-26, on release 1.2's clock-stage database, ended
   its global route with 8 overflow, all in one column of the partial-sum
-  channel, and signed off without the release bars, with setup +0.021 ns
-  (+0.140 ns in release run 6). Its own checks had not ended when this
-  README was written, and no release run has carried the change.
+  channel, and signed off without the release bars. Its setup margin
+  (+0.021 ns) was lost in the ECO, not in the routes (next item). No
+  release run has carried the change.
+- Release 1.2's ECO counted antenna diodes as loads in its fanout repair,
+  as the tools' reports do and sign-off does not, and split nets that
+  were over the limit only with their diodes, putting buffers in series
+  with their gates: release 1.2's worst setup path (+0.140 ns) runs
+  through one, and top-route-26's (+0.021 ns) through a buf_1 with a
+  1.12 ns edge. Since fd2a028 such diodes leave their nets while the ECO
+  repairs (runs/eco_diodes.rst). Probe top-route-28, top-route-26's
+  layout through the first ECO pass and then the fixed second pass,
+  signed off without the release bars at setup +0.250 ns and hold
+  +0.081 ns. No release run has carried the change.
 - The ECO's own reports time the flow's SDC, in which `scan_en` is free.
   After the second pass they showed eight scan-enable pins of self-test
   registers at up to -0.13 ns (release run 6; the `scan_en` tree, which
-  sign-off holds constant in each mode, so sign-off did not time it); the
-  ECO's fanout report also counts antenna diodes. Neither report decides
-  sign-off, but both read worse than the layout is.
+  sign-off holds constant in each mode, so sign-off did not time it). This
+  report does not decide sign-off, but reads worse than the layout is. The
+  ECO's fanout figures give the count with antenna diodes and, since
+  deabee3, also without them (none in top-route-28).
 - The kit's extra DRC rules: the tile's GDS of release run 4, which the
   release repeats, is clean with them (862 rules). On the top's GDS of
   release 1.2 the main rules and five of the six parts of the extra rules
@@ -92,7 +103,7 @@ Open and known limits:
   one read path (proved equivalent in an earlier draw, time-out in this
   one), and `u_selftest.seeding_q` never reset, which release run 4 set
   aside and which release run 6 and top-route-25 found surviving with
-  either bench. We take it as equivalent, by reasoning and without a
+  either bench. It is taken as equivalent, by reasoning and without a
   proof: with the mutant, `seeding_q` can hold or take a 1 during a reset,
   but it feeds only the pattern generators, whose clock gate stays closed
   while `busy_q` is 0 (in reset and at the first edge after it), and the
@@ -143,7 +154,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Release run's time | about six hours | 5 hours 52 minutes (21,091 s), with the extra-rules DRC and a probe of the top beside it for most of the time (runs/release.rst) | release run 6, 45a33d4 | met |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 6, 45a33d4 (tile-route-2 repeated) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 6, 45a33d4 | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack +0.140 ns, `u_host/u_regs/inject_bit_a_q[2]` to `g_drain[2].u_drain_column/port_b_data_q[29]` (release 1.1: +0.061 ns) | release run 6, 45a33d4 | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack +0.140 ns, `u_host/u_regs/inject_bit_a_q[2]` to `g_drain[2].u_drain_column/port_b_data_q[29]` (release 1.1: +0.061 ns). The flow on main after release 1.2 (probe top-route-28, with the ECO's diode fix): +0.250 ns | release run 6, 45a33d4; top-route-28, fd2a028 (runs/eco_diodes.rst) | met |
 | Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.083 ns (fast), recovery +0.931 ns (slow), removal +0.146 ns (shift, fast) | release run 6, 45a33d4 | met |
 | Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.387 ns; skew 0.451 ns at the slow corner, 0.262 ns at the fast corner over 15,924 sinks (release run 3: 0.481 ns and 0.241 ns; release run 4: 0.616 ns and 0.306 ns) | release run 6, 45a33d4, `make checks-clock-tree` | met |
 | Register clock-pin slew, typical | 150 ps | top 86 ps, tile 32 ps (signoff clocks check) | release run 6, 45a33d4 | met |
