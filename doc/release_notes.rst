@@ -20,6 +20,8 @@ These changes are on main and in no release yet. A release needs its own
   ECO pass, then the fixed second pass): setup +0.250 ns and hold
   +0.081 ns at sign-off, against +0.021 and +0.082 ns in top-route-26 and
   +0.140 and +0.083 ns in release 1.2 (runs/eco_diodes.rst).
+  Top-route-29, ``make signoff-top`` on main from top-route-26's routed
+  database, repeated top-route-28 exactly.
 * ``make signoff``'s check lanes build no layout (54bd393): after a failed
   flow stage, a check that needs its result fails instead of each lane
   starting the stage again at once.
@@ -113,8 +115,9 @@ Known limits
 * The kit's extra DRC rules are left out of the release run at both
   levels, as the ``signoff`` command does at this size. The tile's GDS is
   clean with them. On the top's GDS, five of their six parts ended with no
-  marker, and the part with LU.c and LU.c1 had not ended after 6.4 hours
-  at the time of writing (runs/drc_extra.rst).
+  marker, and the part with LU.c and LU.c1 ended in neither of two runs
+  (6.4 hours, then over 4.8 hours), so those two rules are open at the top
+  (runs/drc_extra.rst).
 * The ECO's own reports time ``scan_en`` as a free input and count antenna
   diodes as fanout, so they read worse than the layout is. Sign-off, which
   holds ``scan_en`` constant in each mode and counts diodes as load,

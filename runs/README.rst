@@ -592,6 +592,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 8 (top-route-26's)
      - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean; flat clock skew 0.428 (slow) and 0.245 (fast), insertion 3.403; view-vs-flat: no bus over 10 ps
      - top SIGNOFF PASS (31, record within bounds); 15 of 15 own checks pass; 252 diodes out of 34 nets, 18 repair buffers (runs/eco_diodes.rst)
+   * - top-route-29 (probe)
+     - 9011a43
+     - sa_top
+     - ``make signoff-top`` in a copy of top-route-26's build folder: both ECO passes from top-route-26's routed database, the final report and GDS, and sign-off without the release bars
+     - top +0.250 (sign-off, slow)
+     - 0
+     - top +0.081 (func, fast)
+     - 8 (top-route-26's)
+     - first pass byte-identical to top-route-26's, second pass to top-route-28's (GDS the same, dates aside)
+     - top SIGNOFF PASS (31, record within bounds), every figure equal to top-route-28's
 
 Records:
 
@@ -623,7 +633,7 @@ Records:
   causes.
 * ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
 * ``eco_diodes.rst``: antenna diodes in the ECO's fanout repair, the cause
-  of top-route-26's setup margin, and probes top-route-27 and -28.
+  of top-route-26's setup margin, and probes top-route-27 to -29.
 * ``sa_top_routed.png``: the routed top of release run 6 (release 1.2),
   scaled from the flow's own image of the ECO's second pass; it is the same
   layout as top-route-25's.

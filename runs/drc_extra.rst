@@ -92,3 +92,59 @@ it started; KLayout writes its log and report only at the end. The top's
 result with the extra rules is therefore open for those two latch-up rules
 alone. A marker found there would be fixed in the layout, since IHP allows
 no waiver.
+
+Second run on release 1.2's top
+-------------------------------
+
+A stop of the machine ended that run with the LU.c/LU.c1 part unfinished.
+The same command ran again on release run 6's own top GDS (the release
+build's ``eco2/6_final.gds``), started at 13:45 UTC at normal priority
+with 4 jobs beside the probes of the ECO's diode fix. Its parts started
+at 13:58 UTC, the extra parts first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Markers
+     - Time (s)
+   * - extra1 (LU.a)
+     - 0
+     - 3,777
+   * - extra2 (LU.d)
+     - 0
+     - 2,082
+   * - extra3 (LU.d1)
+     - 0
+     - 1,652
+   * - extra5 (88 metal, via, fill and slot rules)
+     - 0
+     - 980
+   * - front, back and wells (the main rules)
+     - 0
+     - 833, 1,191 and 1,256
+   * - extra0 (179 rules)
+     - 0
+     - 13,603
+   * - extra4 (LU.c, LU.c1)
+     - not ended
+     - over 17,000
+
+The part with LU.c and LU.c1 had not ended at 18:45 UTC, when this record
+was written; in the first run it ran for 6 h 25 min without ending.
+KLayout writes its log and report only at the end. The part runs the
+kit's two rules flat on one thread: each takes the contacts of every tie
+that abuts an active area and grows them inside the active area in
+0.21 um steps up to 6 um, over the whole die, and compares the result
+with the tie. The command offers no other mode for it, and a session
+ends at eight hours, so at this rate the top's result for these two
+rules cannot be had from it. They stay open at the top.
+
+As a stand-in of the project's own, the kit's maximal deck (every rule,
+LU.c and LU.c1 among them) was started directly in KLayout's deep mode,
+with 3 threads, on the same checked GDS at 13:59 UTC. It had not ended
+at 18:45 UTC either.
+
+Every other rule of the kit, main and extra, is clean on release 1.2's
+top GDS, and every rule is clean on its tile GDS.
+

@@ -6,7 +6,7 @@ Probe top-route-26 (global routing up to an empty TopMetal1, commit
 cb62813) signed off with setup +0.021 ns at the slow corner, against
 +0.140 ns in release 1.2, whose layout differs only from global routing
 on. This record gives the cause and the fix (deabee3, fd2a028) and the
-probes that judged them, top-route-27 and top-route-28.
+probes that judged them, top-route-27 to top-route-29.
 
 The path
 ========
@@ -119,8 +119,21 @@ checks: flat timing setup +0.250 ns and hold +0.081 ns, flat clock skew
 up to 3.403 ns, no tile input bus over 10 ps between the views and flat
 timing, and every hand-off SDC within 0.06 ps of sign-off.
 
+Top-route-29
+============
+
+``make signoff-top`` on main at 9011a43, in a copy of top-route-26's build
+folder, reran both ECO passes from top-route-26's routed database and then
+sign-off, as a release run does after global and detailed routing. The
+first pass found no fanout pin before its repair and moved no diode; its
+database is byte-identical to top-route-26's first pass, and its extracted
+parasitics differ only in the date line. The second pass's database is
+byte-identical to top-route-28's, and the GDS is the same once the dates
+in its headers are set aside. Sign-off without the release bars printed SIGNOFF PASS
+(31 checks, the record check within bounds), with every figure of its
+report equal to top-route-28's but the RTL simulation's run time.
+
 No release run has carried the fix. A full run of main from a clean
-checkout reruns every stage; at the pinned thread counts it is expected to
-repeat top-route-26 up to the first ECO pass (which the fix leaves alone,
-as it found no fanout pin) and top-route-28 after it. The next release run
-will show whether it does.
+checkout reruns every stage before the ECO as well; at the pinned thread
+counts it is expected to repeat top-route-26 up to the routed database and
+top-route-29 after it. The next release run will show whether it does.

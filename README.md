@@ -32,6 +32,10 @@ and for `sa_top` (31 checks), both with the release bars, and every step of
 most of the time. It is the latest signed-off release. Release 1.1 is
 a79999a (release run 3) and release 1.0 (b0568d2) signed off the tile only.
 The repository holds no tags, so releases are named by their commits.
+Main has changed since release 1.2: the top's global routing layers, the
+ECO's handling of antenna diodes and the check lanes of `make signoff`
+(doc/release_notes.rst). Probes top-route-26 to -29 signed these changes
+off without the release bars; no release run has carried them yet.
 
 Release 1.2 carries, against release 1.1:
 
@@ -77,7 +81,9 @@ Open and known limits:
   repairs (runs/eco_diodes.rst). Probe top-route-28, top-route-26's
   layout through the first ECO pass and then the fixed second pass,
   signed off without the release bars at setup +0.250 ns and hold
-  +0.081 ns. No release run has carried the change.
+  +0.081 ns, and passed 15 of 15 own checks; top-route-29, `make
+  signoff-top` on main (9011a43) from top-route-26's routed database,
+  repeated it exactly. No release run has carried the change.
 - The ECO's own reports time the flow's SDC, in which `scan_en` is free.
   After the second pass they showed eight scan-enable pins of self-test
   registers at up to -0.13 ns (release run 6; the `scan_en` tree, which
@@ -88,9 +94,11 @@ Open and known limits:
 - The kit's extra DRC rules: the tile's GDS of release run 4, which the
   release repeats, is clean with them (862 rules). On the top's GDS of
   release 1.2 the main rules and five of the six parts of the extra rules
-  ended with no marker; the part with LU.c and LU.c1 had not ended after
-  6.4 hours when this README was written, so the top's result is open for
-  those two rules (runs/drc_extra.rst).
+  ended with no marker, in two runs. The part with LU.c and LU.c1, which
+  the command runs flat on one thread, ended in neither: a stop of the
+  machine ended the first after 6.4 hours, and the second had run for
+  4.8 hours when this README was written. The top's result for those two
+  rules is open (runs/drc_extra.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -163,7 +171,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61. The flow after release 1.2 (probe top-route-26, global routing up to an empty TopMetal1): 8, all in one column of the partial-sum channel | release run 6, 45a33d4; top-route-26; runs/top_overflow.rst | open; cause found, fix in the flow, not yet in a release |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 6, 45a33d4 | met |
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 6, 45a33d4 | met |
-| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and five of six extra parts clean (every extra rule but LU.c and LU.c1, which had not ended after 6.4 hours) | runs/drc_extra.rst | tile met; top open |
+| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and five of six extra parts clean in two runs (every extra rule but LU.c and LU.c1, whose part ended in neither run: 6.4 hours, then over 4.8 hours) | runs/drc_extra.rst | tile met; top open for LU.c and LU.c1 |
 | Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.05 ps (`make views-check`) | release run 6, 45a33d4 | met |
 | Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast). Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 6, 45a33d4, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
 | Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 6, 45a33d4; release run 4, b5978ff | met |
