@@ -114,10 +114,9 @@ Known limits
   ECO end with no marker, and sign-off's routing, drc and lvs pass.
 * The kit's extra DRC rules are left out of the release run at both
   levels, as the ``signoff`` command does at this size. The tile's GDS is
-  clean with them. On the top's GDS, five of their six parts ended with no
-  marker, and the part with LU.c and LU.c1 ended in neither of two runs
-  (6.4 hours, then over 4.8 hours), so those two rules are open at the top
-  (runs/drc_extra.rst).
+  clean with them, and so is the top's, in a run of the command's drc
+  check with them in (its LU.c/LU.c1 part took 6.5 hours;
+  runs/drc_extra.rst).
 * The ECO's own reports time ``scan_en`` as a free input and count antenna
   diodes as fanout, so they read worse than the layout is. Sign-off, which
   holds ``scan_en`` constant in each mode and counts diodes as load,

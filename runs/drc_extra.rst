@@ -88,10 +88,9 @@ clean, and so did five of the extra parts:
      - 20,481
 
 The part with LU.c and LU.c1 had not ended at 13:25 UTC, 6 h 25 min after
-it started; KLayout writes its log and report only at the end. The top's
-result with the extra rules is therefore open for those two latch-up rules
-alone. A marker found there would be fixed in the layout, since IHP allows
-no waiver.
+it started; KLayout writes its log and report only at the end, and a stop
+of the machine ended it. That left the top's result open for those two
+latch-up rules alone, until the second run below.
 
 Second run on release 1.2's top
 -------------------------------
@@ -127,24 +126,23 @@ at 13:58 UTC, the extra parts first:
      - 0
      - 13,603
    * - extra4 (LU.c, LU.c1)
-     - not ended
-     - over 17,000
+     - 0
+     - 23,562
 
-The part with LU.c and LU.c1 had not ended at 18:45 UTC, when this record
-was written; in the first run it ran for 6 h 25 min without ending.
-KLayout writes its log and report only at the end. The part runs the
-kit's two rules flat on one thread: each takes the contacts of every tie
-that abuts an active area and grows them inside the active area in
-0.21 um steps up to 6 um, over the whole die, and compares the result
-with the tie. The command offers no other mode for it, and a session
-ends at eight hours, so at this rate the top's result for these two
-rules cannot be had from it. They stay open at the top.
+The part with LU.c and LU.c1 ended at 20:31 UTC, 6 h 33 min after it
+started, with no marker (``Rule LU.c: 0 error(s)``, ``Rule LU.c1: 0
+error(s)``); in the first run a stop of the machine had ended it after
+6 h 25 min. The command's drc check then passed (3 of 3 items, 24,392 s)
+with the extra rules in, on release 1.2's top GDS. The part runs the kit's
+two rules flat on one thread: each takes the contacts of every tie that
+abuts an active area and grows them inside the active area in 0.21 um
+steps up to 6 um, over the whole die, so it needs most of a session and
+should be started at a session's beginning.
 
-As a stand-in of the project's own, the kit's maximal deck (every rule,
-LU.c and LU.c1 among them) was started directly in KLayout's deep mode,
-with 3 threads, on the same checked GDS at 13:59 UTC. It had not ended
-at 18:45 UTC either.
+A stand-in of the project's own, the kit's maximal deck run directly in
+KLayout's deep mode with 3 threads on the same checked GDS from 13:59 UTC,
+had not ended when the command's part did, and was stopped then without a
+result.
 
-Every other rule of the kit, main and extra, is clean on release 1.2's
-top GDS, and every rule is clean on its tile GDS.
-
+Every rule of the kit, main and extra, is clean on release 1.2's top GDS
+and on its tile GDS.

@@ -91,14 +91,11 @@ Open and known limits:
   report does not decide sign-off, but reads worse than the layout is. The
   ECO's fanout figures give the count with antenna diodes and, since
   deabee3, also without them (none in top-route-28).
-- The kit's extra DRC rules: the tile's GDS of release run 4, which the
-  release repeats, is clean with them (862 rules). On the top's GDS of
-  release 1.2 the main rules and five of the six parts of the extra rules
-  ended with no marker, in two runs. The part with LU.c and LU.c1, which
-  the command runs flat on one thread, ended in neither: a stop of the
-  machine ended the first after 6.4 hours, and the second had run for
-  4.8 hours when this README was written. The top's result for those two
-  rules is open (runs/drc_extra.rst).
+- The kit's extra DRC rules are left out of the release run at both levels,
+  as the command does at this size, and were run once on each level's
+  release GDS in runs of their own: both are clean with them (tile: 862
+  rules; top: the part with LU.c and LU.c1, flat on one thread, took
+  6.5 hours; runs/drc_extra.rst).
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -171,7 +168,7 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61. The flow after release 1.2 (probe top-route-26, global routing up to an empty TopMetal1): 8, all in one column of the partial-sum channel | release run 6, 45a33d4; top-route-26; runs/top_overflow.rst | open; cause found, fix in the flow, not yet in a release |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 6, 45a33d4 | met |
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 6, 45a33d4 | met |
-| DRC, the kit's extra rules | no marker | tile: none (862 rules, release run 4's tile GDS, the same as release run 6's). Top, release 1.2's GDS: main rules and five of six extra parts clean in two runs (every extra rule but LU.c and LU.c1, whose part ended in neither run: 6.4 hours, then over 4.8 hours) | runs/drc_extra.rst | tile met; top open for LU.c and LU.c1 |
+| DRC, the kit's extra rules | no marker | none at either level: tile 862 rules on release run 4's tile GDS, the same as release run 6's; top on release 1.2's GDS, every extra part clean, the LU.c/LU.c1 part in 23,562 s | runs/drc_extra.rst | met |
 | Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.05 ps (`make views-check`) | release run 6, 45a33d4 | met |
 | Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast). Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 6, 45a33d4, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
 | Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 6, 45a33d4; release run 4, b5978ff | met |
