@@ -153,6 +153,7 @@ Clocks
      - 40 ns
      - register port and one scan chain
 
+``cfg_clk`` may stop while no register access and no reset is under way.
 Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
@@ -283,7 +284,7 @@ the configuration reset must see the compute side drop its acknowledge.
    * - ``rst_n``
      - 4 ``clk`` periods (28.8 ns)
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer (80 ns
+     - 4 ``cfg_clk`` periods and 5 ``clk`` periods, whichever is longer (80 ns
        at the nominal clocks)
 
 With both resets asserted, as at power-up, every interface behaves as for

@@ -50,7 +50,7 @@ Top ports
      - 11
      - in
      - ``clk``
-     - packet header, read on first beats only
+     - packet header on first beats, bit 10 low on the others
    * - ``s_axis_tvalid``
      - 1
      - in
@@ -783,9 +783,10 @@ bank or any slot, has the enabled bits inverted, and ARM then clears. Bit
 indexes follow the codeword layout of the specification, Buffers and ECC. Two
 enabled flips with the same index invert that bit once, and an index beyond the
 codeword (39 bits or 30 bits) flips nothing. A lane or class that is not
-written (for example CLASS 3) leaves ARM set. For example, 0x0000_4528 flips
-bit 5 of the next codeword written to activation macro 2, a single error that
-the next read corrects and counts.
+written (for example CLASS 3) leaves ARM set. A weight beat writes its lower
+row (START + 2n) first, so an injection armed before the beat hits that row.
+For example, 0x0000_4528 flips bit 5 of the next codeword written to activation
+macro 2, a single error that the next read corrects and counts.
 
 PASS_COUNT
 ----------
@@ -808,7 +809,8 @@ SIGNATURE0 to SIGNATURE8, ACT_SIG_IN and ACT_SIG_OUT
 ----------------------------------------------------
 
 SIGNATURE0 to SIGNATURE8, ACT_SIG_IN and ACT_SIG_OUT hold the signatures of the
-last self-test run.
+last self-test run. While a self-test runs they read the running MISRs, which
+each run clears at its start.
 
 .. list-table::
    :header-rows: 1
@@ -857,20 +859,32 @@ where a first beat is expected.
      - FIRST
      - start of a packet
 
-Inside a packet ``s_axis_tuser`` is ignored, and the packet ends with the beat
-that has ``s_axis_tlast`` set. Activation beat n is the vector at address
-START + n, with byte i for array row i. Weight beat n holds row START + 2n in
-bytes 0 to 7 and row START + 2n + 1 in bytes 8 to 15, with byte j of a row for
-logical column j. Weight beats are accepted at most every other cycle.
+Inside a packet the slave ignores ``s_axis_tuser``, but bit 10 must be 0 on
+every beat except the first, because after a compute reset the slave takes any
+beat with it set as a first beat. The packet ends with the beat that has
+``s_axis_tlast`` set. Activation beat n is the vector at address START + n,
+with byte i for array row i. Weight beat n holds row START + 2n in bytes 0 to 7
+and row START + 2n + 1 in bytes 8 to 15, with byte j of a row for logical
+column j. A packet writes only the addresses it carries, and the rest of the
+bank keeps its contents.
 
-* A first beat for a bank that is not empty is not accepted (``s_axis_tready``
-  low) until the bank is empty.
+The slave holds up to two beats in its pin and skid registers. It writes one
+vector or one weight row per cycle, so with both registers full it takes one
+weight beat every other cycle, and a beat behind a weight beat waits for it.
+When they are free, as after a pause or behind activation beats, it takes two
+weight beats in consecutive cycles.
+
+* A first beat for a bank that is not empty is not written until the bank is
+  empty. The slave takes that beat and at most one more, and then holds
+  ``s_axis_tready`` low.
 * A beat without ``s_axis_tuser[10]`` where a first beat is expected is
   accepted and dropped. This is how the slave finds the next packet after a
   compute reset.
-* A packet that addresses a vector or row above 255 sets PACKET_OVERFLOW. The
-  rest of it, up to TLAST, is accepted and dropped, and the bank is empty once
-  the packet has ended.
+* A packet that addresses a vector or row above 255 sets PACKET_OVERFLOW. Its
+  vectors or rows below 256 are written. The rest of the packet, up to TLAST,
+  is accepted and dropped, and the bank is empty meanwhile. When the
+  overflowing beat is the last, a first beat for the same bank that follows
+  at once waits one more cycle.
 * A packet that ends with TLAST and no overflow marks its bank loaded.
 
 As an example, four weight rows go into bank 1 from row 0x10, with row 0x10
@@ -943,13 +957,15 @@ allows one at a time.
    * - Case
      - Outcome
    * - a packet and a pass on one bank
-     - They do not use the bank together. A first beat for a bank that is
-       loaded, in use or loading is held off with ``s_axis_tready`` low until
-       the bank is empty, and a pass whose bank is not loaded waits.
+     - They do not use the bank together. A packet for a bank that is
+       loaded, in use or loading is not written until the bank is empty (see
+       Stream input), and a pass whose bank is not loaded waits.
    * - a packet for a loaded bank and no releasing pass queued
      - The packet waits until a pass that releases the bank has issued and
-       made its last read of it. The host must queue such a pass, or the input
-       stream stays stalled.
+       made its last read of it. The host must queue such a pass where it can
+       issue without data sent after the packet. A pass queued before it that
+       waits for a bank whose packet comes after this one stalls the queue and
+       the stream until ``rst_n``.
    * - a pass that names a pending slot
      - The pass waits until the last beat of that slot's packet is accepted,
        and the descriptors behind it wait too.
@@ -1035,13 +1051,23 @@ is ready and is then handled as usual.
        not cleared.
    * - ``rst_n``
      - register port
-     - Requests other than to DESC_LOW wait with ``reg_ack`` low during the
-       reset and complete after it. An access in flight may or may not take
-       effect, and a read may return the value from before or after the
-       reset. MAP_VALID is 0 and IRQ_ENABLE is 0x7F.
-     - writes FAULT_MAP or runs a self-test before any pass can issue,
-       restores IRQ_ENABLE and ERR_INJECT if it changed them, queues its
-       descriptors again, and reads back a register whose write was in flight.
+     - Requests other than to DESC_LOW that start during the reset wait with
+       ``reg_ack`` low and complete after it. An access in flight may be
+       acknowledged while ``rst_n`` is still asserted. A write in flight can
+       take effect before the reset, after it, both or neither, and a read
+       may return the value from before or after the reset, or 0 when it is
+       acknowledged during the reset. MAP_VALID is 0 and IRQ_ENABLE is 0x7F.
+     - reads STATUS and EVENT before it writes FAULT_MAP. QUEUE_FREE shows
+       whether an interrupted DESC_HIGH was queued, and SELFTEST_BUSY or
+       SELFTEST_DONE whether an interrupted SELFTEST_START started a
+       self-test. Such a self-test rejects FAULT_MAP writes while it runs and
+       sets MAP_VALID itself unless it ends with UNREPAIRABLE, so the host
+       waits for SELFTEST_DONE. Otherwise it writes FAULT_MAP or runs a
+       self-test before any pass can issue. It restores IRQ_ENABLE and
+       ERR_INJECT if it changed them, queues only the descriptors that are
+       missing, and reads back a register whose write was in flight. If the
+       queued descriptor has ACCUMULATE set, it asserts ``rst_n`` again with
+       no access in flight.
    * - ``cfg_rst_n``
      - stream in and out
      - no change. Queued passes, both streams and ``irq`` carry on.
@@ -1075,7 +1101,7 @@ register port also as for ``cfg_rst_n``.
    * - ``rst_n``
      - 4 ``clk`` periods (28.8 ns)
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer
+     - 4 ``cfg_clk`` periods and 5 ``clk`` periods, whichever is longer
        (80 ns at the nominal clocks)
 
 The register master drops ``reg_req`` while ``cfg_rst_n`` is asserted. The reasons for these lengths are given in the specification, Resets.

@@ -240,11 +240,10 @@ packet carries its target (activations or weights), bank and start address in
 ``s_axis_tuser``, and bit 10 of ``s_axis_tuser`` marks it as a first beat, so
 no beat is spent on a header. An activation beat is one vector (byte i is row
 i). A weight beat holds two rows of eight weights. Because the weight buffer
-writes one row per cycle, weight beats are taken at most every other cycle. A
-packet that ends with TLAST marks its bank loaded. A packet that runs past
-address 255 sets PACKET_OVERFLOW, the rest of it up to TLAST is taken and
-dropped, and the bank is left empty. The bit formats are given in the interface
-specification, Stream input.
+writes one row per cycle, weight packets load at half rate. A packet that ends
+with TLAST marks its bank loaded, and one that runs past address 255 sets
+PACKET_OVERFLOW and leaves the bank empty. The bit formats and the rules for
+accepting beats are given in the interface specification, Stream input.
 
 Each bank has one of four states.
 
@@ -270,10 +269,9 @@ Each bank has one of four states.
      - 3
      - A packet is being written into it.
 
-A first beat for a bank that is not empty waits, with ``s_axis_tready`` low,
-until the bank is empty. A loaded bank stays loaded through any number of
-passes until one of them releases it, which lets passes reuse data without
-reloading.
+A packet for a bank that is not empty is not written until the bank is empty.
+A loaded bank stays loaded through any number of passes until one of them
+releases it, which lets passes reuse data without reloading.
 
 Descriptors and the queue
 -------------------------
@@ -495,7 +493,20 @@ that starts at 0 in each run::
 
 On a fault-free array all columns of a run end with the same signature.
 
-.. list-table:: Fault-free column signatures
+ACT_SIG_IN and ACT_SIG_OUT are 32-bit MISRs of the same form with feedback
+0x00400007 (x^32 + x^22 + x^2 + x + 1). In each of the 79 cycles in which some
+row carries a step of the run (64 steps and 15 cycles of row skew), each is fed
+with the XOR of the four 32-bit words of the 16 activation bytes at its point
+(byte i is row i). In window cycle c (0 to 78) row i carries the low byte of
+its LFSR after c - i steps once c >= i, going on past step 63, and before that
+the low byte of the seed of row c, which is passing down the seeding chain.
+ACT_SIG_IN is taken at the ``act_in`` pins of tile column c0. ACT_SIG_OUT is
+taken at ``act_out`` of tile column c2, or at its ``act_skip_out`` when column
+8 is retired in a check run, and its window starts one cycle later for each
+active column (nine in a test run, eight in a check run). On a healthy path the
+two are equal, and ACT_SIG_IN does not depend on the fault map.
+
+.. list-table:: Fault-free signatures
    :header-rows: 1
 
    * - Run
@@ -504,22 +515,18 @@ On a fault-free array all columns of a run end with the same signature.
      - 2
      - 3
      - 4
-   * - Signature
+   * - Column signature
      - 0xEFA7F8
      - 0x595931
      - 0x10F47D
      - 0x67FCF0
      - 0x3B9689
-
-ACT_SIG_IN and ACT_SIG_OUT are 32-bit MISRs of the same form with feedback
-0x00400007 (x^32 + x^22 + x^2 + x + 1). In each of the 79 cycles in which some
-row carries a step of the run (64 steps and 15 cycles of row skew), each is fed
-with the XOR of the four 32-bit words of the 16 activation bytes at its point
-(byte i is row i). ACT_SIG_IN is taken at the ``act_in`` pins of tile column
-c0. ACT_SIG_OUT is taken at ``act_out`` of tile column c2, or at its
-``act_skip_out`` when column 8 is retired in a check run, and its window starts
-one cycle later for each active column (nine in a test run, eight in a check
-run). On a healthy path the two are equal.
+   * - ACT_SIG_IN and ACT_SIG_OUT
+     - 0x0CB8_000E
+     - 0xD713_1053
+     - 0xCE34_4317
+     - 0xA276_1CB9
+     - 0xD7A8_24A0
 
 Decision
 --------
@@ -611,12 +618,8 @@ any other pass. S is the run's first cycle.
 ``st_busy`` rises in the cycle after ``st_start``. ``st_done`` and ``st_map_wr``
 come in one cycle, and ``st_busy`` drops in the next. The column MISRs are
 cleared at the start of each run, so a column retired in the check run reads 0.
-The activation MISRs are 32 bits wide, with feedback taps 0x00400007
-(x^32 + x^22 + x^2 + x + 1), and take the 128-bit vector folded to 32 bits by
-XOR of its four words. The in MISR reads the ``act_in`` pins of tile column c0.
-The out MISR reads ``act_out`` of tile column c2, or ``act_skip_out`` when
-column 8 is retired. The feeder carries the LFSR pattern in every cycle of the
-window, so both sides see the same stream on a healthy array.
+The activation MISRs are cleared then too, and read the streams that
+Signatures above gives.
 
 The register block reads a column signature through a nine-way multiplexer in
 the self-test logic, which sits with the column MISRs in the partial-sum
@@ -669,9 +672,9 @@ stages), which ``test_mode`` bypasses so that scan controls the reset directly.
 output engine and self-test, the fault map (to none) and MAP_VALID, the ECC
 counters, PASS_COUNT, EVENT, ERR_INJECT, SELFTEST_RESULT and the signatures,
 and sets IRQ_ENABLE to 0x7F. While it is asserted ``s_axis_tready``,
-``m_axis_tvalid`` and ``irq`` are low and register requests, except those to
-DESC_LOW, wait unacknowledged. The stream input then seeks a first beat, and an
-output packet in progress is cut short without TLAST. SRAM contents are not
+``m_axis_tvalid`` and ``irq`` are low and register requests that start then,
+except those to DESC_LOW, wait unacknowledged. The stream input then seeks a
+first beat, and an output packet in progress is cut short without TLAST. SRAM contents are not
 cleared. The stored sums of a slot are therefore undefined after a compute
 reset, and the first pass into it should not accumulate. Because the map is
 cleared, no pass issues until the host writes FAULT_MAP (0xF is allowed) or a
@@ -685,8 +688,11 @@ acknowledge of the compute side low. The register master must drop ``reg_req``
 while ``cfg_rst_n`` is asserted, because a request still high when the reset
 ends is taken as a new access.
 
-An access in flight when either reset asserts may or may not take effect, and
-both sides are idle afterwards and take the next access normally.
+An access in flight when either reset asserts may or may not take effect. After
+``cfg_rst_n`` both sides are idle and take the next access normally. After
+``rst_n`` the configuration side still holds a request in flight, so the
+compute side can carry it out once the reset ends. The interface
+specification, Resets, gives what the host sees and how it recovers.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -703,12 +709,14 @@ both sides are idle afterwards and take the next access normally.
        pulse is also longer than one ``cfg_clk`` period, so the configuration
        side sees the acknowledge drop.
    * - ``cfg_rst_n``
-     - 4 ``cfg_clk`` periods and 4 ``clk`` periods, whichever is longer
+     - 4 ``cfg_clk`` periods and 5 ``clk`` periods, whichever is longer
        (80 ns at the nominal clocks)
-     - The compute side needs its two synchronizer stages and one register
-       to see the request fall and drop its acknowledge, so the
-       configuration side leaves reset with the acknowledge already low.
-       With a slow ``clk`` that takes four of its periods.
+     - The compute side can still perform a request that its first
+       synchronizer stage took just before the reset, and drops its
+       acknowledge up to five ``clk`` periods after the reset asserts. The
+       configuration side must leave reset with that acknowledge already
+       low, because its acknowledge synchronizer restarts at 0 and would
+       otherwise finish the next access with it.
 
 
 Modes

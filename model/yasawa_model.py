@@ -400,9 +400,12 @@ CHECK_RUN = 3
 RETRY_RUN = 4
 
 
+def activation_seed(row, run):
+    return (0xACE1 + 0x1F35 * row + 0x3C6B * run) & 0xFFFF
+
+
 def selftest_activations(run):
-    return [[signed(value, 8) for value in
-             lfsr_sequence((0xACE1 + 0x1F35 * row + 0x3C6B * run) & 0xFFFF, SELFTEST_STEPS)]
+    return [[signed(value, 8) for value in lfsr_sequence(activation_seed(row, run), SELFTEST_STEPS)]
             for row in range(ROWS)]
 
 
@@ -437,6 +440,24 @@ def selftest_run(run, fault_map=None, fault=None):
 def healthy_signature(run):
     signatures, _ = selftest_run(run)
     return signatures[0]
+
+
+def activation_signature(run):
+    """Fault-free ACT_SIG_IN and ACT_SIG_OUT of one run."""
+    cycles = SELFTEST_STEPS + ROWS - 1
+    seeds = [activation_seed(row, run) for row in range(ROWS)]
+    streams = [lfsr_sequence(seed, cycles) for seed in seeds]
+    state = 0
+    for cycle in range(cycles):
+        # A row that has not started carries the seed of row `cycle` on its way down the
+        # seeding chain, and a row past its last step carries its LFSR's later steps.
+        word = 0
+        for row in range(ROWS):
+            value = streams[row][cycle - row] if cycle >= row else seeds[cycle]
+            word ^= (value & 0xFF) << 8 * (row % 4)
+        feedback = 0x00400007 if state >> 31 & 1 else 0
+        state = ((state << 1) & 0xFFFFFFFF) ^ feedback ^ word
+    return state
 
 
 @dataclass
