@@ -602,6 +602,26 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 8 (top-route-26's)
      - first pass byte-identical to top-route-26's, second pass to top-route-28's (GDS the same, dates aside)
      - top SIGNOFF PASS (31, record within bounds), every figure equal to top-route-28's
+   * - top-route-30 (probe)
+     - after 38cd2de (the signature read 76 um west, between two TopMetal1 pairs)
+     - sa_top
+     - from release run 7's floorplan, at 4 threads: placement, clock tree and global route
+     - +0.10 (flow's report after the repair at global route)
+     - 0.00
+     - not read
+     - 5 (Metal3 3, Metal5 2): four at the candidate's west edge, two at x = 741.6 um
+     - not routed
+     - dropped (runs/top_overflow.rst)
+   * - top-route-31 (probe)
+     - after 38cd2de (Metal3 global-route adjustment 0.45)
+     - sa_top
+     - from release run 7's clock-stage database, at 4 threads: global route
+     - +0.11 (flow's report after the repair at global route)
+     - 0.00
+     - not read
+     - 10 (Metal3 5, Metal5 5), all at x = 1,785.6 um
+     - not routed
+     - dropped (runs/top_overflow.rst)
 
 Records:
 

@@ -436,3 +436,63 @@ top-route-28, from this run's first ECO pass, signed off at +0.250 ns.
 The 8 overflow left lie in one cell
 column of the partial-sum channel, x = 1,785.6 um, y = 172.8 to 396.0 um,
 where group A's kind of crowding remains.
+
+The last column
+===============
+
+Release run 7 repeated top-route-26's global route exactly (5,269,795 um,
+8 overflow, Metal3 7 and Metal5 1, all in the cell column from x = 1,785.6
+to 1,792.8 um, y = 172.8 to 396.0 um). That column holds the whole VSS
+stripe of the TopMetal1 pair at 1,787.1 um, and it lies 18 um west of the
+centre of the signature read (255 cells at x = 1,803.8 um). The VDD stripe
+of the pair is split between two router cells and none of its cells
+overflows, although the cell east of it carries the most wire of the
+channel. We counted the Metal3 and Metal5 guides that cross each cell
+column of the channel in release run 7's ``5_1_grt.odb``. The signature
+read and the candidate make a plateau of 800 to 880 guides from x = 1,750 to
+1,980 um, against 600 to 670 west of x = 1,720 um. Fewer cross near the
+signature read's west edge and in the 13 um gap between the two blocks. The
+cell columns with a whole VSS stripe carried 854 guides (1,785.6 um, 8
+overflow), 744 (1,900.8 um) and 696 (2,016.0 um).
+
+Two probes from release run 7's databases, at 4 threads, judged at global
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change
+     - Overflow (Metal3, Metal5)
+     - Wire (um)
+     - Setup (flow's report)
+   * - release run 7
+     - none
+     - 8 (7, 1), column 1,785.6 um
+     - 5,269,795
+     - +0.12 ns
+   * - top-route-30
+     - from the floorplan: the signature read 76 um west (x = 1,728.0 um),
+       so that the pairs at 1,671.5 and 1,787.1 um fall near its edges
+     - 5 (3, 2): four at the candidate's west edge (1,900.8 and
+       1,908.0 um), two at x = 741.6 um
+     - 5,264,524
+     - +0.10 ns
+   * - top-route-31
+     - from the clock-stage database: Metal3's global-route adjustment
+       0.45 instead of 0.5
+     - 10 (5, 5), all in column 1,785.6 um
+     - 5,245,077
+     - +0.11 ns
+
+In top-route-30 the pairs inside the signature read carried 785 and 824
+guides without overflow. The 93 um gap now carries the signature bits
+between the two blocks, and the candidate's west edge, where the stripe at
+1,902.7 um lies, overflowed instead. In top-route-31 Metal3 gained 9% of
+its capacity, but the column kept its overflow and moved wire from Metal5
+to Metal3. The via stacks take tracks on every layer of the column, so a
+layer's reserve cannot make room there. Neither change was kept. The
+overflow can only go with fewer nets across a whole-stripe column near the
+two blocks, and the narrow blocks tried above gave more, not fewer. This is
+left open. Detailed routing of release run 7 ended with no marker, as
+before.
