@@ -9,16 +9,20 @@ its netlist, parasitics and GDS. The ports and registers are described in the
 interface specification (Yasawa-SA interface), and the reasons behind the
 numbers below are in the specification (Yasawa-SA specification).
 
-Release 1.2 is commit 45a33d4 (Yasawa-SA release notes). The figures
-below come from its release run (release run 6), a ``make signoff`` with the
+Release 1.3 is commit 38cd2de (Yasawa-SA release notes). The figures
+below come from its release run (release run 7), a ``make signoff`` with the
 release bars from a clean checkout with an empty build folder, in which
 ``sa_tile`` and ``sa_top`` each print SIGNOFF PASS and every own check of
 the project passes. The views come from the final databases of that run:
 the tile's routed database, and the top's after the second pass of its
-post-route timing and electrical ECO. The run repeats top-route-25 (commit
-37aa335) at the same thread counts. Every figure below names its run, and
-the runs are listed in the run table (Runs). Release 1.1 (commit a79999a)
-is described in the history of this document.
+post-route timing and electrical ECO. The run repeats top-route-26 up to
+routing and top-route-28 after it at the same thread counts. Its placement
+and clock tree are those of release 1.2, and only the top's routes and the
+ECO's repair differ. Every figure below names its run, and the runs are
+listed in the run table (Runs). The interface specification and this
+document on main correct the minimum ``cfg_rst_n`` length of release 1.3's
+documents (see Resets). Releases 1.2 (commit 45a33d4) and 1.1 (a79999a)
+are described in the history of this document.
 
 Outline and pins
 ================
@@ -26,7 +30,7 @@ Outline and pins
 Every figure that depends on the outline and the pin positions is kept in
 this one table, taken from the database that the views come from.
 
-.. list-table:: Outline of ``sa_top`` (release run 6)
+.. list-table:: Outline of ``sa_top`` (release run 7)
    :header-rows: 1
    :widths: 40 60
 
@@ -119,14 +123,14 @@ straps comes on top of them.
      - VDD drop
      - VSS drop
      - Power
-   * - ``sa_tile`` (release run 6)
+   * - ``sa_tile`` (release run 7)
      - 0.074%
      - 0.087%
      - 29.3 mW
-   * - ``sa_top`` (release run 6)
-     - 0.225% (2.70 mV)
-     - 0.138% (1.65 mV)
-     - 320.2 mW, of which 223.0 mW in the macros
+   * - ``sa_top`` (release run 7)
+     - 0.236% (2.83 mV)
+     - 0.139% (1.67 mV)
+     - 320.1 mW, of which 223.0 mW in the macros
 
 Power is sign-off's power check on the final netlist with extracted
 parasitics, at the typical corner (1.2 V, 25 C), with the activity of the
@@ -158,7 +162,7 @@ Both clocks are balanced inside the block. The chip sees the clock arrival at
 the port registers, which sign-off measures as their mean and as the largest
 distance of one register from that mean.
 
-.. list-table:: Clock arrival at the port registers (release run 6, functional mode)
+.. list-table:: Clock arrival at the port registers (release run 7, functional mode)
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -169,37 +173,37 @@ distance of one register from that mean.
      - Port registers
    * - ``clk``
      - slow
-     - 3.185 ns
-     - 0.199 ns
+     - 3.204 ns
+     - 0.149 ns
      - 403
    * - ``clk``
      - fast
-     - 1.391 ns
-     - 0.131 ns
+     - 1.398 ns
+     - 0.097 ns
      - 403
    * - ``cfg_clk``
      - slow
-     - 1.274 ns
-     - 0.079 ns
+     - 1.185 ns
+     - 0.073 ns
      - 76
    * - ``cfg_clk``
      - fast
-     - 0.545 ns
-     - 0.017 ns
+     - 0.507 ns
+     - 0.013 ns
      - 76
 
 In shift mode sign-off counts 1,442 port registers on ``clk`` and 106 on
-``cfg_clk``, with the same means. The farthest of them on ``clk`` is the
-same register as in the functional mode, 0.199 ns from the mean at the slow
-corner, and on ``cfg_clk`` the reset synchronizer's first stage
-(``u_cfg_rst_sync/sync_meta_q``), 0.174 ns from it; sign-off allows 1.2 ns.
+``cfg_clk``, with the same means. The farthest of them on ``clk`` is
+``u_selftest/majority_q``, 0.189 ns from the mean at the slow corner, and on
+``cfg_clk`` the reset synchronizer's first stage
+(``u_cfg_rst_sync/sync_meta_q``), 0.183 ns from it; sign-off allows 1.2 ns.
 
-The Liberty models of release run 6 give the tree as a clock tree path on
-``clk`` of 2.77 to 3.23 ns at the slow corner and 1.21 to 1.47 ns at the
+The Liberty models of release run 7 give the tree as a clock tree path on
+``clk`` of 2.81 to 3.24 ns at the slow corner and 1.23 to 1.47 ns at the
 fast corner for a rising edge. Over both levels, counting every
 compute-clock register and macro clock pin (15,924 sinks), the flat check
-read an insertion delay of 3.387 ns and a skew of 0.451 ns at the slow
-corner, and 1.522 ns and 0.262 ns at the fast corner (release run 6). The
+read an insertion delay of 3.403 ns and a skew of 0.428 ns at the slow
+corner, and 1.521 ns and 0.245 ns at the fast corner (release run 7). The
 specification caps them at 5.1 ns and 0.7 ns.
 
 Port budgets
@@ -208,8 +212,8 @@ Port budgets
 The port budgets count from the mean clock arrival at the port registers, not
 from the clock pin, because the chip's bus fabric is balanced to that
 arrival. An input must therefore be valid at most the outside delay after the
-clock edge as the port registers see it, which comes 3.185 ns after the edge
-at the ``clk`` pin at the slow corner (release run 6). Counted from the pin
+clock edge as the port registers see it, which comes 3.204 ns after the edge
+at the ``clk`` pin at the slow corner (release run 7). Counted from the pin
 instead, the clock tree would take all but 0.6 ns of the inside share of
 3.78 ns, and no output could meet its budget: the slow model's clock to
 ``irq`` alone is 3.78 ns at the smallest load.
@@ -257,9 +261,9 @@ The hand-off SDC holds the same budgets as plain delays from the clock edge
 at the port, with every reference arrival resolved (see Hand-off SDC
 below), so the chip reads it without those procedures. The Liberty models
 state the same checks from the clock pin. For example ``s_axis_tvalid``
-needs -1.43 ns of setup and 2.01 ns of hold against a rising ``clk`` at the
-slow corner, for the worse of its two edges (release run 6), so the chip
-must hold it for 2.01 ns after the edge at the pin unless its launching
+needs -1.41 ns of setup and 2.08 ns of hold against a rising ``clk`` at the
+slow corner, for the worse of its two edges (release run 7), so the chip
+must hold it for 2.08 ns after the edge at the pin unless its launching
 register is clocked as late as the block's.
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and have no port budget. The
@@ -308,7 +312,7 @@ The block has 16 chains, each within one clock domain. A chain that passes a
 tile runs through that tile's own chain (four per tile, 402 flops each), so
 the lengths count the tiles' flops.
 
-.. list-table:: Scan chains (release run 6)
+.. list-table:: Scan chains (release run 7)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -336,7 +340,7 @@ logic. The exact order of each chain is in the flow's chain report
 42.4 us at 25 MHz. The top's scan flush simulation shifts a pattern through
 every chain of the final netlist with the tiles' netlists inside and checks
 that it comes out after exactly the chain's length (``make top-scan-flush``).
-All 16 chains flush on the release's netlist view (release run 6).
+All 16 chains flush on the release's netlist view (release run 7).
 Release 1.0's netlist view joined the scan ports of chains 12 to 15 to the
 outputs of their port buffers. Commit aaf6e68 mended the flow before release
 1.1.
@@ -352,10 +356,10 @@ interrupt ports are registered at the pins.
 Known limits
 ============
 
-These stand for release 1.2's top.
+These stand for release 1.3's top.
 
 - The tile's Liberty models are the top's own estimate of the tiles. On
-  release run 6's layout, the worst path into each tile input bus timed
+  release run 7's layout, the worst path into each tile input bus timed
   through them has no more slack than flat timing, which reads the
   netlists and parasitics of both levels, finds for the same path: in both
   modes at both corners the models come out between 0.000 and 0.171 ns
@@ -433,7 +437,7 @@ The tile's Liberty models take the late arcs of every data input at a
 that the top's repair and sign-off hold every tile input to the edge that
 the arcs assume. The figure is derived in the specification (Yasawa-SA
 specification, Floorplan and clocking, Tile). Against a sharp edge it adds
-0.14 to 0.20 ns to the setup arcs at the slow corner. In release run 6 the
+0.14 to 0.20 ns to the setup arcs at the slow corner. In release run 7 the
 slowest edge at a tile pin was 0.390 ns (``u_tile_r0_c1/act_skip_in[30]``,
 slow corner), and a chip timer that reads the top's netlist with the tile's
 models checks the same limit.
@@ -462,9 +466,9 @@ checks that sign-off judges, so its ``-max`` delays take the late arrival at
 the slow corner and its ``-min`` delays the early arrival at the fast
 corner. The make rule runs one OpenROAD session at each corner, because
 sign-off chooses the reference register at each corner separately. For
-example, at the top in release run 6:
+example, at the top in release run 7:
 
-.. list-table:: Port delays of the top's functional SDC (release run 6)
+.. list-table:: Port delays of the top's functional SDC (release run 7)
    :header-rows: 1
    :widths: 22 18 20 20 20
 
@@ -476,31 +480,31 @@ example, at the top in release run 6:
    * - ``s_axis_tdata[0]``
      - input -max
      - 3.2 ns
-     - 3.3447 ns
-     - 6.5447 ns
+     - 3.3645 ns
+     - 6.5645 ns
    * - ``s_axis_tdata[0]``
      - input -min
      - 0 ns
-     - 1.3219 ns
-     - 1.3219 ns
+     - 1.3283 ns
+     - 1.3283 ns
    * - ``m_axis_tdata[0]``
      - output -max
      - 3.2 ns
-     - 3.3447 ns
-     - -0.1447 ns
+     - 3.3645 ns
+     - -0.1645 ns
    * - ``reg_rdata[0]``
      - output -max
      - 9 ns
-     - 1.3371 ns
-     - 7.6629 ns
+     - 1.2444 ns
+     - 7.7556 ns
 
 The header of each file lists the arrivals at both corners. A setup check
 at the fast corner, or a hold check at the slow one, must move each delay by
 the difference between them, because the clock tree is much faster at the
 fast corner. Left as they are, such checks find the outputs optimistic and
-the inputs pessimistic by that difference, for example 1.88 ns on the top's
+the inputs pessimistic by that difference, for example 1.90 ns on the top's
 ``clk`` ports and 0.82 ns on the tile's for setup at the fast corner
-(release run 6). The
+(release run 7). The
 SDC cannot carry two timer settings that sign-off turns on, so the chip's
 timer must check recovery and removal at the asynchronous resets and setup
 and hold at clock gates.
@@ -532,10 +536,10 @@ written from the final database with every cell that has a signal pin
 (``VIEW_KIND=netlist`` of ``flow/sa_top/views.tcl``). With netlists and SDC
 written that way, every mode and corner agreed with sign-off within 0.04 ps
 on release 1.1's databases and within 0.06 ps on release run 4's. Release
-1.2's own views are written that way, and its release run puts them
-through the check. The figures of release run 6:
+1.2's and 1.3's own views are written that way, and their release runs put
+them through the check. The figures of release run 7:
 
-.. list-table:: Hand-off SDC against sign-off, release run 6
+.. list-table:: Hand-off SDC against sign-off, release run 7
    :header-rows: 1
    :widths: 24 16 16 22 22
 
@@ -567,20 +571,20 @@ through the check. The figures of release run 6:
    * - sa_top func
      - setup, slow
      - 16,329
-     - 0.05 ps
+     - 0.02 ps
      - 383
    * - sa_top func
      - hold, fast
      - 16,320
-     - 0.04 ps
+     - 0.06 ps
      - 383
    * - sa_top shift
      - setup, slow
      - 16,326
-     - 0.05 ps
+     - 0.02 ps
      - 385
    * - sa_top shift
      - hold, fast
      - 16,324
-     - 0.04 ps
+     - 0.06 ps
      - 385

@@ -2,29 +2,100 @@
 Yasawa-SA release notes
 ========================
 
-Changes on main since release 1.2
+Changes on main since release 1.3
 =================================
 
-These changes are on main and in no release yet. A release needs its own
-``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout.
+These changes are on main and in no release yet. None of them touches the
+RTL, the constraints or the flow, so a run of them gives release 1.3's
+layout.
+
+* The interface specification, the specification and the integration
+  notes correct what they said about the stream slave's buffering (it
+  holds up to two beats ahead of its writer), an overflowing packet, the
+  recovery after ``rst_n`` (a write in flight can be carried out after
+  the reset), the minimum ``cfg_rst_n`` length (4 ``cfg_clk`` periods and
+  5 ``clk`` periods, whichever is longer; release 1.3's documents give 4
+  ``clk`` periods, which can lose the next access where that term is the
+  longer one, as with ``clk`` at 45 ns and slower against a 20 ns
+  ``cfg_clk``, but not at the nominal clocks), bit 10 of ``s_axis_tuser`` inside a packet and a host order
+  that stalls the queue, and give the fault-free activation signatures.
+  An integrator should read these documents rather than release 1.3's.
+* The reference model computes the activation signatures
+  (``activation_signature``).
+* The record of the last global-route overflow column and probes
+  top-route-30 and -31 (runs/top_overflow.rst).
+
+Release 1.3
+===========
+
+Release 1.3 carries the top's route and ECO changes made since release 1.2.
+Both levels print SIGNOFF PASS with the release bars in one ``make signoff
+SIGNOFF_FLAGS=--release`` run from a clean clone of the release commit with
+an empty build folder (runs/release.rst, release run 7), and every own
+check of ``tests/signoff.sh`` passes on its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release run
+   * - Commit
+     - 38cd2de
+   * - Time
+     - 4 hours 49 minutes (17,365 s), with two probes of the top and a record run beside
+       it for part of the time
+   * - ``sa_tile`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 28 checks: setup +0.064 ns, hold +0.053 ns, mutants
+       93.3% / 75%, coverage 100% / 100%, every recorded figure equal to
+       release run 6's. The clone lay outside the folder of the locked
+       limits, so the lock check was not applicable; ``signoff run --only
+       lock`` of the same commit from beside the lock passed.
+   * - ``sa_top`` sign-off (``signoff run --release``)
+     - SIGNOFF PASS, 31 checks, the lock compared: setup +0.250 ns, hold
+       +0.081 ns, recovery +0.848 ns, removal +0.164 ns at every corner in
+       both modes; no slew, capacitance or fanout miss (worst tile input
+       0.390 ns, at most 0.4); routing, antenna, drc (main rules) and lvs
+       clean; IR drop 0.236% (VDD) and 0.139% (VSS); 320.1 mW at the
+       workload; mutants 93.3% / 80% and coverage 99.5% / 99.3% by
+       ``sa_top_tb`` alone; the record check within release 1.2's rows of
+       runs/signoff.csv
+   * - Project's own checks (``tests/signoff.sh``)
+     - 18 of 18 steps pass, among them flat timing (setup +0.250 ns, hold
+       +0.081 ns), the flat clock tree (skew 0.428 ns at the slow corner,
+       0.245 ns at the fast one, insertion 3.403 ns), the tile views
+       against flat timing (no bus more than 10 ps optimistic), the
+       hand-off SDC read alone (within 0.06 ps of sign-off), both scan
+       flushes and each check's failing demonstration
+   * - Databases of the views
+     - ``sa_tile``: build/sa_tile/results/ihp-sg13g2/sa_tile/base/6_final;
+       ``sa_top``: build/sa_top/results/ihp-sg13g2/sa_top/eco2/6_final, the
+       second pass of the post-route timing and electrical ECO
+
+Changes since release 1.2
+-------------------------
 
 * Global routing of the top up to an empty TopMetal1, detailed routing
-  kept at Metal5 (cb62813): the global router copied each Metal4
-  obstruction of the tile abstract onto Metal5. Probe top-route-26 ended
-  its global route with 8 overflow instead of 44 (runs/top_overflow.rst).
+  kept at Metal5 (cb62813). The global router copied each Metal4
+  obstruction of the tile abstract onto Metal5. The global route ends with
+  8 overflow instead of 44, all in one cell column of the partial-sum
+  channel (runs/top_overflow.rst).
 * The ECO's fanout repair no longer counts antenna diodes as loads
-  (deabee3, fd2a028). In release 1.2 and top-route-26 its second pass
-  split nets that were over the limit only with their diodes and put
-  buffers in series with their gates; release 1.2's worst setup path runs
-  through one. Probe top-route-28 (top-route-26's layout through the first
-  ECO pass, then the fixed second pass): setup +0.250 ns and hold
-  +0.081 ns at sign-off, against +0.021 and +0.082 ns in top-route-26 and
-  +0.140 and +0.083 ns in release 1.2 (runs/eco_diodes.rst).
-  Top-route-29, ``make signoff-top`` on main from top-route-26's routed
-  database, repeated top-route-28 exactly.
-* ``make signoff``'s check lanes build no layout (54bd393): after a failed
+  (deabee3, fd2a028). In release 1.2 its second pass split nets that were
+  over the limit only with their diodes and put buffers in series with
+  their gates, and release 1.2's worst setup path ran through one. The
+  top's setup margin is +0.250 ns (+0.140 ns in release 1.2;
+  runs/eco_diodes.rst).
+* ``make signoff``'s check lanes build no layout (54bd393). After a failed
   flow stage, a check that needs its result fails instead of each lane
   starting the stage again at once.
+* Release 1.3's layout is that of probes top-route-26 (up to detailed
+  routing) and top-route-28 and -29 (after it).
+
+Open in release 1.3:
+
+* 8 global-route overflow remain (detailed routing ends with no marker).
+* The kit's extra DRC rules were not run on release 1.3's top GDS.
 
 Release 1.2
 ===========

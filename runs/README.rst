@@ -602,6 +602,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 8 (top-route-26's)
      - first pass byte-identical to top-route-26's, second pass to top-route-28's (GDS the same, dates aside)
      - top SIGNOFF PASS (31, record within bounds), every figure equal to top-route-28's
+   * - release run 7
+     - 38cd2de
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder at the pinned thread counts; the top repeated top-route-26 up to routing and top-route-28 after it
+     - tile +0.064; top +0.250 (sign-off and flat timing)
+     - 0
+     - tile +0.053; top +0.081 (func, fast), recovery +0.848, removal +0.164
+     - 8 (Metal3 7, Metal5 1), all at x = 1,785.6 um in the partial-sum channel
+     - 0 router markers; signoff routing, drc (main rules), lvs, antenna and electrical clean (worst tile pin slew 0.390, at most 0.4); flat clock skew 0.428 (slow) and 0.245 (fast), insertion 3.403; view-vs-flat: no bus over 10 ps
+     - tile SIGNOFF PASS (28, release bars, lock not applicable; a lock-only run passed); top SIGNOFF PASS (31, release bars, record within release 1.2's rows); 18 of 18 steps of tests/signoff.sh in 17,365 s; its record run rewrote the top's rows of runs/signoff.csv; release 1.3
    * - top-route-30 (probe)
      - after 38cd2de (the signature read 76 um west, between two TopMetal1 pairs)
      - sa_top

@@ -547,3 +547,137 @@ fanout report, which counts antenna diodes, showed one pin). ``signoff run
 * mutants 90.0% / 80% and coverage 99.5% / 99.3%, by ``sa_top_tb`` alone.
   The draw's survivors are listed in the README; ``u_selftest.seeding_q``
   never reset, set aside in release run 4, survived here.
+
+Release run 7: release 1.3
+==========================
+
+Release 1.3 is commit 38cd2de, which carries the flow changes of cb62813
+(global routing up to an empty TopMetal1), deabee3 and fd2a028 (antenna
+diodes out of the ECO's fanout repair) and 54bd393 (check lanes that build
+no layout). ``make signoff SIGNOFF_FLAGS=--release`` was started from a
+clean clone of it with an empty build folder at 02:41 UTC, at the pinned
+thread counts. Probes top-route-30 and -31 (4 threads, until 04:45 UTC)
+and from 06:10 UTC the top's record run (``signoff run --record``, 4 jobs)
+ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-views
+     - pass
+     - 2,210
+   * - signoff-tile (beside the top's flow)
+     - SIGNOFF PASS, 28 checks, release bars (lock not applicable)
+     - 744
+   * - signoff-top (flow, both ECO passes, sign-off)
+     - SIGNOFF PASS, 31 checks, release bars
+     - 12,854
+   * - checks-fail-on-bad-input
+     - pass
+     - 442
+   * - tile-scan-flush
+     - pass
+     - 60
+   * - tile-scan-flush-fails
+     - pass
+     - 62
+   * - views
+     - pass
+     - 546
+   * - flat-timing
+     - pass (setup +0.250 ns, hold +0.081 ns)
+     - 585
+   * - hand-off-sdc
+     - pass (within 0.06 ps of sign-off)
+     - 117
+   * - hand-off-sdc-fails
+     - pass
+     - 35
+   * - floorplan
+     - pass
+     - 12
+   * - tm2-spacing
+     - pass
+     - 13
+   * - xprop
+     - pass
+     - 3
+   * - top-scan-flush
+     - pass
+     - 377
+   * - clock-tree
+     - pass (skew 0.428 ns slow, 0.245 ns fast, insertion 3.403 ns)
+     - 580
+   * - top-scan-flush-fails
+     - pass
+     - 413
+   * - view-vs-flat
+     - pass (no bus more than 10 ps optimistic)
+     - 778
+   * - view-vs-flat-fails
+     - pass
+     - 358
+
+``tests/signoff.sh`` printed ``signoff: 18 passed, 0 failed`` and
+"signoff took 17365 s" (4 h 49 min); the make ended with exit 0 at 07:31 UTC.
+
+The clone lay outside the folder that holds the locked limits, and the
+tile's sign-off ran before that folder was made reachable from it, so its
+lock check found no lock, compared nothing and counted as not applicable. ``signoff run
+signoff/sa_tile.toml --only lock`` of the same commit, from a checkout
+beside the lock, passed (2 of 2 items). The top's sign-off compared the
+lock and passed it.
+
+The tile repeated release run 6: every recorded figure of its sign-off is
+equal to its row in runs/signoff.csv (setup 0.064217 ns, hold 0.053049 ns,
+693,283 um of wire). The top repeated top-route-26 up to routing (global
+route 5,269,795 um with 8 overflow, the same cells as there; detailed
+routing ended with 0 violations) and top-route-28 after it. The ECO's first
+pass started with no miss of any kind, found a skew of 0.471 ns over 6,282
+sinks and added no chain, and its antenna rounds cleared 43 nets in five
+rounds. The second pass took 252 antenna diodes out of 34 nets for its
+repair and put them back beside their gates, and ended with no setup, hold,
+slew, capacitance or antenna miss (its fanout report, which counts the
+diodes, lists 34 pins, none without them). Neither pass's routed-slew
+backstop found a pin.
+
+The tile
+--------
+
+``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+Setup +0.064 ns, hold +0.053 ns, 23,315 placed cells, mutants 93.3% / 75%,
+coverage 100% / 100%.
+
+The top
+-------
+
+``signoff run --release`` printed::
+
+    SIGNOFF PASS sa_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+* slack: setup +0.250 ns at the slow corner (``u_selftest/scan_q[1]`` to
+  ``u_selftest/candidate_q[16]``), hold +0.081 ns (function mode, fast
+  corner, ``reg_wdata[3]``), recovery +0.848 ns, removal +0.164 ns (shift,
+  fast).
+* electrical: no miss; the worst slew at the slow corner is 0.390 ns at
+  ``u_tile_r0_c1/act_skip_in[30]`` (at most 0.4).
+* clocks: port skew 0.149 ns in function mode, 0.189 ns (``clk``) and
+  0.183 ns (``cfg_clk``) in shift mode; register clock-pin slew 88 ps at
+  the typical corner.
+* routing, antenna, drc (main rules, 590), lvs: no violation, marker, open
+  or short. ir: VDD 0.236%, VSS 0.139%. Power 320.1 mW at the typical
+  corner, 223.0 mW of it in the macros.
+* record: within release 1.2's rows of runs/signoff.csv (setup 0.2496 ns
+  against 0.13979 ns, within 0.144 ns; hold 0.081387 ns; 4.376 m of wire
+  against 4.429 m). The record run of this layout rewrote the rows
+  afterwards (runs/signoff.csv).
+* mutants 93.3% / 80% and coverage 99.5% / 99.3%, by ``sa_top_tb`` alone.
+  The draw's survivors are listed in the README.
+
+The extra-rules DRC was not run on this top GDS.

@@ -234,6 +234,17 @@ differences, ``rst_n``'s after its port arrival is taken out):
 No bus is optimistic in either mode at either corner, and the failing
 demonstration (``make checks-view-vs-flat-demo``) ran in the same run.
 
+Release 1.3
+===========
+
+Release run 7 (runs/release.rst) changed the top's routes and the ECO's
+repair, with the same tile and views. Its ``make checks-view-vs-flat`` gave
+the same worst differences as release run 6 to within 1 ps: -0.042 ns
+(``act_skip_in``, setup, slow) and +0.000 ns (``rst_n``, hold, fast) at the
+most optimistic, -0.171 ns (``wgt_in``) at the least, with every bus in
+both modes at both corners within the 10 ps limit. The failing
+demonstration ran in the same run.
+
 What stays open
 ===============
 

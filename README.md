@@ -13,9 +13,9 @@ controls passes, repair and ECC.
 The design has two levels: the hardened tile `sa_tile` (8 x 3 elements, six
 instances) and the top `sa_top`.
 
-![The routed sa_top of release 1.2](runs/sa_top_routed.png)
+![The routed sa_top of release 1.3](runs/sa_top_routed.png)
 
-The picture shows the routed top of release run 6 (commit 45a33d4, the
+The picture shows the routed top of release run 7 (commit 38cd2de, the
 second pass of the post-route timing and electrical ECO): the activation
 macros on the west edge, the weight row on the north edge, the six tiles,
 and the two partial-sum rows around their channel on the south edge. It is
@@ -23,79 +23,58 @@ made by `make top-routed-picture` from the flow's own image.
 
 ## Status
 
-Release 1.2 is commit 45a33d4 (doc/release_notes.rst, runs/release.rst,
-release run 6): `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-with an empty build folder printed SIGNOFF PASS for `sa_tile` (29 checks)
-and for `sa_top` (31 checks), both with the release bars, and every step of
-`tests/signoff.sh` passed (18 of 18, 15 own checks), in 5 hours 52 minutes
-(21,091 s), with the extra-rules DRC and a probe of the top beside it for
-most of the time. It is the latest signed-off release. Release 1.1 is
-a79999a (release run 3) and release 1.0 (b0568d2) signed off the tile only.
-The repository holds no tags, so releases are named by their commits.
-Main has changed since release 1.2: the top's global routing layers, the
-ECO's handling of antenna diodes and the check lanes of `make signoff`
-(doc/release_notes.rst). Probes top-route-26 to -29 signed these changes
-off without the release bars; no release run has carried them yet.
+Release 1.3 is commit 38cd2de (doc/release_notes.rst, runs/release.rst,
+release run 7): `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+with an empty build folder printed SIGNOFF PASS for `sa_tile` and for
+`sa_top` (31 checks), both with the release bars, and every step of
+`tests/signoff.sh` passed (18 of 18, 15 own checks), in 4 hours 49 minutes
+(17,365 s), with two probes of the top and a record run beside it for part
+of the time. The clone lay outside the folder of the locked limits, so the
+tile's sign-off, which ran first, printed its lock check as not applicable
+(28 passed); a lock-only run of the same commit from a checkout beside the
+lock passed, and the top's sign-off compared the lock (passed). It is the
+latest signed-off release. Release 1.2 is 45a33d4 (release run 6), release
+1.1 a79999a (release run 3), and release 1.0 (b0568d2) signed off the tile
+only. The repository holds no tags, so releases are named by their commits.
+Main has changed since release 1.3 in its documents, the reference model and
+the run records only (doc/release_notes.rst).
 
-Release 1.2 carries, against release 1.1:
+Release 1.3 carries, against release 1.2:
 
-- Tile views that take every data input at a 0.4 ns edge and hold each
-  tile pin to it, carry the tile's own 5% on-chip variation, and are
-  extracted as sign-off extracts. On the release's layout the worst path
-  into each tile input bus has no more slack through the views than in
-  flat timing, in both modes at both corners (worst -0.042 ns at slow
-  setup, -0.000 ns at fast hold; runs/view_vs_flat.rst).
-- Hand-off SDC in plain SDC and netlists with the antenna diodes: every
-  mode and corner of both levels reads alone in OpenSTA and times within
-  0.05 ps of sign-off (doc/integration.rst).
-- The clock balance of fe1c2f8: flat skew 0.451 ns at the slow corner and
-  0.262 ns at the fast one (0.481 and 0.241 ns in release 1.1), insertion
-  3.387 ns; the clock ECO added no chain.
-- Wire estimates fitted to the extraction: the ECO's routed-slew backstop
-  found no pin in either pass.
-- Top setup +0.140 ns and hold +0.083 ns (+0.061 and +0.034 ns in release
-  1.1), 320.2 mW at the workload.
+- Global routing of the top up to an empty TopMetal1, with detailed
+  routing kept at Metal5: 8 overflow instead of 44 (runs/top_overflow.rst).
+- The ECO's fanout repair without antenna diodes as loads: top setup
+  +0.250 ns and hold +0.081 ns (+0.140 and +0.083 ns in release 1.2;
+  runs/eco_diodes.rst).
+- Check lanes of `make signoff` that build no layout.
 
 Open and known limits:
 
-- Margins: setup +0.140 ns and hold +0.083 ns at the top, setup
-  +0.064 ns and hold +0.053 ns in the tile (release run 6).
-- Global route of the top ends with 44 overflow (Metal5 38), almost all
-  over the tiles of column c0 (release run 6; 67 in release 1.1). Detailed
+- Margins: setup +0.250 ns and hold +0.081 ns at the top, setup
+  +0.064 ns and hold +0.053 ns in the tile (release run 7).
+- Global route of the top ends with 8 overflow (Metal3 7, Metal5 1), all
+  in the one router cell column of the partial-sum channel that holds a
+  whole VSS stripe of the TopMetal1 pair at x = 1,787.1 um, beside the
+  self-test's signature read (release run 7; 44 in release 1.2). Detailed
   routing and the ECO end with no marker, and sign-off's routing, drc and
-  lvs pass. The cause is the global router, which copies each macro
-  obstruction of the layer below its top layer onto the top layer, so the
-  tiles' Metal4 stripes closed Metal5 (runs/top_overflow.rst). The flow
-  after release 1.2 gives the global router an empty TopMetal1 as its top
-  layer: probe top-route-26, on release 1.2's clock-stage database, ended
-  its global route with 8 overflow, all in one column of the partial-sum
-  channel, and signed off without the release bars. Its setup margin
-  (+0.021 ns) was lost in the ECO, not in the routes (next item). No
-  release run has carried the change.
-- Release 1.2's ECO counted antenna diodes as loads in its fanout repair,
-  as the tools' reports do and sign-off does not, and split nets that
-  were over the limit only with their diodes, putting buffers in series
-  with their gates: release 1.2's worst setup path (+0.140 ns) runs
-  through one, and top-route-26's (+0.021 ns) through a buf_1 with a
-  1.12 ns edge. Since fd2a028 such diodes leave their nets while the ECO
-  repairs (runs/eco_diodes.rst). Probe top-route-28, top-route-26's
-  layout through the first ECO pass and then the fixed second pass,
-  signed off without the release bars at setup +0.250 ns and hold
-  +0.081 ns, and passed 15 of 15 own checks; top-route-29, `make
-  signoff-top` on main (9011a43) from top-route-26's routed database,
-  repeated it exactly. No release run has carried the change.
+  lvs pass. Moving the signature read between two pairs left 5 elsewhere
+  (probe top-route-30), and a smaller Metal3 reserve left 10 in the same
+  column (top-route-31), because the via stacks take tracks on every
+  layer there (runs/top_overflow.rst).
 - The ECO's own reports time the flow's SDC, in which `scan_en` is free.
-  After the second pass they showed eight scan-enable pins of self-test
-  registers at up to -0.13 ns (release run 6; the `scan_en` tree, which
-  sign-off holds constant in each mode, so sign-off did not time it). This
-  report does not decide sign-off, but reads worse than the layout is. The
-  ECO's fanout figures give the count with antenna diodes and, since
-  deabee3, also without them (none in top-route-28).
+  After release 1.2's second pass they showed eight scan-enable pins of
+  self-test registers at up to -0.13 ns (the `scan_en` tree, which
+  sign-off holds constant in each mode, so sign-off did not time it). In
+  release run 7 they showed no miss in either pass. This report does not
+  decide sign-off. The ECO's fanout figures give the count with antenna
+  diodes and without them (34 pins with, none without, in release run 7).
 - The kit's extra DRC rules are left out of the release run at both levels,
-  as the command does at this size, and were run once on each level's
-  release GDS in runs of their own: both are clean with them (tile: 862
-  rules; top: the part with LU.c and LU.c1, flat on one thread, took
-  6.5 hours; runs/drc_extra.rst).
+  as the command does at this size. Release run 7's tile signed off with
+  every recorded figure equal to release run 6's, whose tile GDS was that
+  of release run 4, which is clean with them (862 rules). The top is
+  clean with them on release 1.2's GDS (the part with LU.c and LU.c1, flat
+  on one thread, took 6.5 hours; runs/drc_extra.rst), but they were not
+  run on release 1.3's, whose routes differ.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -104,11 +83,14 @@ Open and known limits:
   difference and the DECIDE case of the unrepairable flag are killed only
   by the fault bench `sa_fault_tb`, an extra bench that counts for coverage
   and mutants but not at a release, where `sa_top_tb` alone still clears the
-  bars. The top's release draw also leaves the SRAM model's write term in
-  one read path (proved equivalent in an earlier draw, time-out in this
-  one), and `u_selftest.seeding_q` never reset, which release run 4 set
-  aside and which release run 6 and top-route-25 found surviving with
-  either bench. It is taken as equivalent, by reasoning and without a
+  bars. Release run 7's draw at the top (93.3% / 80%) left six
+  survivors: these five less the column-8 west difference, the SRAM
+  model's write term in one read path (proved equivalent in an earlier
+  draw), and an element's `ctl_q` never reset in tile r0_c1 (see the
+  tile's survivors below). `u_selftest.seeding_q` never reset, which
+  release run 4 set aside and which release run 6 and top-route-25 found
+  surviving with either bench, was not drawn in release run 7. It is taken
+  as equivalent, by reasoning and without a
   proof: with the mutant, `seeding_q` can hold or take a 1 during a reset,
   but it feeds only the pattern generators, whose clock gate stays closed
   while `busy_q` is 0 (in reset and at the first edge after it), and the
@@ -155,40 +137,40 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.2: tile SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks), both with the release bars; 18 of 18 steps of `tests/signoff.sh` pass (15 own checks). Release 1.1: the same at both levels, 14 of 14 steps | release run 6, 45a33d4; release run 3, a79999a | met |
-| Release run's time | about six hours | 5 hours 52 minutes (21,091 s), with the extra-rules DRC and a probe of the top beside it for most of the time (runs/release.rst) | release run 6, 45a33d4 | met |
-| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 6, 45a33d4 (tile-route-2 repeated) | met |
-| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 6, 45a33d4 | met |
-| Compute clock, top, slow corner | 7.2 ns | setup slack +0.140 ns, `u_host/u_regs/inject_bit_a_q[2]` to `g_drain[2].u_drain_column/port_b_data_q[29]` (release 1.1: +0.061 ns). The flow on main after release 1.2 (probe top-route-28, with the ECO's diode fix): +0.250 ns | release run 6, 45a33d4; top-route-28, fd2a028 (runs/eco_diodes.rst) | met |
-| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.083 ns (fast), recovery +0.931 ns (slow), removal +0.146 ns (shift, fast) | release run 6, 45a33d4 | met |
-| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.387 ns; skew 0.451 ns at the slow corner, 0.262 ns at the fast corner over 15,924 sinks (release run 3: 0.481 ns and 0.241 ns; release run 4: 0.616 ns and 0.306 ns) | release run 6, 45a33d4, `make checks-clock-tree` | met |
-| Register clock-pin slew, typical | 150 ps | top 86 ps, tile 32 ps (signoff clocks check) | release run 6, 45a33d4 | met |
-| Port skew | signoff's bars | worst 0.199 ns in function mode (at most 0.5), 0.199 ns on `clk` and 0.174 ns on `cfg_clk` in shift mode (at most 1.2) | release run 6, 45a33d4 | met |
-| Flat timing across the hierarchy | no negative slack | setup +0.140 ns (func, slow), +17.656 ns (shift, slow), +2.429 ns (func, fast); hold +0.295 ns (slow), +0.083 ns (fast) | release run 6, 45a33d4, `make checks-flat-timing` | met |
-| Top global route | no overflow | 44 (Metal5 38), almost all over the tiles of column c0; detailed routing then ends with no marker. Release run 3: 67; release run 4: 61. The flow after release 1.2 (probe top-route-26, global routing up to an empty TopMetal1): 8, all in one column of the partial-sum channel | release run 6, 45a33d4; top-route-26; runs/top_overflow.rst | open; cause found, fix in the flow, not yet in a release |
-| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 6, 45a33d4 | met |
-| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 6, 45a33d4 | met |
-| DRC, the kit's extra rules | no marker | none at either level: tile 862 rules on release run 4's tile GDS, the same as release run 6's; top on release 1.2's GDS, every extra part clean, the LU.c/LU.c1 part in 23,562 s | runs/drc_extra.rst | met |
-| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.05 ps (`make views-check`) | release run 6, 45a33d4 | met |
-| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and -0.000 ns (hold, fast). Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 6, 45a33d4, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
-| Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 6, 45a33d4; release run 4, b5978ff | met |
-| LVS | match | both levels match, no short | release run 6, 45a33d4 | met |
-| Antenna | no violation | none | release run 6, 45a33d4 | met |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst tile input slew 0.390 ns (at most 0.4), worst activation-macro address slew 0.371 ns at the typical corner (at most 0.476) | release run 6, 45a33d4 | met |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | release 1.3: tile SIGNOFF PASS (28 checks, the lock compared in a run of its own), top SIGNOFF PASS (31 checks), both with the release bars; 18 of 18 steps of `tests/signoff.sh` pass (15 own checks). Release 1.2: the same, tile 29 checks | release run 7, 38cd2de; release run 6, 45a33d4 | met |
+| Release run's time | about six hours | 4 hours 49 minutes (17,365 s), with two probes of the top and a record run beside it for part of the time (runs/release.rst) | release run 7, 38cd2de | met |
+| Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 7, 38cd2de (tile-route-2 repeated) | met |
+| Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 7, 38cd2de | met |
+| Compute clock, top, slow corner | 7.2 ns | setup slack +0.250 ns, `u_selftest/scan_q[1]` to `u_selftest/candidate_q[16]` (release 1.2: +0.140 ns; release 1.1: +0.061 ns) | release run 7, 38cd2de | met |
+| Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.081 ns (fast), recovery +0.848 ns (slow), removal +0.164 ns (shift, fast) | release run 7, 38cd2de | met |
+| Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.403 ns; skew 0.428 ns at the slow corner, 0.245 ns at the fast corner over 15,924 sinks (release run 6: 0.451 ns and 0.262 ns) | release run 7, 38cd2de, `make checks-clock-tree` | met |
+| Register clock-pin slew, typical | 150 ps | top 88 ps, tile 32 ps (signoff clocks check) | release run 7, 38cd2de | met |
+| Port skew | signoff's bars | worst 0.149 ns in function mode (at most 0.5), 0.189 ns on `clk` and 0.183 ns on `cfg_clk` in shift mode (at most 1.2) | release run 7, 38cd2de | met |
+| Flat timing across the hierarchy | no negative slack | setup +0.250 ns (func, slow), +17.556 ns (shift, slow), +2.435 ns (func, fast); hold +0.207 ns (slow), +0.081 ns (fast) | release run 7, 38cd2de, `make checks-flat-timing` | met |
+| Top global route | no overflow | 8 (Metal3 7, Metal5 1), all in one router cell column of the partial-sum channel beside the signature read; detailed routing then ends with no marker. Release run 6: 44; release run 4: 61; release run 3: 67. Probes top-route-30 and -31 left 5 and 10 | release run 7, 38cd2de; runs/top_overflow.rst | open |
+| Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 7, 38cd2de | met |
+| DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 7, 38cd2de | met |
+| DRC, the kit's extra rules | no marker | tile: none with 862 rules on release run 4's tile GDS, whose figures release run 7's tile repeats; top: none on release 1.2's GDS (the LU.c/LU.c1 part in 23,562 s), not run on release 1.3's | runs/drc_extra.rst | open for release 1.3's top |
+| Hand-off SDC read alone | no reader warning; slacks within a few ps of sign-off | every mode and corner of both levels passes; largest difference 0.06 ps (`make views-check`) | release run 7, 38cd2de | met |
+| Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and +0.000 ns (hold, fast), the same as release run 6. Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 7, 38cd2de, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
+| Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 7, 38cd2de; release run 4, b5978ff | met |
+| LVS | match | both levels match, no short | release run 7, 38cd2de | met |
+| Antenna | no violation | none | release run 7, 38cd2de | met |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst tile input slew 0.390 ns at the slow corner (at most 0.4), worst fast-corner slew 0.223 ns at an activation macro's data input (at most 0.38) | release run 7, 38cd2de | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
-| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops (16,037 in all) with the tiles' segments wired in the RTL; equiv and structure pass | release run 6, 45a33d4 | met |
-| Scan shift simulation | every chain flushes | tile and top: every chain flushes, and each failing demonstration fails | release run 6, 45a33d4, `make tile-scan-flush`, `make top-scan-flush` | met |
-| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 6, 45a33d4 | met |
-| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 6, 45a33d4 | met |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run 6, 45a33d4, `make checks-tm2` | met |
-| Static IR drop | 1.0% per level | tile VDD 0.074%, VSS 0.087%; top VDD 0.225%, VSS 0.138% | release run 6, 45a33d4 | met |
-| Power at the workload | reported | top 320.2 mW at the typical corner (each tile 29.3 mW of it) | release run 6, 45a33d4 | reported |
-| Sustained throughput | 128 MACs per cycle | 128 (signoff bench and goals) | `sa_top_tb +test=workload`, release run 6, 45a33d4 | met |
+| Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops (16,037 in all) with the tiles' segments wired in the RTL; equiv and structure pass | release run 7, 38cd2de | met |
+| Scan shift simulation | every chain flushes | tile and top: every chain flushes (top 16 chains, 16,037 flops), and each failing demonstration fails | release run 7, 38cd2de, `make tile-scan-flush`, `make top-scan-flush` | met |
+| Tile outline | 1.2 taller than wide, 58%; die 520,000 to 540,000 um2 | 654.24 x 786.24 um core (1.20), 59.4%; die 526,956 um2 | release run 7, 38cd2de | met |
+| Channels between tiles | at most 30 um | 29.76 and 26.46 um (`make checks-floorplan` passes) | release run 7, 38cd2de | met |
+| TopMetal2 spacing TM2.bR | 5 um beside wide lines over 50 um | no violation in the top's GDS | release run 7, 38cd2de, `make checks-tm2` | met |
+| Static IR drop | 1.0% per level | tile VDD 0.074%, VSS 0.087%; top VDD 0.236%, VSS 0.139% | release run 7, 38cd2de | met |
+| Power at the workload | reported | top 320.1 mW at the typical corner (each tile 29.3 mW of it) | release run 7, 38cd2de | reported |
+| Sustained throughput | 128 MACs per cycle | 128 (signoff bench and goals) | `sa_top_tb +test=workload`, release run 7, 38cd2de | met |
 | Stuck-column regression | all nine columns | 30 of 30 cases pass, the nine required ones marked | `tests/run_stuck.sh` at 3a639c0 (RTL of release 1.0) and again at efacbf2 | met |
-| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release, tile 100% / 100% | release run 6, 45a33d4 | met |
-| signoff mutants | 85% / 70% | top 90.0% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 6, 45a33d4 | met |
-| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 6, 45a33d4 | met |
-| Cells | tile 18,000, top 14,000 | tile 23,315 placed (18,844 buffers and ties aside); top 30,552, buffers and ties aside (sign-off's count) | release run 6, 45a33d4 | over the estimate |
+| Coverage, lines and branches | 90% | top 99.5% / 99.3% by `sa_top_tb` alone, which binds at a release, tile 100% / 100% | release run 7, 38cd2de | met |
+| signoff mutants | 85% / 70% | top 93.3% / 80% by `sa_top_tb` alone at the release bars; tile 93.3% / 75% (survivors listed under Status) | release run 7, 38cd2de | met |
+| Four-state reset simulation | no X on control outputs | passes | `tests/xprop/run_xprop.sh`, release run 7, 38cd2de | met |
+| Cells | tile 18,000, top 14,000 | tile 23,315 placed (18,844 buffers and ties aside); top 30,552, buffers and ties aside (sign-off's count) | release run 7, 38cd2de | over the estimate |
 
 ## RTL changes after the freeze
 
@@ -260,13 +242,13 @@ run one step after the other.
 
 `make signoff` builds the tile and its views, then runs the tile's
 sign-off beside the top's flow, ECO and sign-off, then the views and the
-own checks. From a clean checkout of release 1.2 it took 5 hours
-52 minutes (21,091 s, runs/release.rst) with an extra-rules DRC and a probe
-of the top beside it: 45 minutes for the tile and its views, then 4 hours
-14 minutes for the top's flow, both ECO passes and sign-off with the tile's
-sign-off (15 minutes) beside them, and 52 minutes for the views and own
-checks in their lanes. Release 1.1's run took 4 hours 9 minutes with less
-beside it. The lanes build no layout (`LAYOUT_BUILT=1`): where a flow stage
+own checks. From a clean clone of release 1.3 it took 4 hours
+49 minutes (17,365 s, runs/release.rst) with two probes of the top and a record run beside it
+for part of the time: 37 minutes for the tile and its views, then 3 hours
+34 minutes for the top's flow, both ECO passes and sign-off with the tile's
+sign-off (12 minutes) beside them, and 38 minutes for the views and
+own checks in their lanes. Release 1.2's run took 5 hours 52 minutes with
+an extra-rules DRC and a probe beside it. The lanes build no layout (`LAYOUT_BUILT=1`): where a flow stage
 failed, a check that needs its result fails instead of starting the stage
 again in each lane at once. The drc decks run without the kit's extra rules, which a
 release of this size leaves out (runs/drc_extra.rst).
