@@ -61,7 +61,7 @@ sa_tile_cts := flow/sa_tile/clock.tcl
 sa_tile_route := flow/lib/pin_diodes.tcl
 sa_tile_placed := 3_5_place_dp
 sa_top_cts := flow/sa_top/clock.tcl flow/sa_top/post_cts.tcl flow/sa_top/clock_balance.tcl flow/lib/clock_cells.tcl flow/sa_top/clock_trunk.tcl
-sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/fastroute.tcl flow/sa_top/route.mk flow/sa_top/pre_route.tcl \
+sa_top_route := flow/lib/pin_diodes.tcl flow/sa_top/sram_diodes.tcl flow/sa_top/fastroute.tcl flow/sa_top/route.mk flow/sa_top/pre_route.tcl \
 	flow/sa_top/sram_regions.tcl flow/sa_top/route_layers.tcl flow/sa_top/pre_detail_route.tcl
 sa_top_placed := 3_6_place_repair_timing
 
@@ -348,7 +348,23 @@ drc-extra-top: $(sa_top_final)/6_final.gds
 	grep -qx 'extra_rules = true' $(BUILD)/drc_extra/sa_top.toml
 	signoff run $(BUILD)/drc_extra/sa_top.toml --only drc -D results=$(sa_top_final) -j $(SIGNOFF_JOBS) --out $(DRC_EXTRA)
 
-checks: checks-flat-timing checks-clock-tree checks-view-vs-flat checks-floorplan checks-tm2
+checks: checks-flat-timing checks-clock-tree checks-view-vs-flat checks-floorplan checks-tm2 checks-antenna
+
+# Antenna ratios on each level's GDS, with the gates and wires inside the
+# macros and the tiles, a driver or diode counted only from the metal that
+# joins it (flow/checks/antenna_strict.py). The top's run takes over half an
+# hour at 4 threads.
+ANTENNA_THREADS ?= 4
+.PHONY: checks-antenna checks-antenna-tile checks-antenna-top
+checks-antenna: checks-antenna-tile checks-antenna-top
+
+checks-antenna-tile: $(sa_tile_results)/6_final.gds
+	$(PYTHON_EXE) flow/checks/antenna_strict.py $< --top sa_tile --threads $(ANTENNA_THREADS) \
+		--work $(CHECKS)/antenna_tile --report $(CHECKS)/antenna_tile.rpt
+
+checks-antenna-top: $(sa_top_final)/6_final.gds
+	$(PYTHON_EXE) flow/checks/antenna_strict.py $< --top sa_top --threads $(ANTENNA_THREADS) \
+		--work $(CHECKS)/antenna_top --report $(CHECKS)/antenna_top.rpt
 
 checks-flat-timing:
 	TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) flow/checks/run_flat.sh timing $(CHECKS)/flat_timing

@@ -22,12 +22,13 @@ if [ $checks_only = 0 ]; then
   wait
 fi
 
-# Own checks of the results, in three lanes that write separate folders: the
-# hand-off views and their SDC check, the flat sta sessions, and the
-# bad-input demonstrations with the scan flushes. Each lane holds two or
-# three threads. The lanes read the layouts that the steps above left and
-# build none (LAYOUT_BUILT, see the Makefile): after a failed flow each lane
-# would otherwise start the same flow stages at once, writing the same files.
+# Own checks of the results, in four lanes that write separate folders: the
+# hand-off views and their SDC check, the flat sta sessions, the bad-input
+# demonstrations with the scan flushes, and the antenna ratios on the GDS.
+# The first three hold two or three threads each, the last four. The lanes
+# read the layouts that the steps above left and build none (LAYOUT_BUILT,
+# see the Makefile): after a failed flow each lane would otherwise start the
+# same flow stages at once, writing the same files.
 export LAYOUT_BUILT=1
 hand_off_lane() {
   step views make views
@@ -50,8 +51,15 @@ scan_lane() {
   step top-scan-flush make top-scan-flush
   step top-scan-flush-fails make top-scan-flush-demo
 }
+# Antenna ratios on both levels' GDS (4 threads; the top's takes over half an
+# hour)
+antenna_lane() {
+  step antenna-tile make checks-antenna-tile
+  step antenna-top make checks-antenna-top
+}
 lane hand_off_lane
 lane flat_lane
 lane scan_lane
+lane antenna_lane
 
 finish signoff

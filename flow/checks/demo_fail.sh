@@ -83,6 +83,19 @@ else
     misses=$((misses + 1))
 fi
 
+# Antenna ratios: an inverter whose input carries a 500 um Metal2 wire, with
+# and without a diode joined to the wire by Via1
+"$python" "$here/antenna_strict.py" --demo "$output/antenna" > /dev/null || exit 2
+expect_fail antenna_bad 'FAIL [0-9]+ marker groups' "$python" "$here/antenna_strict.py" \
+    "$output/antenna/antenna_bad.gds" --top antenna_bad --threads 2 --work "$output/antenna/bad"
+if "$python" "$here/antenna_strict.py" "$output/antenna/antenna_diode.gds" --top antenna_diode --threads 2 \
+    --work "$output/antenna/diode" > "$output/antenna_diode.log" 2>&1; then
+    echo "ok   antenna_diode: the wire with a diode passes"
+else
+    echo "MISS antenna_diode: the wire with a diode failed (see $output/antenna_diode.log)"
+    misses=$((misses + 1))
+fi
+
 if [ $misses -ne 0 ]; then
     echo "$misses demonstrations did not behave"
     exit 1

@@ -5,6 +5,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_report import emit  # noqa: E402
+
 import klayout.db as db
 
 SPACE_UM = 5.0
@@ -122,12 +125,7 @@ def main():
         lines.append(f"FAIL {len(found)} TopMetal2 spacing violations")
     else:
         lines.append("PASS no TopMetal2 spacing violation")
-    text = "\n".join(lines)
-    print(text)
-    if arguments.report:
-        os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
-        with open(arguments.report, "w") as handle:
-            handle.write(text + "\n")
+    emit(lines, arguments.report)
     return 1 if found else 0
 
 

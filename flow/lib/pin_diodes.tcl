@@ -4,7 +4,9 @@
 # antenna check cannot see the gate behind a block pin. We put a diode
 # (sg13g2_antennanp) on every such net before global routing, at the pin:
 # in a block beside each input port, and at the top beside each gate input
-# that a block output drives. PIN_DIODES selects ports or block_outputs.
+# that a block output drives, a tile's or an SRAM's (flow/sa_top/sram_diodes.tcl
+# adds those beside the SRAMs' inputs). PIN_DIODES selects ports or
+# block_outputs.
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -43,7 +45,6 @@ if {$::env(PIN_DIODES) eq "ports"} {
 if {$::env(PIN_DIODES) eq "block_outputs"} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        if {![string match sa_tile [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
@@ -52,6 +53,7 @@ if {$::env(PIN_DIODES) eq "block_outputs"} {
                 if {![$load isInputSignal]} continue
                 set load_inst [$load getInst]
                 if {[[$load_inst getMaster] getType] eq "BLOCK"} continue
+                if {[string match sg13g2_antenna* [[$load_inst getMaster] getName]]} continue
                 lassign [$load_inst getLocation] x y
                 ::yasawa_add_diode $block $master $net $x $y
             }

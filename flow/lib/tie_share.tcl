@@ -3,7 +3,9 @@
 # The flow gives each tied pin a tie cell of its own, and at the top most of
 # them hold the reset pins of flops without reset and unused macro pins. After
 # global placement, the loads of the tie cells in one 20 um square share one
-# of them, up to the Liberty fanout limit of 8, and the other cells go.
+# of them, up to the Liberty fanout limit of 8, and the other cells go. An
+# SRAM pin counts twice, since flow/sa_top/sram_diodes.tcl puts a diode
+# beside it before global routing, which the flow's repair counts as a load.
 set tie_bin 20.0
 set tie_fanout 8
 set block [ord::get_db_block]
@@ -32,23 +34,26 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
             if {$output eq "" || [$output getNet] eq "NULL"} continue
             set net [$output getNet]
             set pins {}
+            set weight 0
             foreach iterm [$net getITerms] {
-                if {$iterm ne $output} { lappend pins $iterm }
+                if {$iterm eq $output} continue
+                lappend pins $iterm
+                incr weight [expr {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ? 2 : 1}]
             }
             if {[llength [$net getBTerms]]} {
                 set keeper ""
                 continue
             }
-            if {$keeper eq "" || $loads + [llength $pins] > $tie_fanout} {
+            if {$keeper eq "" || $loads + $weight > $tie_fanout} {
                 set keeper $net
-                set loads [llength $pins]
+                set loads $weight
                 continue
             }
             foreach iterm $pins {
                 $iterm disconnect
                 $iterm connect $keeper
             }
-            incr loads [llength $pins]
+            incr loads $weight
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed

@@ -225,9 +225,9 @@ foreach name $routed_slew_pins {
 # beat_q[84], +0.021 ns) ran through the latter at a 1.12 ns edge. The
 # diodes of each net that is over the limit only with them leave it while
 # the repair runs, and each returns to the net of the gate that it stood
-# nearest to, so that it protects the same gate. A diode whose gate the
-# repair removed is removed too; the antenna repair below judges every net
-# again.
+# nearest to (a macro's gate by its pin, not by its origin), so that it
+# protects the same gate. A diode whose gate the repair removed is removed
+# too; the antenna repair below judges every net again.
 set detached {}
 set detached_nets 0
 foreach entry [fanout_pins_over $::env(REPORTS_DIR)/eco_before_fanout_slow.rpt 0] {
@@ -247,6 +247,11 @@ foreach entry [fanout_pins_over $::env(REPORTS_DIR)/eco_before_fanout_slow.rpt 0
         set best 1e30
         foreach gate $gates {
             lassign [[$gate getInst] getLocation] gx gy
+            if {[[[$gate getInst] getMaster] getType] eq "BLOCK"} {
+                set pin [$gate getBBox]
+                set gx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set gy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            }
             set distance [expr {abs($gx - $x) + abs($gy - $y)}]
             if {$distance < $best} {
                 set best $distance
@@ -358,6 +363,12 @@ foreach sync {u_rst_sync u_cfg_rst_sync} {
     log_cmd insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
         -buffer_name removal_delay -net_name removal_net
 }
+
+# SRAM pins behind a new buffer
+# A hold or slew buffer that the repair put ahead of an SRAM pin leaves that
+# pin's diode on the driver's net (flow/sa_top/sram_diodes.tcl).
+source [file join [file dirname [file normalize [info script]]] sram_diodes.tcl]
+puts "ECO SRAM diodes: [::yasawa::sram_input_diodes $block 1] added beside SRAM inputs that had none within 100 um"
 
 # Legalization
 # Cells that the repair left alone are LOCKED while the placer runs, so that

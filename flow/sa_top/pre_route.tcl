@@ -12,6 +12,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rules removed from $cleared nets"
 
+# Antenna diodes: beside the SRAMs' inputs first, then beside the gates that
+# the tiles and SRAMs drive, whose script legalizes them all
+source [file join [file dirname [file normalize [info script]]] sram_diodes.tcl]
+set input_diodes [::yasawa::sram_input_diodes [ord::get_db_block] 0]
+puts "SRAM diodes: $input_diodes beside SRAM inputs"
+if {$input_diodes == 0} {
+    error "no SRAM diode was inserted"
+}
 source [file join [file dirname [file normalize [info script]]] .. lib pin_diodes.tcl]
 source [file join [file dirname [file normalize [info script]]] sram_regions.tcl]
 source [file join [file dirname [file normalize [info script]]] route_layers.tcl]
