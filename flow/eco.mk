@@ -12,7 +12,7 @@ eco_base = $(ECO_WORK)/results/$(PLATFORM)/sa_top/base
 eco_results = $(ECO_WORK)/results/$(PLATFORM)/sa_top/eco
 eco_objects = $(ECO_WORK)/objects/$(PLATFORM)/sa_top/eco
 eco2_results = $(ECO_WORK)/results/$(PLATFORM)/sa_top/eco2
-eco_inputs := flow/eco.mk flow/sa_top/eco.tcl flow/sa_top/sram_diodes.tcl flow/sa_top/clock_eco.tcl flow/lib/clock_cells.tcl flow/lib/spef_scale.py flow/sa_top/config.mk flow/sa_top/fastroute.tcl \
+eco_inputs := flow/eco.mk flow/sa_top/eco.tcl flow/sa_top/sram_diodes.tcl flow/sa_top/sram_regions.tcl flow/sa_top/clock_eco.tcl flow/lib/clock_cells.tcl flow/lib/spef_scale.py flow/sa_top/config.mk flow/sa_top/fastroute.tcl \
 	flow/constraints/sa_top.flow.sdc flow/constraints/sa_top.func.sdc
 eco_orfs = $(sa_top_orfs) WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(ECO_THREADS)
 

@@ -14,6 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] sram_regions.tcl]
 
 # Figures before and after
 # Endpoints, slack and electrical misses are counted from the tool's own
