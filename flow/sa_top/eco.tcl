@@ -492,7 +492,14 @@ proc marked_nets {block report} {
     return [lsort -unique $names]
 }
 
-# Every signal net with a pin on a cell within 4 um of a marker
+# Every signal net with a pin on a cell within 4 um of a marker. A macro is
+# no such cell: its outline holds a marker where a net crosses the macro,
+# and routing its pins' nets again with it (188 nets in each round, the
+# partial-sum macro of g_drain[4] at aaab33e) drew the two crossing nets
+# back over it in each of five rounds and kept their six shorts to VDD.
+# Routed again alone, with the other wires in place, the two took the gap
+# west of the macro and the channel, and the detailed router ended with no
+# marker.
 proc marker_nets {block boxes} {
     set units [$block getDbUnitsPerMicron]
     set reach [expr {4 * $units}]
@@ -503,6 +510,7 @@ proc marker_nets {block boxes} {
     }]
     set names {}
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
         set bounds [$inst getBBox]
         foreach area $areas {
             lassign $area x0 y0 x1 y1
