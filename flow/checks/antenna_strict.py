@@ -41,6 +41,15 @@ SUBSTITUTIONS = [
 ]
 
 
+# The deck's cumulative ratio for each layer that a rule names
+JUDGED = {
+    "Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+    "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2",
+    "Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
+    "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
+}
+
+
 def fail_to_run(message):
     print(f"ERROR: {message}")
     sys.exit(2)
@@ -105,12 +114,11 @@ def parse_report(path):
                 box = (min(xs), min(ys), max(xs), max(ys))
             elif ratio:
                 ratios.append((ratio.group(1), float(ratio.group(2))))
-        # The cumulative ratio that the rule judged is the last sum that the
-        # deck had computed when it wrote the marker; Metal1's is its own.
-        sums = [figure for name, figure in ratios if name.startswith("sum_")]
-        own = dict(ratios).get("m1_ratio")
-        judged = sums[-1] if sums else own
-        if not category or box is None or judged is None:
+        # The cumulative ratio that the rule judged, by the rule's layer;
+        # Ant.a and Ant.c carry none
+        layer = category.split("_", 1)[-1]
+        judged = dict(ratios).get(JUDGED[layer]) if layer in JUDGED else None
+        if not category or box is None or (layer in JUDGED and judged is None):
             fail_to_run(f"{path}: unreadable item {ElementTree.tostring(item)[:300]!r}")
         markers.append((category, cell, box, judged))
     return markers
@@ -120,9 +128,10 @@ def group_markers(markers):
     """Gate polygons of one rule with the same ratio and cell, within 50 um
     of each other, are one net's gates: one line each, with their box."""
     groups = []
-    for category, cell, box, ratio in sorted(markers, key=lambda m: (m[0], m[1], m[3], m[2])):
+    for category, cell, box, ratio in sorted(markers, key=lambda m: (m[0], m[1], m[3] or 0.0, m[2])):
         last = groups[-1] if groups else None
-        if (last and last["rule"] == category and last["cell"] == cell and abs(last["ratio"] - ratio) < 1e-6
+        if (last and last["rule"] == category and last["cell"] == cell
+                and (last["ratio"] == ratio or None not in (last["ratio"], ratio) and abs(last["ratio"] - ratio) < 1e-6)
                 and box[0] - last["box"][2] < 50 and last["box"][0] - box[2] < 50
                 and box[1] - last["box"][3] < 50 and last["box"][1] - box[3] < 50):
             last["gates"] += 1
@@ -210,6 +219,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--hours", type=float, default=6.0, help="time-out of the KLayout run")
     parser.add_argument("--demo", metavar="FOLDER", help="write the two demonstration layouts into FOLDER")
+    parser.add_argument("--lyrdb", help="read this report database of an earlier run instead of running KLayout")
     arguments = parser.parse_args()
 
     if arguments.demo:
@@ -218,8 +228,11 @@ def main():
     if not arguments.gds or not arguments.top or not arguments.work:
         fail_to_run("name a GDS, --top and --work")
 
-    markers, seconds = run_check(arguments.gds, arguments.top, arguments.work,
-                                 arguments.threads, arguments.hours)
+    if arguments.lyrdb:
+        markers, seconds = parse_report(arguments.lyrdb), 0.0
+    else:
+        markers, seconds = run_check(arguments.gds, arguments.top, arguments.work,
+                                     arguments.threads, arguments.hours)
     lines = [
         f"Antenna ratios of {arguments.top} in {arguments.gds}",
         f"deck: the kit's antenna.drc with a driver or diode counted only from the metal that joins it "
@@ -238,7 +251,8 @@ def main():
         lines.append("rule             ratio  gates  cell            gate box (um)")
         for group in groups:
             x0, y0, x1, y1 = group["box"]
-            lines.append(f"{group['rule']:<15} {group['ratio']:7.1f} {group['gates']:5d}  {group['cell']:<15} "
+            ratio = "-" if group["ratio"] is None else f"{group['ratio']:.1f}"
+            lines.append(f"{group['rule']:<15} {ratio:>7} {group['gates']:5d}  {group['cell']:<15} "
                          f"({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f})")
         lines.append("")
         lines.append(f"FAIL {len(groups)} marker groups ({len(markers)} gate polygons) over the deck's limits")
