@@ -5,9 +5,35 @@ Yasawa-SA release notes
 Changes on main since release 1.3
 =================================
 
-These changes are on main and in no release yet. None of them touches the
-RTL, the constraints or the flow, so a run of them gives release 1.3's
-layout.
+These changes are on main and in no release yet. The RTL and the
+constraints are release 1.3's; the top's flow and the own checks have
+changed, and main's layout is not signed off (runs/antenna.rst,
+top-route-34).
+
+* Release 1.3's top GDS breaks the antenna rule on one net into an SRAM
+  (``A_BIST_ADDR[0]`` of ``g_drain[3]``'s partial-sum macro, a ratio of 226
+  on Metal3 against 200, with a driver or diode counted only from the metal
+  that joins it), which sign-off's antenna check does not see. Main's top
+  puts an antenna diode beside each of the SRAMs' 5,080 connected inputs
+  and beside each gate that an SRAM drives (708), and the ECO gives a new
+  one to an SRAM input that a buffer took off its diode's net. Tie sharing
+  counts an SRAM pin as two loads.
+* ``make checks-antenna`` (``flow/checks/antenna_strict.py``) measures the
+  antenna rule on both levels' GDS with a stricter copy of the kit's deck,
+  written at run time; it is a lane of ``make signoff``, and its
+  demonstration is part of ``checks-demo``. ``signoff/pending`` holds a
+  'tool:' row for sign-off's antenna check.
+* The ECO's global routes read the SRAM capacity regions, Metal4 has no
+  global-route capacity in the SRAMs' pin strips, and a routing marker's
+  neighbours are standard cells only.
+* Main's top, built with these (top-route-34): SIGNOFF FAIL with the
+  release bars, on clocks (four register clock pins of
+  ``u_selftest/g_column_misr[8]`` at 241.8 ps at the typical corner,
+  against 150) and record (cell area 4.2% over release 1.3's, from the
+  diodes); setup +0.223 ns, hold +0.078 ns; 14 global-route overflow;
+  ``make checks-antenna-top`` finds three nets at 201.3 to 203.1, none into
+  an SRAM. An integrator should keep to release 1.3 until a release
+  carries these changes, and know of its antenna fault.
 
 * The interface specification, the specification and the integration
   notes correct what they said about the stream slave's buffering (it

@@ -632,6 +632,56 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 10 (Metal3 5, Metal5 5), all at x = 1,785.6 um
      - not routed
      - dropped (runs/top_overflow.rst)
+   * - top-route-32 (stopped)
+     - after b5785b5 (a first version of 36d9b3d's SRAM diodes)
+     - both
+     - tile to its views at 6 threads; the top from synthesis to global route at 8 threads, stopped in detailed routing when the diode scripts were restructured
+     - +0.06 (flow's report after the repair at global route)
+     - 0.00
+     - not read
+     - 14 (Metal3 3, Metal4 4, Metal5 7): ten at x = 1,785.6 to 1,800 um, four inside g_drain[4]'s partial-sum macro pin strip, two at x = 741.6 and 756 um
+     - not routed
+     - 5,080 diodes beside SRAM inputs, 708 beside gates that SRAMs drive, 821 beside gates that tiles drive; 3 SRAM pins left without a diode on their net by the repair at global route; the tile's GDS passes ``make checks-antenna-tile`` (runs/antenna.rst)
+   * - release run 8 (stopped)
+     - 36d9b3d
+     - both
+     - make signoff SIGNOFF_FLAGS=--release from a clean clone with an empty build folder at the pinned thread counts, stopped in the first ECO pass
+     - tile +0.064
+     - 0
+     - tile +0.053
+     - 14, as top-route-32
+     - base route 6 shorts to VDD on Metal4 inside g_drain[4]'s partial-sum macro pin strip (two self-test nets), kept through four ECO rounds
+     - tile-views and tile SIGNOFF PASS (29, release bars, lock compared, every figure equal to release run 7's); not a release (runs/antenna.rst)
+   * - top-route-33 (stopped)
+     - aaab33e
+     - sa_top
+     - in release run 8's build folder: global route, detailed route and the first ECO pass, stopped in it
+     - not read
+     - not read
+     - not read
+     - 14, the global route unchanged
+     - the same six shorts after the base route and through four ECO rounds
+     - dropped (runs/antenna.rst)
+   * - top-route-34
+     - 7faad46
+     - sa_top
+     - both ECO passes from top-route-33's routed database, the final report and GDS, sign-off with the release bars and a record run, in release run 8's build folder
+     - +0.223 (sign-off, slow)
+     - 0
+     - +0.078 (fast)
+     - 14 (top-route-33's)
+     - the first pass kept the six shorts through its five rounds; the second pass routed 66 changed nets and ended with no marker; signoff routing finds no short or open. ``make checks-antenna-top``: 3 nets over the limit (201.3, 201.3 and 203.1 on Metal3), none of them into an SRAM
+     - top SIGNOFF FAIL with the release bars: 29 passed; clocks (four register clock pins at 241.8 ps at the typical corner, at most 150) and record (cell area 4.2% over release 1.3's) failed; a record run of its own failed clocks alike; 16 of 17 own-check steps of ``tests/signoff.sh --checks`` passed, antenna-top failed; main's layout
+   * - top-route-35 (stopped)
+     - 6fda73e (an ECO buffer at the far end of each clock leaf with register clock pins over 0.2 ns at the slow corner)
+     - sa_top
+     - both ECO passes from top-route-33's routed database in a copy of its build folder
+     - not read
+     - not read
+     - not read
+     - 14 (top-route-33's)
+     - one leaf net given a buf_8; the first pass's first marker round stayed at 80% of its fourth detailed-route iteration for over 15 minutes
+     - stopped; the step was taken out of main again (runs/antenna.rst)
 
 Records:
 
@@ -664,8 +714,15 @@ Records:
 * ``drc_extra.rst``: the kit's extra DRC rules on each level's GDS.
 * ``eco_diodes.rst``: antenna diodes in the ECO's fanout repair, the cause
   of top-route-26's setup margin, and probes top-route-27 to -29.
+* ``antenna.rst``: antenna ratios on the GDS with the macros' own wires and
+  gates, the diodes beside the SRAMs' inputs and the runs that judged them
+  (top-route-32 to -34, release run 8).
 * ``sa_top_routed.png``: the routed top of release run 6 (release 1.2),
   scaled from the flow's own image of the ECO's second pass; it is the same
   layout as top-route-25's.
+* ``sa_top_route34.png``: the routed top of top-route-34 (main's SRAM
+  diodes), scaled from the flow's own image of the ECO's second pass by the
+  command of ``make top-routed-picture``, written under its own name so that
+  release 1.3's picture stays.
 * ``stuck_column.txt``: the stuck-column regression's table, written by
   ``tests/run_stuck.sh``.

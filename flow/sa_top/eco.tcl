@@ -165,21 +165,6 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Long clock leaves
-# The clock tree's leaf nets are not repaired by the flow. Sign-off holds
-# register clock pins to a 0.15 ns edge at the typical corner. At the slow
-# corner, on top-route-34's routed parasitics, every register clock pin had
-# an edge under 0.112 ns but four, at 0.29 ns (0.242 ns at the typical
-# corner): a level-3 tree buffer drove them over 520 um. Each leaf net with
-# register clock pins over 0.2 ns here gets a buf_8 at the centre of those
-# pins, ahead of the skew balance below, which then sees its delay.
-set leaf_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= 0.2} continue
-    dict lappend leaf_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-}
-
 # Repair
 # Nets that the repair touches get placement parasitics, and all others keep
 # their extracted ones. The repair runs outside an incremental global route:
@@ -194,22 +179,6 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 set signatures [net_signatures $block]
-
-dict for {name pins} $leaf_pins {
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set units [$block getDbUnitsPerMicron]
-    set count [llength $pins]
-    log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-        -location [list [expr {$sx / $count / $units}] [expr {$sy / $count / $units}]] \
-        -buffer_name clock_leaf -net_name clock_leaf_net
-}
-puts "ECO clock leaves: [dict size $leaf_pins] nets with register clock pins over 0.2 ns given a buffer"
 
 source [file join [file dirname [file normalize [info script]]] clock_eco.tcl]
 source $::env(SA_TOP_SDC)

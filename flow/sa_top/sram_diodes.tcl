@@ -4,15 +4,14 @@
 # SRAMs' own wires and gates can break the antenna rule on a net into an
 # SRAM when the rule is measured layer by layer, as the wafer is built, so
 # that a driver or diode protects a gate only from the metal that joins them
-# (the kit's own deck counts a diffusion joined over any metal): release
-# 1.3's top had one such net at a ratio of 226 on Metal3 against 200
-# (A_BIST_ADDR[0] of a partial-sum macro). The SRAM's own wire takes up to
-# 41% of the limit (its LEF gives up to 82.4 as ANTENNAMAXAREACAR). Each
-# connected input pin of each SRAM therefore gets an sg13g2_antennanp beside
-# it, outside the macro's 5 um halo and facing the pin, so that the router
-# joins the two near the pin; flow/lib/pin_diodes.tcl puts one beside each
-# gate that an SRAM or a tile output drives. flow/checks/antenna_strict.py
-# measures the rule on the GDS.
+# (the kit's own deck counts a diffusion joined over any metal; see
+# runs/antenna.rst). The SRAM's own wire takes up to 41% of the limit (its
+# LEF gives up to 82.4 as ANTENNAMAXAREACAR). Each connected input pin of
+# each SRAM therefore gets an sg13g2_antennanp beside it, outside the
+# macro's 5 um halo and facing the pin, so that the router joins the two
+# near the pin; flow/lib/pin_diodes.tcl puts one beside each gate that an
+# SRAM or a tile output drives. flow/checks/antenna_strict.py measures the
+# rule on the GDS.
 #
 # pre_route.tcl places them before global routing. The post-route ECO
 # (eco.tcl) calls sram_input_diodes again with only_missing set, since a hold

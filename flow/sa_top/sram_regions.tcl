@@ -4,15 +4,12 @@
 # Metal4 obstructions and supply pins leave gaps that the global router counts
 # as free tracks. It then routes over the macros where the detailed router
 # cannot, so those layers get no capacity over each SRAM outside the 12 um
-# strip along its pin edge, and Metal4 none in the strip either: the pins are
-# on Metal2, and the supply pins VDD! and VSS! stand on Metal4 from the pin
-# edge, 80 of them 4.4 um wide across the dual-port macro (328 um of its
-# 703). With capacity there, the detailed router of the first run with the
-# SRAM input diodes (36d9b3d) dropped two nets from Metal5 to the channel
-# through that strip and left six shorts to VDD that five ECO rounds kept.
-#
-# The ECO (eco.tcl) sources this file too, so that its incremental global
-# routes see the same capacity.
+# strip along its pin edge. Metal4 gets none in the strip either: the pins
+# are on Metal2, and the supply pins VDD! and VSS! stand on Metal4 from the
+# pin edge, 80 of them 4.4 um wide across the dual-port macro (328 um of its
+# 703). The ECO (eco.tcl) sources this file too, so that its global routes
+# see the same capacity.
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set sram_regions 0
