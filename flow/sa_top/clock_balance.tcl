@@ -253,14 +253,38 @@ proc local_clock_buffer {master prefix feed sinks} {
     $copy setPlacementStatus PLACED
 }
 
+# A leaf whose register sinks form one group but lie far from their buffer
+# gets the buffer moved among them, so that the long wire runs ahead of the
+# buffer's input and not to the register clock pins. The tree builder left
+# the buffers of six self-test signature leaves of top-route-34 at 370 to
+# 580 um from their four or five registers; one leaf's routed wire gave its
+# registers 241.8 ps of clock-pin slew at the typical corner (limit 150),
+# which the placement estimate below did not show. Leaves with a macro clock
+# pin keep their buffer where post_cts.tcl put it.
+proc has_macro_sink {iterms} {
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 set split_leaves 0
 set leaf_copies 0
 set unsplit_groups 0
+set moved_leaves 0
 foreach item $leaves {
     lassign $item net sinks
     set groups [leaf_groups $sinks]
-    if {[llength $groups] < 2} continue
     set buffer [[$net getFirstOutput] getInst]
+    if {[llength $groups] < 2} {
+        if {[has_macro_sink $sinks]} continue
+        lassign [$buffer getLocation] bx by
+        lassign [group_centre $sinks] cx cy
+        if {(abs($cx - $bx) + abs($cy - $by)) / 1000.0 <= $::leaf_span} continue
+        $buffer setLocation $cx $cy
+        incr moved_leaves
+        continue
+    }
     set parent [[clock_input $buffer] getNet]
     $buffer setLocation {*}[group_centre [lindex $groups 0]]
     foreach group [lrange $groups 1 end] {
@@ -275,6 +299,7 @@ foreach item $leaves {
     incr split_leaves
 }
 puts "wide clock leaves: $split_leaves split, $leaf_copies leaf buffer copies, $unsplit_groups groups left on their leaf for want of a parent with room"
+puts "far clock leaves: $moved_leaves leaf buffers moved among their sinks"
 estimate_parasitics -placement
 
 # Local drivers for slow register clock pins

@@ -332,6 +332,32 @@ foreach entry $detached {
     incr returned
 }
 puts "ECO antenna diodes: $returned returned beside their gates, $removed removed with their gates"
+
+# Antenna margin
+# The GDS's antenna ratios, read with a driver or diode counted only from the
+# metal that joins it (make checks-antenna), lie up to 2% above the
+# cumulative ratios that check_antennas computes from the routed wires:
+# top-route-34's three nets over the limit in its GDS, at 201.3, 201.3 and
+# 203.1 on Metal3, read 198.8 to 199.3 in check_antennas and passed it. The
+# repair's -ratio_margin does not reach them: on that database it found no
+# net at a margin of 10 nor of 50, while 52 nets lay between 180 and 200.
+# For the repair below and the rounds after routing, every layer's
+# cumulative area ratio limit is therefore 10% lower in this session; the
+# database is written with the technology's own limits, restored ahead of
+# the fill.
+set ::antenna_car_scale 0.9
+set ::antenna_car_limits [dict create]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    set rule [$layer getDefaultAntennaRule]
+    if {$rule eq "NULL" || [$rule getCAR] <= 0} continue
+    dict set ::antenna_car_limits [$layer getName] [$rule getCAR]
+    $rule setCAR [expr {$::antenna_car_scale * [$rule getCAR]}]
+}
+if {[dict size $::antenna_car_limits] == 0} {
+    error "ECO: the technology has no cumulative antenna ratio limit to tighten"
+}
+puts "ECO antenna margin: cumulative ratio limits at $::antenna_car_scale of the technology's on\
+    [dict keys $::antenna_car_limits]"
 log_cmd repair_antennas -diode_only -ratio_margin 10
 
 # Reset synchronizers' removal
@@ -438,7 +464,8 @@ if {[llength $changed]} {
 # nets that the ECO routes afresh went unchecked: top-route-9's ECO left 13
 # nets over the ratio, and the release run's ECO, after one round, 2 (240.7
 # and 219.9 on Metal3, at most 200). Up to five rounds run while any net is
-# over the ratio or any routing marker is left (top-route-20: 29, 13, 5 and
+# over the ratio (at the lowered limits of the antenna margin above) or any
+# routing marker is left (top-route-20: 29, 13, 5 and
 # 1 nets over the ratio after rounds 0 to 3). Each round adds diodes, then
 # routes the nets whose pins or cells changed, as the repair above does. The
 # repair's own reroute is not used: on top-route-20's database the detailed
@@ -643,6 +670,14 @@ if {$round > $rounds} {
     puts "ECO after $rounds rounds: $violations nets over the antenna ratio,\
         [llength [marker_boxes $drc_report]] markers"
 }
+
+# The technology's own limits again, and the count against them
+set tech [[ord::get_db] getTech]
+dict for {name limit} $::antenna_car_limits {
+    [[$tech findLayer $name] getDefaultAntennaRule] setCAR $limit
+}
+puts "ECO routed antenna at the technology's limits:\
+    [check_antennas -report_file $::env(REPORTS_DIR)/eco_routed_antenna_limits.rpt] nets over the ratio"
 
 # Fill and supplies
 log_cmd filler_placement $::env(FILL_CELLS)
