@@ -7,8 +7,11 @@ Changes on main since release 1.3
 
 These changes are on main and in no release yet. The RTL and the
 constraints are release 1.3's; the top's flow and the own checks have
-changed, and main's layout is not signed off (runs/antenna.rst,
-top-route-34).
+changed. Main's layout is top-route-36 (commit 0284308; runs/antenna.rst,
+runs/README.rst): the tile and the top print SIGNOFF PASS (29 and 30
+checks, without the release bars; the top's run wrote the record), and
+``make checks-antenna`` finds no marker on either GDS. No release run has
+built it from a clean clone yet.
 
 * Release 1.3's top GDS breaks the antenna rule on one net into an SRAM
   (``A_BIST_ADDR[0]`` of ``g_drain[3]``'s partial-sum macro, a ratio of 226
@@ -18,22 +21,25 @@ top-route-34).
   and beside each gate that an SRAM drives (708), and the ECO gives a new
   one to an SRAM input that a buffer took off its diode's net. Tie sharing
   counts an SRAM pin as two loads.
+* The ECO repairs and judges antennas against cumulative ratio limits 10%
+  below the technology's, and writes the database with the technology's
+  own limits: check_antennas reads the routed wires up to 2% below the
+  GDS, and passed three nets at 201.3 to 203.1 in top-route-34.
+* The top's clock balancing moves a leaf buffer that stands more than
+  150 um from its registers among them (seven leaves in top-route-36):
+  top-route-34's leaf to ``u_selftest/g_column_misr[8]`` gave four
+  register clock pins 241.8 ps at the typical corner (at most 150); in
+  top-route-36 the worst is 83.0 ps.
 * ``make checks-antenna`` (``flow/checks/antenna_strict.py``) measures the
   antenna rule on both levels' GDS with a stricter copy of the kit's deck,
   written at run time; it is a lane of ``make signoff``, and its
-  demonstration is part of ``checks-demo``. ``signoff/pending`` holds a
-  'tool:' row for sign-off's antenna check.
+  demonstration is part of ``checks-demo``. It finds no marker on
+  top-route-36's tile and top.
 * The ECO's global routes read the SRAM capacity regions, Metal4 has no
   global-route capacity in the SRAMs' pin strips, and a routing marker's
   neighbours are standard cells only.
-* Main's top, built with these (top-route-34): SIGNOFF FAIL with the
-  release bars, on clocks (four register clock pins of
-  ``u_selftest/g_column_misr[8]`` at 241.8 ps at the typical corner,
-  against 150) and record (cell area 4.2% over release 1.3's, from the
-  diodes); setup +0.223 ns, hold +0.078 ns; 14 global-route overflow;
-  ``make checks-antenna-top`` finds three nets at 201.3 to 203.1, none into
-  an SRAM. An integrator should keep to release 1.3 until a release
-  carries these changes, and know of its antenna fault.
+* An integrator should keep to release 1.3 until a release carries these
+  changes, and know of its antenna fault.
 
 * The interface specification, the specification and the integration
   notes correct what they said about the stream slave's buffering (it

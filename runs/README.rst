@@ -682,6 +682,16 @@ parasitics unless the stage says otherwise. Commits are those of the inputs.
      - 14 (top-route-33's)
      - one leaf net given a buf_8; the first pass's first marker round stayed at 80% of its fourth detailed-route iteration for over 15 minutes
      - stopped; the step was taken out of main again (runs/antenna.rst)
+   * - top-route-36
+     - 0284308 (far clock leaf buffers moved among their registers; the ECO's antenna repair and rounds against cumulative limits 10% below the technology's)
+     - sa_top
+     - clock tree, routing, both ECO passes, GDS and sign-off, from top-route-34's placement (same content stamps), in a working build folder whose tile stages carried the same stamps as release run 8's
+     - +0.233 (sign-off, slow)
+     - 0
+     - +0.085 (fast)
+     - 9 (Metal3 4, Metal4 2, Metal5 3)
+     - base route: 3 shorts to VSS on Metal4 (one self-test net in ``g_drain[4]``'s pin strip); first ECO pass: 639 diodes at its repair (332 nets within 10% of the limit or over it), rounds at 26, 7, 6, 6 and 2 nets, ended with 6 markers; second pass: 76 nets routed, no marker, no net over the lowered limits. ``make checks-antenna-top``: no marker (1,152 s)
+     - top SIGNOFF PASS in its record run (30 checks, without the release bars; runs/signoff.csv rewritten), after the tile's SIGNOFF PASS (29 checks) in the same folder; a first top run before the tile's sign-off failed levels and lvs (no tile run had judged the tile GDS) and left the tiles out of power (145.2 mW), and its record rows were not kept; register clock-pin slew 83.0 ps; main's layout
 
 Records:
 
@@ -720,8 +730,8 @@ Records:
 * ``sa_top_routed.png``: the routed top of release run 6 (release 1.2),
   scaled from the flow's own image of the ECO's second pass; it is the same
   layout as top-route-25's.
-* ``sa_top_route34.png``: the routed top of top-route-34 (main's SRAM
-  diodes), scaled from the flow's own image of the ECO's second pass by the
+* ``sa_top_route36.png``: the routed top of top-route-36 (main's
+  layout), scaled from the flow's own image of the ECO's second pass by the
   command of ``make top-routed-picture``, written under its own name so that
   release 1.3's picture stays.
 * ``stuck_column.txt``: the stuck-column regression's table, written by

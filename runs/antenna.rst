@@ -10,6 +10,7 @@ at a ratio of 226 on Metal3, against 200. That figure comes from a check
 of release 1.3's GDS with the stricter deck described below; this project
 did not rebuild release 1.3's layout to repeat it. This record gives the
 change that puts a diode beside every SRAM input (commit 36d9b3d), the
+ECO's margin on the cumulative ratio (0284308), the
 check that stands in for sign-off on this rule, and the runs that judged
 them.
 
@@ -58,9 +59,11 @@ the gate through that layer and the ones below it. It runs the copy in
 KLayout on each level's whole GDS, with the tiles' and SRAMs' layouts merged
 in, and fails on any marker; its demonstration fails on an inverter with a
 500 um Metal2 wire (413.7 on Metal2) and passes the same wire with a diode.
-``signoff/pending`` holds the row ``sa_top:antenna`` with a reason that
-starts with 'tool:', since sign-off's own check cannot see these nets; it
-prints a note and judges nothing.
+Sign-off's own check cannot see these nets. ``signoff/pending`` held the
+row ``sa_top:antenna``, with a reason that starts with 'tool:', while
+main's top failed this check (top-route-34); under it nothing failed in
+sign-off, and sign-off asks that such a row be removed once its fault is
+mended, so it went when top-route-36's GDS passed.
 
 Routing with the diodes
 =======================
@@ -97,17 +100,72 @@ macro's VDD! and VSS! pins stand on Metal4 from its pin edge.
   pass cleared them and the rounds did not was not found; the fix of
   aaab33e and 7faad46 is not shown to be what cleared them.
 
+The ECO's antenna margin
+========================
+
+The three nets that top-route-34's GDS holds over the limit (below) read
+198.8 to 199.3 on Metal3 in check_antennas on the routed database, so the
+ECO's rounds, which stop once check_antennas finds no net, passed them;
+the GDS reads them 1.2% to 1.9% higher. ``repair_antennas -ratio_margin``
+does not reach a cumulative ratio on routed wires: on top-route-34's final
+database it found no net at a margin of 10 nor of 50, while check_antennas
+with every layer's cumulative limit lowered to 180 found 52 nets. Since
+0284308 the ECO sets each layer's cumulative area ratio limit to 0.9 of the
+technology's for its diode repair and its rounds after routing, and puts
+the technology's limits back before it writes the database, where it
+counts the nets over them again (``eco_routed_antenna_limits.rpt``).
+
+top-route-36 (0284308, in the build folder of this session's main
+checkout, from the placement of top-route-34, whose stages' content
+stamps it shares, and a new clock tree, next section):
+
+* First pass: the repair found 332 nets, 291 over the technology's limit
+  and 41 within 10% of it, and added 639 diodes; 12 diodes were added
+  beside SRAM inputs behind new buffers; 1,457 nets were routed. The
+  rounds then found 26, 7, 6, 6 and 2 nets over the lowered limits
+  (56, 18, 14, 11 and 2 diodes) and ended with 4 over the lowered limits,
+  2 over the technology's, and 6 routing markers: one self-test net,
+  ``u_selftest/net23373``, from a buffer at (1,655.6, 375.8) to a gate at
+  (1,987.6, 281.8) in the partial-sum channel, took Metal4 up into
+  ``g_drain[4]``'s pin strip at x = 1,870 um and touched the macro's VDD
+  pin and outline there, as in top-route-34.
+* Second pass: the repair found 5 nets over the lowered limits and added
+  14 diodes; its route of 76 changed nets ended with no net over the
+  lowered limits and no marker, and no net over the technology's limits.
+  Why the second pass clears the pin-strip markers that the first pass's
+  rounds keep was not found.
+* ``make checks-antenna-top`` on its GDS: no marker (1,152 s at 4
+  threads). Sign-off's antenna check (check_antennas) passed as well.
+
+Clock leaves far from their registers
+=====================================
+
+top-route-34's clocks check failed on four register clock pins of
+``u_selftest/g_column_misr[8]`` (241.8 ps at the typical corner, at most
+150). Their leaf net, ``clknet_3_3_0_clkroot_east_net``, was driven by a
+level-3 tree buffer at (3,108.5, 597.2) um, 486 um from the centre of its
+four registers at the die's south-east corner; five more self-test
+signature leaves of the east branch lay 373 to 578 um from their buffers.
+The placement estimate that picks slow clock pins for a local buffer
+(0.12 ns) did not show them. Since 0284308 the top's clock balancing moves
+the buffer of a leaf whose register sinks form one group (at most 150 um
+across) to their centre when it stands more than 150 um from it, leaving
+leaves with a macro clock pin alone. top-route-36 moved seven such
+buffers; the long wire then drives the moved buffer's input from the level
+above. Its sign-off's clocks check passed with a worst register clock-pin
+slew of 83.0 ps at the typical corner.
+
 Runs
 ====
 
-All top runs below start from the same placement and clock tree: top-route-32
+All top runs below start from the same placement: top-route-32
 (after b5785b5, a first version of these scripts, in a build folder of its
 own), then release run 8 (36d9b3d, a clean clone with an empty build
 folder and the release bars), in whose build folder top-route-33 (aaab33e)
 and top-route-34 (7faad46) followed; top-route-35 (6fda73e) ran the ECO
-again from top-route-33's routed database in a copy of that folder. Main's
-flow differs from 7faad46's in comments only, so it builds top-route-34's
-layout.
+again from top-route-33's routed database in a copy of that folder. Those
+share one clock tree; top-route-36 (0284308) builds a new one from the same
+placement and is main's layout.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +214,17 @@ layout.
        net). The first ECO pass's first marker round then stayed at 80% of
        its fourth detailed-route iteration (29 markers) for over 15 minutes,
        and the run was stopped for the end of the session. The step was
-       taken out again, so that main builds top-route-34's layout; the
-       clock slew stays open.
+       taken out again.
+   * - top-route-36
+     - 0284308: new clock tree (seven far leaf buffers moved) and the
+       ECO's antenna margin, from the same placement. Global route 9
+       overflow (Metal3 4, Metal4 2, Metal5 3); the base detailed route
+       left 3 shorts to VSS of ``u_selftest/net23373`` on Metal4 in
+       ``g_drain[4]``'s pin strip; ECO passes as above, ending with no
+       marker. ``checks-antenna-top``: no marker. Sign-off and its record
+       run: see runs/README.rst.
 
-The three nets of top-route-34 over the limit, from ``checks-antenna-top``
+The three nets of top-route-34 (7faad46) over the limit, from ``checks-antenna-top``
 (each marker group is the two gates of one input; the cells were found by
 their positions in the routed database):
 
@@ -175,6 +240,6 @@ script) printed other layers' figures in its ratio column (1.5 and 7.5);
 the figures above are 6fda73e's reading (``--lyrdb``) of the same report
 database, by the rule's own layer. Each is flagged from Metal3 to
 TopMetal2 with the same ratio: Metal3 area
-that no diffusion joins below Metal5. None is a net into an SRAM. They are
-misses: check_antennas, which the ECO's antenna repair follows, passes
-them.
+that no diffusion joins below Metal5. None is a net into an SRAM. check_antennas, which the ECO's antenna
+repair followed, passed them; the antenna margin above was made for them,
+and top-route-36's GDS holds no net over the limit.

@@ -21,16 +21,16 @@ sa_top,bench_k32_macs_per_cycle,84.99
 sa_top,bench_macs_per_cycle,128
 sa_top,bench_workload_end_ns,27511.2
 sa_top,bench_workload_start_ns,12765.6
-sa_top,cell_area_um2,826470
+sa_top,cell_area_um2,862163
 sa_top,core_area_um2,8.21765e+06
 sa_top,die_area_um2,8.44397e+06
 sa_top,excepted_endpoints,260
 sa_top,exceptions,12
-sa_top,hold_slack_ns,0.081387
+sa_top,hold_slack_ns,0.084857
 sa_top,max_delays_ns,7.2
 sa_top,period_ns,7.2
-sa_top,power_mw,320.092
-sa_top,setup_slack_ns,0.249601
+sa_top,power_mw,320.839
+sa_top,setup_slack_ns,0.232811
 sa_top,synth_cells,32639
 sa_top,timed_endpoints,32655
-sa_top,wire_length_um,4.37577e+06
+sa_top,wire_length_um,4.42359e+06

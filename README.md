@@ -40,16 +40,16 @@ Main has changed since release 1.3 (doc/release_notes.rst). Release 1.3's
 top GDS breaks the antenna rule on one net into an SRAM, which sign-off's
 antenna check does not see (runs/antenna.rst). Main's top puts an antenna
 diode beside every SRAM input and beside every gate that an SRAM drives,
-and `make checks-antenna` measures the rule on both levels' GDS. Main's
-layout is not signed off. It is top-route-34's (commit 7faad46, in the
-build folder of release run 8, which was stopped; main's flow differs from
-7faad46's in comments only), whose top sign-off with the
-release bars printed SIGNOFF FAIL, with 29 checks passed and two failed:
-clocks (four register clock pins at 241.8 ps at the typical corner,
-against 150) and record (cell area 860,940 um2, 4.2% over the recorded
-826,470, from the new diodes). `make checks-antenna-top` finds three nets
-over the limit there (201.3, 201.3 and 203.1 on Metal3, against 200), none
-of them into an SRAM. Release 1.3 stays the latest signed-off release.
+its ECO repairs antennas against limits 10% below the technology's, and
+`make checks-antenna` measures the rule on both levels' GDS. Main's layout
+is top-route-36 (commit 0284308), built in a working build folder from
+the placement that top-route-34 had: `make checks-antenna` finds no marker
+on either level's GDS, and `signoff run` printed SIGNOFF PASS for the tile
+(29 checks, lock compared) and, in the top's record run, for the top (30
+checks; its record check wrote runs/signoff.csv and compared nothing).
+Neither ran with the release bars, and no release run has built main from
+a clean clone yet, so main is not a release. Release 1.3 stays the latest
+signed-off release.
 
 Release 1.3 carries, against release 1.2:
 
@@ -62,35 +62,33 @@ Release 1.3 carries, against release 1.2:
 
 Open and known limits:
 
-- Main's top is not signed off (top-route-34, 7faad46): the four clock
-  pins of `u_selftest/g_column_misr[8]` registers on one leaf net,
-  `clknet_3_3_0_clkroot_east_net`, whose level-3 tree buffer stands
-  520 um from them, have a 241.8 ps edge at the typical corner (at most
-  150); and the recorded figures in `runs/signoff.csv` are release 1.3's,
-  with 4.2% less cell area. An ECO buffer at the far end of such a leaf
-  (top-route-35) was stopped when its first marker round's detailed route
-  stalled, and is not on main (runs/antenna.rst). Every other check passed with the release
-  bars: setup +0.223 ns, hold +0.078 ns, recovery +1.011 ns, removal
-  +0.147 ns, IR drop 0.216% (VSS) and 0.125% (VDD), 320.9 mW, routing,
-  drc (main rules), lvs and electrical clean. The own checks of
-  `tests/signoff.sh --checks` on it passed 16 of 17 steps; antenna-top
-  failed (the three nets below).
+- Main's top (top-route-36, 0284308): SIGNOFF PASS in its record run (30
+  checks, without the release bars), after the tile's sign-off of the same
+  build folder (SIGNOFF PASS, 29 checks). Setup +0.233 ns, hold
+  +0.085 ns, recovery +0.906 ns, removal +0.150 ns (shift, fast), register
+  clock-pin slew 83.0 ps at the typical corner, IR drop 0.233% (VSS) and
+  0.122% (VDD), 320.8 mW; routing, drc (main rules), lvs, electrical and
+  antenna clean; mutants 96.7% / 85%.
+  Top-route-34 (7faad46) had failed clocks on four register clock pins of
+  `u_selftest/g_column_misr[8]` (241.8 ps), whose leaf buffer stood 486 um
+  from them; the clock balancing now moves such a buffer among its
+  registers (runs/antenna.rst).
 - Antenna ratios on the GDS with the macros' own wires and gates
-  (`make checks-antenna`, runs/antenna.rst): the tile passes; main's top
-  has three nets over the limit of 200 on Metal3 and above, none into an
-  SRAM: the input buffer of port `reg_wdata[12]` (201.3), an input of the
-  scan flop `u_host/u_act_buffer/u_act_b1_m2/read_data[17]` (201.3) and the
-  ECO's hold delay cell on `u_host/write_data[69]` (203.1). They are
-  misses. Sign-off's antenna check runs check_antennas on the routed wires
-  and passes them; it stands as a 'tool:' row in `signoff/pending`.
+  (`make checks-antenna`, runs/antenna.rst): no marker on main's tile or
+  top (top-route-36). Top-route-34's GDS held three nets at 201.3 to 203.1
+  that check_antennas passed at 198.8 to 199.3; the ECO now repairs and
+  judges against cumulative limits 10% below the technology's. Sign-off's
+  antenna check runs check_antennas on the routed wires and cannot see such
+  nets; `make checks-antenna` stands in for it (see Tools).
 - Margins: setup +0.250 ns and hold +0.081 ns at the top, setup
   +0.064 ns and hold +0.053 ns in the tile (release run 7).
-- Global route of the top ends with 14 overflow on main (top-route-32 to
-  -34: Metal3 3, Metal4 4, Metal5 7): ten in the router cell columns at
-  x = 1,785.6 to 1,800 um, two at x = 741.6 and 756 um, and four where two
-  self-test nets come down through the pin strip of `g_drain[4]`'s
-  partial-sum macro, which left six shorts that the ECO's second pass
-  removed (runs/antenna.rst). Release 1.3 had 8 (Metal3 7, Metal5 1), all
+- Global route of the top ends with 9 overflow on main (top-route-36:
+  Metal3 4, Metal4 2, Metal5 3): in the router cell column at
+  x = 1,785.6 um beside the signature read, at x = 741.6 um, and at
+  x = 1,958.4 um in the pin strip of `g_drain[4]`'s partial-sum macro,
+  where the base route left three shorts of one self-test net on Metal4
+  that the first ECO pass kept and its second pass removed (runs/antenna.rst;
+  top-route-32 to -34 had 14). Release 1.3 had 8 (Metal3 7, Metal5 1), all
   in the one router cell column of the partial-sum channel that holds a
   whole VSS stripe of the TopMetal1 pair at x = 1,787.1 um, beside the
   self-test's signature read (release run 7; 44 in release 1.2). Detailed
@@ -112,7 +110,7 @@ Open and known limits:
   of release run 4, which is clean with them (862 rules). The top is
   clean with them on release 1.2's GDS (the part with LU.c and LU.c1, flat
   on one thread, took 6.5 hours; runs/drc_extra.rst), but they were not
-  run on release 1.3's, whose routes differ.
+  run on release 1.3's nor on main's (top-route-36), whose routes differ.
 - Mutants the benches do not kill: at the top the self-test start inverted
   for the prior check (equivalent: the DECIDE step always writes it before
   it is read) and `candidate_valid_q` never reset (equivalent: a pulse after
@@ -175,17 +173,17 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout | both levels SIGNOFF PASS | main: not signed off; release run 8 (36d9b3d) was stopped after the tile's SIGNOFF PASS (29 checks, release bars, lock compared), and top-route-34 (7faad46) printed SIGNOFF FAIL for the top (clocks and record failed, 29 passed). Release 1.3: tile SIGNOFF PASS (28 checks, the lock compared in a run of its own), top SIGNOFF PASS (31 checks), both with the release bars; 18 of 18 steps of `tests/signoff.sh` pass (15 own checks). Release 1.2: the same, tile 29 checks | release run 7, 38cd2de; release run 6, 45a33d4; release run 8, 36d9b3d; top-route-34, 7faad46 | met by release 1.3, open on main |
+| `make signoff` from a clean checkout | both levels SIGNOFF PASS | main: no release run from a clean clone yet; in a working build folder top-route-36 (0284308) printed SIGNOFF PASS for the tile (29 checks, lock compared) and, in its record run, for the top (30 checks), without the release bars. Release 1.3: tile SIGNOFF PASS (28 checks, the lock compared in a run of its own), top SIGNOFF PASS (31 checks), both with the release bars; 18 of 18 steps of `tests/signoff.sh` pass (15 own checks). Release 1.2: the same, tile 29 checks | release run 7, 38cd2de; release run 6, 45a33d4; top-route-36, 0284308 | met by release 1.3, open on main (no release run) |
 | Release run's time | about six hours | 4 hours 49 minutes (17,365 s), with two probes of the top and a record run beside it for part of the time (runs/release.rst) | release run 7, 38cd2de | met |
 | Compute clock, tile, slow corner | 7.2 ns | setup slack +0.064 ns, extracted, 5% OCV | release run 7, 38cd2de (tile-route-2 repeated) | met |
 | Hold, tile, fast corner | 50 ps uncertainty | hold slack +0.053 ns | release run 7, 38cd2de | met |
 | Compute clock, top, slow corner | 7.2 ns | setup slack +0.250 ns, `u_selftest/scan_q[1]` to `u_selftest/candidate_q[16]` (release 1.2: +0.140 ns; release 1.1: +0.061 ns) | release run 7, 38cd2de | met |
 | Hold, recovery and removal, top | no negative slack | all pass in both modes at every corner: worst hold +0.081 ns (fast), recovery +0.848 ns (slow), removal +0.164 ns (shift, fast) | release run 7, 38cd2de | met |
 | Insertion delay, skew over both levels (flat, routed) | 5.1 ns, 0.7 ns; about 0.55 ns asked for release 1.2 | insertion 3.403 ns; skew 0.428 ns at the slow corner, 0.245 ns at the fast corner over 15,924 sinks (release run 6: 0.451 ns and 0.262 ns) | release run 7, 38cd2de, `make checks-clock-tree` | met |
-| Register clock-pin slew, typical | 150 ps | main: top 241.8 ps at four registers of `u_selftest/g_column_misr[8]`; release 1.3: top 88 ps, tile 32 ps (signoff clocks check) | top-route-34, 7faad46; release run 7, 38cd2de | missed on main |
+| Register clock-pin slew, typical | 150 ps | main: top 83.0 ps (top-route-34: 241.8 ps at four registers of `u_selftest/g_column_misr[8]`); release 1.3: top 88 ps, tile 32 ps (signoff clocks check) | top-route-36, 0284308; top-route-34, 7faad46; release run 7, 38cd2de | met |
 | Port skew | signoff's bars | worst 0.149 ns in function mode (at most 0.5), 0.189 ns on `clk` and 0.183 ns on `cfg_clk` in shift mode (at most 1.2) | release run 7, 38cd2de | met |
 | Flat timing across the hierarchy | no negative slack | setup +0.250 ns (func, slow), +17.556 ns (shift, slow), +2.435 ns (func, fast); hold +0.207 ns (slow), +0.081 ns (fast) | release run 7, 38cd2de, `make checks-flat-timing` | met |
-| Top global route | no overflow | main: 14 (Metal3 3, Metal4 4, Metal5 7), ten beside the signature read, four in a partial-sum macro's pin strip (runs/antenna.rst). Release 1.3: 8 (Metal3 7, Metal5 1), all in one router cell column of the partial-sum channel beside the signature read; detailed routing then ends with no marker. Release run 6: 44; release run 4: 61; release run 3: 67. Probes top-route-30 and -31 left 5 and 10 | top-route-34, 7faad46; release run 7, 38cd2de; runs/top_overflow.rst | open |
+| Top global route | no overflow | main: 9 (Metal3 4, Metal4 2, Metal5 3), beside the signature read, at x = 741.6 um and in a partial-sum macro's pin strip (runs/antenna.rst; top-route-34: 14). Release 1.3: 8 (Metal3 7, Metal5 1), all in one router cell column of the partial-sum channel beside the signature read; detailed routing then ends with no marker. Release run 6: 44; release run 4: 61; release run 3: 67. Probes top-route-30 and -31 left 5 and 10 | top-route-36, 0284308; release run 7, 38cd2de; runs/top_overflow.rst | open |
 | Top detailed route and signoff routing | no violation | 0 router markers after the ECO; signoff routing finds no violation, open or short | release run 7, 38cd2de | met |
 | DRC, main rules | no marker | none at either level (the kit's extra rules are left out at the top's size) | release run 7, 38cd2de | met |
 | DRC, the kit's extra rules | no marker | tile: none with 862 rules on release run 4's tile GDS, whose figures release run 7's tile repeats; top: none on release 1.2's GDS (the LU.c/LU.c1 part in 23,562 s), not run on release 1.3's | runs/drc_extra.rst | open for release 1.3's top |
@@ -193,8 +191,8 @@ Figures name the run in `runs/README.rst` and the commit they come from.
 | Tile views against flat timing | view slack at most 10 ps above flat on the worst path into each tile input bus | none over in either mode at either corner: worst -0.042 ns (setup, slow) and +0.000 ns (hold, fast), the same as release run 6. Release run 4's views: 7 buses over at slow setup (up to +0.233 ns), 10 at fast hold (up to +0.089 ns) | release run 7, 38cd2de, `make checks-view-vs-flat` (runs/view_vs_flat.rst); release run 4, b5978ff | met |
 | Routed-slew pins that the ECO's backstop buffers | none | none in either pass (release run 4: 43 in the first pass) | release run 7, 38cd2de; release run 4, b5978ff | met |
 | LVS | match | both levels match, no short | release run 7, 38cd2de | met |
-| Antenna, routed wires (signoff antenna, check_antennas) | no violation | none on main and in release 1.3 | top-route-34, 7faad46; release run 7, 38cd2de | met |
-| Antenna, GDS with the macros' own wires and gates, a driver or diode from the metal that joins it (`make checks-antenna`) | no marker (the kit's Ant.b limit, 200) | tile: none (168 s, top-route-32's tile, which release run 8 repeated). Top on main: 3 nets, 201.3, 201.3 and 203.1 on Metal3 and above, none into an SRAM (1,095 s at 4 threads). Release 1.3's top: 1 net into an SRAM, 226 on Metal3 (not measured here, see runs/antenna.rst) | top-route-34, 7faad46; runs/antenna.rst | missed; signoff's check is a 'tool:' row |
+| Antenna, routed wires (signoff antenna, check_antennas) | no violation | none on main and in release 1.3 | top-route-36, 0284308; release run 7, 38cd2de | met |
+| Antenna, GDS with the macros' own wires and gates, a driver or diode from the metal that joins it (`make checks-antenna`) | no marker (the kit's Ant.b limit, 200) | main: no marker on the tile (156 s, top-route-36's build folder) or the top (1,152 s at 4 threads); top-route-34 had 3 nets at 201.3 to 203.1. Release 1.3's top: 1 net into an SRAM, 226 on Metal3 (not measured here, see runs/antenna.rst) | top-route-36, 0284308; top-route-34, 7faad46; runs/antenna.rst | met on main; missed by release 1.3; signoff's own check does not see it |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss at any corner; worst tile input slew 0.390 ns at the slow corner (at most 0.4), worst fast-corner slew 0.223 ns at an activation macro's data input (at most 0.38) | release run 7, 38cd2de | met |
 | Partial-sum band, west gap | at most 60% of its tracks | 200 nets on 339 tracks, 59% (`flow/checks/band_census.tcl` on the floorplan) | top-route-9 | met |
 | Scan chains | 4 per tile, 16 at the top | top 16 chains of 145 to 1,060 flops (16,037 in all) with the tiles' segments wired in the RTL; equiv and structure pass | release run 7, 38cd2de | met |
@@ -243,12 +241,15 @@ The flow uses the installed OpenROAD, OpenROAD-flow-scripts, Yosys (with
 `read_slang`), OpenSTA, KLayout, Verilator and Icarus Verilog, the IHP SG13G2
 kit, and the `signoff` command, which is the project's sign-off: a level is
 signed off only when `signoff run` prints SIGNOFF PASS for it. One item is
-open against the command itself, in `signoff/pending` with a reason that
-starts with 'tool:': its antenna check runs check_antennas on the routed
-wires, which does not read the SRAMs' and tiles' own wires and gates, and
-passed a top whose GDS breaks the antenna rule (runs/antenna.rst). The
-project's own `make checks-antenna` stands in for it; the row prints a note
-in each top sign-off and decides nothing.
+known against the command itself: its antenna check runs check_antennas
+on the routed wires, which does not read the SRAMs' and tiles' own wires
+and gates, and passed release 1.3's top, whose GDS breaks the antenna rule
+(runs/antenna.rst). The project's own `make checks-antenna` stands in for
+it, and is a lane of `make signoff`. `signoff/pending` held a row with a
+'tool:' reason for it while main's top failed the own check; the command
+requires a row under which nothing fails to be removed, and nothing does on
+main's layout, so the file is gone. The command's limit stays as written
+here.
 
 ## Commands
 
